@@ -300,6 +300,14 @@ synchronises tex_rst_n and pipelines it to each partition.
      - out
      - 3
      - Status bits (clip, fill error, degenerate)
+   * - cov_probes
+     - out
+     - 5
+     - Probe count N of the quad whose result is on ``cov_``
+   * - cov_replay
+     - out
+     - 1
+     - High in each replay cycle of the crossbar
    * - mbist_cmd
      - in
      - MBIST_CMD_W (13)
@@ -392,7 +400,9 @@ zero-wait OKAY. Writes to read-only registers are ignored with OKAY.
      - 0
      - Second copies of a tile loaded
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. A read in the first few cycles after
+``fab_rst_n`` or ``tex_rst_n`` ends can get ERROR, until the texture
+side's reset state has crossed to ``fab_clk``.
 
 Test access port
 ----------------
@@ -429,7 +439,8 @@ here. The instruction register captures 0001.
 
 MBIST_CTRL is loaded at Update-DR. Bit 0 hands every macro to its MBIST
 collar. Writing bit 1 as 1 with bit 0 set starts a run when none is
-running. The manufacturer field of IDCODE is left 0 for the chip to
+running, and March C- runs once. Writing bit 0 as 0 stops a run; done
+then reads 0 until the next run. The manufacturer field of IDCODE is left 0 for the chip to
 assign.
 
 MBIST_STATUS is captured at Capture-DR, bit 0 first out:

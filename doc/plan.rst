@@ -58,8 +58,8 @@ Depth conversion
 ``fixz(f)`` turns a D32F value ``f`` into U1.32. Let ``s`` be the sign
 bit, ``e`` the 8-bit exponent and ``m = {1, f[22:0]}``.
 
-* If ``e == 255`` (infinity or NaN) and ``s == 0``, or ``s == 0`` and
-  ``e >= 128``, the result saturates to ``2^33 - 1``.
+* If ``s == 0`` and ``e >= 128`` (2.0 and above, infinity and NaN
+  included), the result saturates to ``2^33 - 1``.
 * If ``s == 1`` (any negative number, negative zero and negative
   infinity and NaN included) or ``e == 0`` (zero and denormals), the
   result is 0.
@@ -397,7 +397,7 @@ units, each registered at its output:
      - 1
    * - Footprint setup
      - ``pcf_setup``
-     - 10
+     - 9
    * - Probe stepper, first group
      - ``pcf_stepper``
      - 2
@@ -415,16 +415,34 @@ units, each registered at its output:
      - 3
    * - Weight and accumulate
      - ``pcf_reduce``
-     - 3
+     - 2
    * - Normalize
      - ``pcf_reduce``
-     - 1
+     - 2
    * - Output queue register (``cov_valid``)
      - ``pcf_part``
      - 1
 
 So ``cov_valid`` rises at most 26 cycles after the edge that accepts the
-command on ``cmd_``.
+command on ``cmd_``; 26 is also the measured figure.
+
+MBIST in the partition: a wrapper applies a command at its ``mbist_cmd``
+input straight to the macro (through the mode multiplexer only), registers
+the read data, and registers the compare result, so a read command in
+cycle t gives its ``mbist_fail`` bit in cycle t+3. With the partition's
+port registers on both sides, ``mbist_fail`` at the partition's port
+follows ``mbist_cmd`` at its port by 5 cycles. The wrapper's functional
+read data appears two cycles after the address (macro and read register).
+A read and a write of the same register-file word at one edge return the
+old word.
+
+Footprint setup takes one quad every two cycles: it accepts a quad when
+its pipeline advances and it did not accept one at the last advance, so
+``quad_ready`` is low in the cycle after every handshake. Each multiplier
+serves two products of the same quad in successive cycles, which halves
+the multipliers and the pipeline registers. Only 1-probe quads
+are slowed by this, to one quad every two cycles in each partition,
+because a quad of two or more probes holds the stepper at least as long.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -440,13 +458,20 @@ Internal interfaces
        ``quad_tile_error``
      - valid/ready; ``quad_tile_error`` is the partition's sticky tile
        error at issue and becomes the fill-error status bit
+   * - setup to stepper
+     - ``fp_valid``, ``fp_ready``, ``fp_quad``
+     - valid/ready
    * - stepper to crossbar
      - ``grp_valid``, ``grp_ready``, ``grp_live[LANES]``,
        ``grp_x[LANES][4]``, ``grp_y[LANES][4]`` (6 bits each, tile-clamped
        coordinates modulo 64), ``grp_last``, ``grp_meta``
      - ``grp_ready`` is a register output of the crossbar, so the stepper
        may use it directly. ``grp_last`` marks a quad's last group.
-       ``grp_meta`` (type ``pcf_probe_pkg::meta_t``) is carried unchanged
+       ``grp_meta`` (type ``pcf_probe_pkg::meta_t``) is carried unchanged.
+       ``grp_live[l]`` is set when lane l carries a probe slot; slots of
+       dead pixels are live, because their taps are read. With three lanes
+       a quad's last group may leave lanes empty. A group never holds
+       slots of two quads
    * - crossbar to compare
      - ``rd_valid``, ``rd_live[LANES]``, ``rd_texel[LANES][4]`` (32 bits),
        ``rd_meta``
@@ -454,13 +479,22 @@ Internal interfaces
    * - crossbar to command queue
      - ``quad_read_done``
      - one pulse per quad when its last group has read the banks
+   * - compare to reduction
+     - ``pass_valid``, ``pass_group``
+     - no backpressure
    * - reduction to output queue
      - ``res_valid``, ``res_slot``, ``res_cov`` (64 bits), ``res_status``
      - no backpressure
 
-The command queue keeps at most 16 quads between ``quad_valid`` and the
-output queue, which holds 16 results, so the output queue can never
-overflow when ``cov_ready`` is low. A tile load waits until every earlier
+The command queue holds the head command and four more, and ``cmd_ready``
+falls when it is full, which the top must respect. It keeps at most 16
+quads between the quad handshake at setup and the ``cov_`` handshake, and
+the output queue holds 16 results, so the output queue can never overflow
+when ``cov_ready`` is low. Tap i of a group is tap ``i mod 4`` of lane
+``i / 4``; that is the order in which "lowest-numbered" counts in the
+replay rule. ``quad_read_done`` pulses in the cycle after the macros take
+the quad's last read. ``fill_`` sectors count only between the ``win_``
+handshake and the ``fill_last`` sector; others are ignored. A tile load waits until every earlier
 quad has read the banks (the count of issued quads minus
 ``quad_read_done`` pulses is zero), then raises ``win_valid``. While the
 load runs the banks take ``fill_`` sectors, eight bank writes per sector,
@@ -498,10 +532,21 @@ partition's queue is full at 16 commands.
    partition's queued quads, and the quad follows the load. If that
    partition's queue is full the quad waits.
 
-A tile load is a command in the partition's queue. When a sector arrives
-on the fill bus with its error flag, the entry's error flag is set at
-once, so later quads no longer match it. The entry becomes empty once
-its partition's count falls to zero.
+A tile load is a command in the partition's queue. When a sector of the
+load that an entry describes arrives on the fill bus with its error flag,
+the entry's error flag is set at once, so later quads no longer match it.
+An errored entry becomes empty once its partition's count falls to zero;
+a held entry without error stays held. The count rises by one for every
+command sent and falls by one for every result taken from the partition
+and when a tile load completes.
+
+"Used" means that a quad or tile load was dispatched to the partition,
+and ``COPY_IDLE`` is counted from the cycle after its last command. The
+least recently used partition is sought among empty or errored entries
+first, then among all. After reset u_part0 counts as the oldest and
+u_part3 as the newest. A copy goes to the least recently used partition
+that qualifies. The quad that follows a tile load is dispatched in the
+next cycle.
 
 Depth-tile cache
 ~~~~~~~~~~~~~~~~
@@ -512,7 +557,12 @@ tag ``la[32:6]``. The tag macros (``fakeram7_64x28``, one per way) hold a
 valid bit (bit 27) and the 27-bit tag. The data macros
 (``fakeram_256x128``) hold sector s of a line in macros 2s (bits 127 to
 0 of the sector) and 2s+1 (bits 255 to 128), at word ``set * 4 + way``.
-Replacement is tree pseudo-LRU per set, in flip-flops.
+Replacement is tree pseudo-LRU per set, in flip-flops: bit b0 chooses
+between ways 0-1 and 2-3, b1 between ways 0 and 1, and b2 between ways 2
+and 3 (0 picks the lower). An access points the bits away from the way.
+A way that is in flight or queued for streaming is skipped, and an
+invalid way is not preferred. Reset and every tag clear zero the bits.
+The tag is written when the last beat of a line arrives.
 
 The cache serves one tile load at a time, taking ``win_`` requests from
 the partitions round-robin. It walks the tile's lines row by row and
@@ -523,7 +573,9 @@ and an L2 identifier. There are at most 16 line misses outstanding. A
 line already in flight is never allocated twice and its way is never
 chosen for eviction. L2 returns have priority over hits for the data
 macros and the fill bus. A line returned with an error is forwarded with
-``fill_error`` on all four of its sectors and left invalid.
+``fill_error`` from its first errored beat on and left invalid. Earlier
+sectors of that line may go out without the flag; since the tile error is
+sticky, the results are the same.
 
 L2 protocol
 ~~~~~~~~~~~
@@ -552,6 +604,9 @@ Writing the invalidate register drops ``req_ready``. Once no quad, tile
 load or miss is in flight, the cache writes ``valid = 0`` into every set
 of the four tag macros (64 cycles) and the tile table is cleared. Then
 ``req_ready`` rises again. A status bit shows the invalidate pending.
+Quads accepted before the write are still dispatched and complete against
+the old map, and the invalidate waits for them. With CTRL.enable at 0 it
+waits until enable is set again.
 
 Performance
 -----------

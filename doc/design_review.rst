@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no
+part in it and worked concrete cases through it. A second review of the
+plan added cases S1 to S6. Each row gives the failing case, its severity,
+the fix that the specification now carries, and the test or run that
+covers it. A run named here is a testbench run (``+test=NAME``) unless it
+is a layout run in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tiles A to D resident, 16-probe quads in the order A, B, C, D. When
+       a queue fills, the next A quad loads A into another partition and
+       displaces B, and so on, and each load holds the fill bus for 512
+       cycles. Throughput falls to 0.25 to 0.8 quad-probes per cycle.
+     - high
+     - A quad goes to a partition that holds or awaits its tile and waits
+       there for room. A second copy is loaded only into an empty
+       partition, and a new tile into the least recently used one.
+     - workload, probe4, and one-tile bursts in review
+   * - R2
+     - Derivatives (4, 0) and (0, 1) give a 4-probe quad whose pixels 0 and
+       1 are four texels apart. Stepping all four pixels together puts
+       their taps in the same banks at different words, so every probe
+       replays and the block gives 2 quad-probes per cycle.
+     - high
+     - A cycle takes two successive probes of the two pixels one
+       minor-axis vector apart, then the other two pixels. The probe count
+       is 1 or even.
+     - workload, probe4, minified (rate reported), replay count in review
+   * - R3
+     - Frame n leaves a tile in a partition, the map is redrawn and
+       invalidate is written. The cache clears its tags but the tile table
+       still lists the tile, so frame n+1 is compared against old depths.
+     - high
+     - Invalidate stops the request port, drains everything in flight,
+       clears the cache tags and the tile table, then reopens.
+     - message model, invalidate
+   * - R4
+     - A quad centred at u = 5 gets origin -32 and fetches 384 sectors from
+       before the map; a 16x16 map loads 512 sectors; a 16-probe quad
+       reaching 24 texels from its centre is clipped.
+     - high
+     - Origins on line boundaries, clamped into the padded map; small
+       maps load only their own lines. The origin rule was then changed
+       again for S1.
+     - edges
+   * - R5
+     - 16 misses outstanding at a texture reset. After the reset the first
+       new miss is matched with a return from before it and wrong depths
+       are installed without a flag.
+     - high
+     - After the reset the cache accepts and drops returns and sends no
+       request for the L2's maximum return latency plus 64 cycles.
+     - message model, resets
+   * - R6
+     - A fabric reset alone clears the write toggle, so the texture side
+       sees a spurious edge after an odd number of writes, and a write just
+       before a texture reset gets OKAY and is lost.
+     - medium
+     - Texture settings live in texture-clock registers. Each access is a
+       four-phase request and acknowledge, HREADYOUT low until the
+       acknowledge, ERROR if the texture side is or goes into reset.
+     - resets
+   * - R7
+     - An L2 error on line L is installed as valid, and a neighbouring
+       tile later hits L without the fill-error flag.
+     - medium
+     - An errored line is forwarded with its flag and left invalid. The
+       partition keeps a sticky tile error, and the dispatcher drops the
+       tile.
+     - l2_error
+   * - R8
+     - Quad h+1 finishes one cycle before quad h. When h leaves through
+       the bypass, h+1's word, written at the same edge as its read, comes
+       back stale.
+     - medium
+     - Results written in the last two cycles are forwarded from a bypass
+       register.
+     - rob
+   * - R9
+     - With the data macros in the hub strip, the cut between u_part1 and
+       u_part2 needs 110 to 155% of its routing capacity.
+     - high
+     - The data macros move to a cache column between u_part1 and u_part2.
+       The strip holds no macro and is about 60 um tall.
+     - first top placement and global route (runs/)
+   * - R10
+     - With the partition clock pin balanced as an ordinary sink, the
+       partition's registers are clocked 150 to 250 ps late, the result
+       path to the ROB fails, and about 3,500 endpoints need hold buffers.
+     - medium
+     - The top's tree takes each partition clock pin as a sink with the
+       partition's measured insertion delay, and the boundary budgets
+       include it.
+     - flat timing script at SS and FF, hold-buffer area script
+   * - S1
+     - A partition holds x = 96 to 159. A quad centred at x = 144 with a
+       12-probe footprint reaches x = 167. The held tile serves it and
+       clamps taps 166 and 167, while a freshly loaded tile would not, so
+       coverage depends on earlier traffic.
+     - high
+     - The tile origin is a function of the quad's centre and the map
+       alone (a 32-texel grid offset by 16), and a held tile serves only
+       quads with the same key.
+     - edges, and the scoreboard on every run
+   * - S2
+     - The valid bits live in the tag SRAMs, which a reset does not clear.
+       After a texture reset and a redrawn map at the same address the old
+       tag hits.
+     - high
+     - After every texture reset the cache writes valid = 0 into all 64
+       sets of the four tag macros before the first lookup, within the
+       drain time.
+     - resets
+   * - S3
+     - A fabric reset one edge after a write request clears address and
+       data while the texture side is still synchronising the request,
+       which then writes zero to offset 0.
+     - high
+     - The crossing's address, direction and write-data registers have no
+       reset and hold through the fabric reset. The minimum fabric reset
+       length covers the capture and the acknowledge.
+     - resets (a fabric reset in each cycle of a transfer)
+   * - S4
+     - A tile with a transient fill error keeps receiving quads every few
+       cycles, so its queue never empties, the tile is never reloaded and
+       every result stays marked.
+     - medium
+     - The entry stops matching at once when the error is seen, and is
+       freed when its quads have left, so later quads reload the tile.
+     - l2_error
+   * - S5
+     - Four resident tiles and bursts of 64 quads per tile. The old rule
+       let a copy of A replace B in an empty partition, and later quads
+       waited 512 cycles behind the load, giving about 0.5 quad-probes per
+       cycle.
+     - high
+     - A holder with queue space is preferred to one still loading. A
+       copy is loaded only after a quad has waited 64 cycles, and only over
+       a tile unused for 2048 cycles.
+     - review (bursts), PERF_COPIES
+   * - S6
+     - An axis ratio of 8 with a probe limit of 5 gives 5 probes, which
+       need three probe pairs per pixel pair, 6 cycles instead of 5.
+     - medium
+     - A probe limit above 1 is rounded down to an even number before it
+       is applied.
+     - review (limit 5 acts as 4)
+   * - C1
+     - Change after the first synthesis: the partition's units came to
+       about 104,000 cells against a plan of 68,000 instances, most of it
+       in footprint setup's multipliers. A 1-probe stream at one quad per
+       cycle per partition needs every product each cycle.
+     - medium
+     - Setup takes one quad every two cycles and shares each multiplier
+       between two products. Quads of two or more probes hold the stepper
+       at least two cycles, so the throughput goals on 4- and 16-probe
+       quads are unchanged. 1-probe quads run at half a quad per cycle per
+       partition, for which no goal is set.
+     - probe4 and workload (rate), latency (1-probe latency unchanged)

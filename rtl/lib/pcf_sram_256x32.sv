@@ -1,0 +1,60 @@
+// Depth bank SRAM with its MBIST collar
+module pcf_sram_256x32
+  import pcf_pkg::*;
+(
+  input  logic          clk,
+
+  input  logic          ce,
+  input  logic          we,
+  input  logic [7:0]    addr,
+  input  logic [31:0]   wdata,
+  output logic [31:0]   rdata,
+
+  input  mbist_cmd_t    mbist_cmd,
+  output logic          mbist_fail
+);
+
+  // Macro pins, taken over by the collar in MBIST mode
+  logic          macro_ce;
+  logic          macro_we;
+  logic [7:0]    macro_addr;
+  logic [31:0]   macro_wdata;
+  logic [31:0]   macro_rdata;
+
+  assign macro_ce = mbist_cmd.mode ? mbist_cmd.valid : ce;
+  assign macro_we = mbist_cmd.mode ? mbist_cmd.write : we;
+  assign macro_addr = mbist_cmd.mode ? mbist_cmd.addr : addr;
+  assign macro_wdata = mbist_cmd.mode ? {32{mbist_cmd.background}} : wdata;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Read register
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+  // Collar compare
+  // The test command reaches the macro pins through the mode mux alone, so the fail bit of a
+  // read presented in cycle t appears in cycle t+3. The command must come from a register.
+  // These flags have no reset of their own and clear within three cycles of the command.
+  logic compare_read;
+  logic compare_check;
+  logic background_read;
+  logic background_check;
+
+  always_ff @(posedge clk) begin
+    compare_read <= mbist_cmd.mode && mbist_cmd.valid && !mbist_cmd.write && mbist_cmd.compare;
+    compare_check <= compare_read;
+    background_read <= mbist_cmd.background;
+    background_check <= background_read;
+    mbist_fail <= compare_check && (rdata != {32{background_check}});
+  end
+
+endmodule

@@ -1,0 +1,79 @@
+// Performance counters
+module pcf_perf
+  import pcf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  result_sent,
+  input  logic [PARTS-1:0]      cov_taken,
+  input  logic [PARTS-1:0][4:0] cov_probes,
+  input  logic                  load_started,
+  input  logic                  miss_sent,
+  input  logic [PARTS-1:0]      replay,
+  input  logic                  copy_loaded,
+
+  output logic [5:0][31:0]      counters,
+  output logic [5:0]            carries
+);
+
+  // Events, registered first because some come straight from ready pins
+  logic                  result_q;
+  logic [PARTS-1:0][4:0] probes_q;
+  logic                  load_q;
+  logic                  miss_q;
+  logic [PARTS-1:0]      replay_q;
+  logic                  copy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_q <= 1'b0;
+      probes_q <= '0;
+      load_q <= 1'b0;
+      miss_q <= 1'b0;
+      replay_q <= '0;
+      copy_q <= 1'b0;
+    end else begin
+      result_q <= result_sent;
+      for (int p = 0; p < PARTS; p++) begin
+        probes_q[p] <= cov_taken[p] ? cov_probes[p] : 5'd0;
+      end
+      load_q <= load_started;
+      miss_q <= miss_sent;
+      replay_q <= replay;
+      copy_q <= copy_loaded;
+    end
+  end
+
+  // Increments
+  logic [5:0][6:0] increment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= 7'(result_q);
+      increment[1] <= 7'(probes_q[0]) + 7'(probes_q[1]) + 7'(probes_q[2]) + 7'(probes_q[3]);
+      increment[2] <= 7'(load_q);
+      increment[3] <= 7'(miss_q);
+      increment[4] <= 7'(replay_q[0]) + 7'(replay_q[1]) + 7'(replay_q[2]) + 7'(replay_q[3]);
+      increment[5] <= 7'(copy_q);
+    end
+  end
+
+  // Counters, split at bit 8
+  // The carry out of the low byte reaches the upper bits a cycle later. Until
+  // then it stands in carries, and a reader adds it at bit 8.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counters <= '0;
+      carries <= '0;
+    end else begin
+      for (int k = 0; k < 6; k++) begin
+        {carries[k], counters[k][7:0]} <= 9'(counters[k][7:0]) + 9'(increment[k]);
+        counters[k][31:8] <= counters[k][31:8] + 24'(carries[k]);
+      end
+    end
+  end
+
+endmodule

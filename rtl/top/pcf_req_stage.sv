@@ -1,0 +1,216 @@
+// Request stage: pin registers, tile key and a three-entry queue ahead of the dispatcher.
+// Each accepted quad gets its centre and tile origin in the cycle after the pin
+// register, and enters the queue with a match bit per partition that says whether
+// that partition's table entry has the quad's key. The bits follow the table:
+// when the dispatcher loads a new tile into a partition, every queued quad
+// compares its key with the loaded one, so the dispatcher never compares keys.
+// The queue is a ring, so a dispatch moves only the read pointer.
+module pcf_req_stage
+  import pcf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     port_rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     req_valid,
+  output logic                     req_ready,
+  input  logic [REQ_W-1:0]         req_quad,
+
+  input  logic                     open,
+  input  tile_t [PARTS-1:0]        table_tile,
+  input  logic                     load_valid,
+  input  logic [1:0]               load_part,
+  input  logic                     pop,
+
+  output logic                     head_valid,
+  output quad_t                    head_quad,
+  output tile_t                    head_tile,
+  output logic [PARTS-1:0]         head_match,
+  output logic                     empty
+);
+
+  localparam int DEPTH = 3;
+
+  // Pin registers
+  logic  pin_valid;
+  quad_t pin_quad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= req_valid & req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_quad <= quad_t'(req_quad);
+  end
+
+  // Quad centre
+  logic [25:0] sum_u;
+  logic [25:0] sum_v;
+  logic [11:0] cx;
+  logic [11:0] cy;
+
+  always_comb begin
+    sum_u = 26'(pin_quad.pix[0].u) + 26'(pin_quad.pix[1].u) + 26'(pin_quad.pix[2].u) + 26'(pin_quad.pix[3].u);
+    sum_v = 26'(pin_quad.pix[0].v) + 26'(pin_quad.pix[1].v) + 26'(pin_quad.pix[2].v) + 26'(pin_quad.pix[3].v);
+    cx = sum_u[25:14];
+    cy = sum_v[25:14];
+  end
+
+  // Tile origin, clamped into the padded map
+  // In units of 8 texels across and 4 down the origin is 4*(cx/32) - 2 and
+  // 8*(cy/32) - 4, and the upper clamp is the padded size minus the tile size.
+  logic [7:0] blocks_x;
+  logic [7:0] blocks_y;
+  logic [9:0] ox_raw;
+  logic [9:0] ox_max;
+  logic [10:0] oy_raw;
+  logic [10:0] oy_max;
+  tile_t new_tile;
+
+  always_comb begin
+    blocks_x = {1'b0, pin_quad.width_m1[11:5]} + 8'd1;
+    blocks_y = {1'b0, pin_quad.height_m1[11:5]} + 8'd1;
+    ox_raw = {1'b0, cx[11:5], 2'b00} - 10'd2;
+    oy_raw = {1'b0, cy[11:5], 3'b000} - 11'd4;
+    ox_max = {blocks_x, 2'b00} - ((blocks_x == 8'd1) ? 10'd4 : 10'd8);
+    oy_max = {blocks_y, 3'b000} - ((blocks_y == 8'd1) ? 11'd8 : 11'd16);
+    new_tile.base = pin_quad.base;
+    new_tile.height_m1 = pin_quad.height_m1;
+    new_tile.width_m1 = pin_quad.width_m1;
+    if (cx[11:5] == 7'd0) begin
+      new_tile.ox8 = 9'd0;
+    end else if (ox_raw > ox_max) begin
+      new_tile.ox8 = ox_max[8:0];
+    end else begin
+      new_tile.ox8 = ox_raw[8:0];
+    end
+    if (cy[11:5] == 7'd0) begin
+      new_tile.oy4 = 10'd0;
+    end else if (oy_raw > oy_max) begin
+      new_tile.oy4 = oy_max[9:0];
+    end else begin
+      new_tile.oy4 = oy_raw[9:0];
+    end
+  end
+
+  // Queue
+  quad_t [DEPTH-1:0]             entry_quad;
+  tile_t [DEPTH-1:0]             entry_tile;
+  logic [DEPTH-1:0][PARTS-1:0]   entry_match;
+  logic [1:0]                    write_ptr;
+  logic [1:0]                    read_ptr;
+  logic [1:0]                    tile_ptr;
+  logic [1:0]                    count;
+  logic [1:0]                    count_next;
+  logic                          ready_q;
+
+  assign head_quad = entry_quad[read_ptr];
+  assign head_tile = entry_tile[tile_ptr];
+  assign head_match = entry_match[tile_ptr];
+  assign head_valid = (count != 2'd0);
+
+  // Match bits after this cycle's table load
+  logic [DEPTH-1:0][PARTS-1:0]   kept_match;
+  logic [PARTS-1:0]              new_match;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (load_valid && load_part == 2'(p)) begin
+          kept_match[e][p] = (entry_tile[e] == head_tile);
+        end else begin
+          kept_match[e][p] = entry_match[e][p];
+        end
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (load_valid && load_part == 2'(p)) begin
+        new_match[p] = (new_tile == head_tile);
+      end else begin
+        new_match[p] = (new_tile == table_tile[p]);
+      end
+    end
+    count_next = count - 2'(pop) + 2'(pin_valid);
+  end
+
+  // Entry payloads, one clock gate each
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    pcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_valid && write_ptr == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    quad_t quad_q;
+    tile_t tile_q;
+
+    always_ff @(posedge entry_clk) begin
+      quad_q <= pin_quad;
+      tile_q <= new_tile;
+    end
+
+    assign entry_quad[e] = quad_q;
+    assign entry_tile[e] = tile_q;
+
+    always_ff @(posedge clk) begin
+      if (pin_valid && write_ptr == 2'(e)) begin
+        entry_match[e] <= new_match;
+      end else begin
+        entry_match[e] <= kept_match[e];
+      end
+    end
+  end
+
+  // tile_ptr is a copy of read_ptr for the tile and match reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
+      tile_ptr <= 2'd0;
+      count <= 2'd0;
+    end else begin
+      if (pin_valid) begin
+        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        tile_ptr <= (tile_ptr == 2'(DEPTH - 1)) ? 2'd0 : tile_ptr + 2'd1;
+      end
+      count <= count_next;
+    end
+  end
+
+  // Ready, registered
+  // A quad may already sit in the pin register and another may be accepted
+  // at the next edge, so ready stays high only while the queue keeps room
+  // for both. The port is gated with the port copy of the synchronised
+  // reset, which asserts asynchronously, so no quad is taken in the cycle a
+  // reset begins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= open && (3'(count_next) + 3'(ready_q) <= 3'd2);
+    end
+  end
+
+  assign req_ready = ready_q && port_rst_n;
+  assign empty = !pin_valid && (count == 2'd0);
+
+  // Queue never overflows
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pin_valid && count - 2'(pop) == 2'(DEPTH)));
+      assert (!(pop && count == 2'd0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Reset synchronizers of the three clocks and the texture reset to the partitions
+module pcf_reset
+  import pcf_pkg::*;
+(
+  input  logic             tex_clk,
+  input  logic             tex_rst_n,
+  input  logic             fab_clk,
+  input  logic             fab_rst_n,
+  input  logic             tck,
+  input  logic             trst_n,
+
+  output logic             tex_rst_sync_n,
+  output logic             fab_rst_sync_n,
+  output logic             tck_rst_sync_n,
+  output logic [PARTS-1:0] part_rst_n,
+  output logic             tex_port_rst_n,
+  output logic             fab_port_rst_n
+);
+
+  pcf_reset_sync u_tex (
+    .clk       (tex_clk),
+    .rst_in_n  (tex_rst_n),
+    .rst_out_n (tex_rst_sync_n)
+  );
+
+  pcf_reset_sync u_fab (
+    .clk       (fab_clk),
+    .rst_in_n  (fab_rst_n),
+    .rst_out_n (fab_rst_sync_n)
+  );
+
+  pcf_reset_sync u_tck (
+    .clk       (tck),
+    .rst_in_n  (trst_n),
+    .rst_out_n (tck_rst_sync_n)
+  );
+
+  // Two more stages per partition, placed beside it. They clear together with
+  // the first synchronizer, so the partitions enter reset at once and leave it
+  // two cycles after the top.
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    pcf_reset_sync u_pipe (
+      .clk       (tex_clk),
+      .rst_in_n  (tex_rst_sync_n),
+      .rst_out_n (part_rst_n[p])
+    );
+  end
+
+  // Port gates
+  // Ready and valid pins are gated with these low-fanout copies, which assert
+  // with the synchronizers above and release two cycles after them, when the
+  // logic behind each port is already out of reset.
+  pcf_reset_sync u_tex_port (
+    .clk       (tex_clk),
+    .rst_in_n  (tex_rst_sync_n),
+    .rst_out_n (tex_port_rst_n)
+  );
+
+  pcf_reset_sync u_fab_port (
+    .clk       (fab_clk),
+    .rst_in_n  (fab_rst_sync_n),
+    .rst_out_n (fab_port_rst_n)
+  );
+
+endmodule
