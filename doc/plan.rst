@@ -412,10 +412,10 @@ units, each registered at its output:
      - 1
    * - Bias add and compare
      - ``pcf_compare``
-     - 3
+     - 4
    * - Weight and accumulate
      - ``pcf_reduce``
-     - 2
+     - 3
    * - Normalize
      - ``pcf_reduce``
      - 2
@@ -423,8 +423,10 @@ units, each registered at its output:
      - ``pcf_part``
      - 1
 
-So ``cov_valid`` rises at most 26 cycles after the edge that accepts the
-command on ``cmd_``; 26 is also the measured figure.
+So ``cov_valid`` rises at most 28 cycles after the edge that accepts the
+command on ``cmd_``. The compare array and the reduction each have one
+stage more than the first plan, because the product sums and the
+per-pixel accumulation did not close at 694 ps in three and two stages.
 
 MBIST in the partition: a wrapper applies a command at its ``mbist_cmd``
 input straight to the macro (through the mode multiplexer only), registers
@@ -616,7 +618,12 @@ four partitions sustain four quad-probes per cycle on quads of four or
 more probes with the tiles resident. The request port takes one quad per
 cycle, so 4-probe quads are the limiting case. A one-probe quad returns
 at most 36 cycles after the edge that accepts its request, plus one cycle
-per further probe, without contention. The budget is 34 cycles: 3 for the
-request stage and dispatch, 1 for the top's command register, 26 in the
+per further probe, without contention. The budget is 36 cycles: 3 for the
+request stage and dispatch, 1 for the top's command register, 28 in the
 partition, 2 from the partition's result to the ROB and 2 for the ROB
-bypass and the result register.
+bypass and the result register. It uses the two spare cycles of the first
+plan, so no further stage can be added on this path.
+
+.. include:: budgets.rst
+
+.. include:: protocol_models.rst

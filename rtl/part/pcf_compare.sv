@@ -1,6 +1,7 @@
 // Compare array: forms the reference depth once per lane from the slope products, adds the
-// per-tap slope step and compares with the stored depth in three stages. The products are
-// split at bit 13 of the offsets so that no stage holds more than one 40x13 product tree.
+// per-tap slope step to the stored depth and compares, in four stages. The offsets are cut
+// into CHUNK-bit pieces so that each first-stage product is a short tree, the pieces of du
+// and dv are paired in the second stage and the reference is summed in the third.
 module pcf_compare
   import pcf_pkg::*;
   import pcf_probe_pkg::*;
@@ -33,29 +34,32 @@ module pcf_compare
     logic       live;
   } owner_t;
 
-  logic [3:1] valid;
+  localparam int CHUNK = 7;
+  localparam int PIECES = (25 + CHUNK - 1) / CHUNK;
+  localparam int OFFSET_W = PIECES * CHUNK;
+  localparam int PRODUCT_W = 40 + CHUNK + 1;
+  localparam int PAIR_W = PRODUCT_W + 3;
+
+  logic [4:1] valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:1], rd_valid};
+      valid <= {valid[3:1], rd_valid};
     end
   end
 
-  // Stage 1: partial slope products, with the receiver depth added into the low du
-  // product; bilinear corner weight
-  control_t                        control1;
-  logic [2:0]                      func1;
-  logic signed [39:0]              dzdu1, dzdv1;
-  logic signed [40:0]              dzduv1;
-  logic [LANES-1:0][54:0]          du_low1;
-  logic [LANES-1:0][52:0]          dv_low1;
-  logic [LANES-1:0][51:0]          du_high1, dv_high1;
-  logic [LANES-1:0][15:0]          corner1;
-  logic [LANES-1:0][7:0]           fu1, fv1;
-  owner_t [LANES-1:0]              owner1;
-  logic [LANES-1:0][3:0][31:0]     texel1;
+  // Stage 1: slope products per offset piece
+  control_t                                           control1;
+  logic [2:0]                                         func1;
+  logic signed [39:0]                                 dzdu1, dzdv1;
+  logic signed [40:0]                                 dzduv1;
+  logic [LANES-1:0][PIECES-1:0][PRODUCT_W-1:0]        du_part1, dv_part1;
+  logic [LANES-1:0][34:0]                             zref1;
+  logic [LANES-1:0][7:0]                              fu1, fv1;
+  owner_t [LANES-1:0]                                 owner1;
+  logic [LANES-1:0][3:0][31:0]                        texel1;
 
   always_ff @(posedge clk) begin
     control1 <= '{rd_meta.slot, rd_meta.probes, rd_meta.first, rd_meta.last, rd_meta.clip,
@@ -66,27 +70,33 @@ module pcf_compare
     dzduv1 <= 41'(rd_meta.dzdu) + 41'(rd_meta.dzdv);
     texel1 <= rd_texel;
     for (int l = 0; l < LANES; l++) begin
-      du_low1[l] <= 55'(rd_meta.dzdu * $signed({1'b0, rd_meta.lane[l].du[12:0]}))
-                  + (55'(rd_meta.lane[l].zref) <<< 12);
-      dv_low1[l] <= rd_meta.dzdv * $signed({1'b0, rd_meta.lane[l].dv[12:0]});
-      du_high1[l] <= rd_meta.dzdu * $signed(rd_meta.lane[l].du[24:13]);
-      dv_high1[l] <= rd_meta.dzdv * $signed(rd_meta.lane[l].dv[24:13]);
-      corner1[l] <= rd_meta.lane[l].fu * rd_meta.lane[l].fv;
+      logic signed [OFFSET_W-1:0] du, dv;
+      du = OFFSET_W'($signed(rd_meta.lane[l].du));
+      dv = OFFSET_W'($signed(rd_meta.lane[l].dv));
+      for (int k = 0; k < PIECES - 1; k++) begin
+        du_part1[l][k] <= rd_meta.dzdu * $signed({1'b0, du[k*CHUNK +: CHUNK]});
+        dv_part1[l][k] <= rd_meta.dzdv * $signed({1'b0, dv[k*CHUNK +: CHUNK]});
+      end
+      du_part1[l][PIECES-1] <= rd_meta.dzdu * $signed(du[OFFSET_W-1 -: CHUNK]);
+      dv_part1[l][PIECES-1] <= rd_meta.dzdv * $signed(dv[OFFSET_W-1 -: CHUNK]);
+      zref1[l] <= rd_meta.lane[l].zref;
       fu1[l] <= rd_meta.lane[l].fu;
       fv1[l] <= rd_meta.lane[l].fv;
       owner1[l] <= '{rd_meta.lane[l].pixel, rd_meta.lane[l].live && rd_live[l]};
     end
   end
 
-  // Stage 2: reference depth, stored depth, weights
-  control_t                        control2;
-  logic [2:0]                      func2;
-  logic signed [39:0]              dzdu2, dzdv2;
-  logic signed [40:0]              dzduv2;
-  logic [LANES-1:0][53:0]          ref2;
-  logic [LANES-1:0][3:0][32:0]     depth2;
-  logic [LANES-1:0][3:0][16:0]     weight2;
-  owner_t [LANES-1:0]              owner2;
+  // Stage 2: du and dv pieces paired, receiver depth in the lowest pair; stored depth;
+  // bilinear corner weight
+  control_t                                           control2;
+  logic [2:0]                                         func2;
+  logic signed [39:0]                                 dzdu2, dzdv2;
+  logic signed [40:0]                                 dzduv2;
+  logic [LANES-1:0][PIECES-1:0][PAIR_W-1:0]           pair2;
+  logic [LANES-1:0][3:0][32:0]                        depth2;
+  logic [LANES-1:0][15:0]                             corner2;
+  logic [LANES-1:0][7:0]                              fu2, fv2;
+  owner_t [LANES-1:0]                                 owner2;
 
   always_ff @(posedge clk) begin
     control2 <= control1;
@@ -96,21 +106,51 @@ module pcf_compare
     dzduv2 <= dzduv1;
     owner2 <= owner1;
     for (int l = 0; l < LANES; l++) begin
-      logic signed [65:0] sum;
-      sum = (66'($signed(du_high1[l])) <<< 13) + 66'($signed(du_low1[l]))
-          + (66'($signed(dv_high1[l])) <<< 13) + 66'($signed(dv_low1[l]));
-      ref2[l] <= sum[65:12];
+      pair2[l][0] <= PAIR_W'($signed(du_part1[l][0])) + PAIR_W'($signed(dv_part1[l][0]))
+                   + (PAIR_W'($signed(zref1[l])) <<< 12);
+      for (int k = 1; k < PIECES; k++) begin
+        pair2[l][k] <= PAIR_W'($signed(du_part1[l][k])) + PAIR_W'($signed(dv_part1[l][k]));
+      end
       for (int t = 0; t < 4; t++) begin
         depth2[l][t] <= fixz(texel1[l][t]);
       end
-      weight2[l][3] <= {1'b0, corner1[l]};
-      weight2[l][1] <= {1'b0, fu1[l], 8'd0} - {1'b0, corner1[l]};
-      weight2[l][2] <= {1'b0, fv1[l], 8'd0} - {1'b0, corner1[l]};
-      weight2[l][0] <= 17'h10000 - {1'b0, fu1[l], 8'd0} - {1'b0, fv1[l], 8'd0} + {1'b0, corner1[l]};
+      corner2[l] <= fu1[l] * fv1[l];
+      fu2[l] <= fu1[l];
+      fv2[l] <= fv1[l];
     end
   end
 
-  // Stage 3: per-tap step and compare
+  // Stage 3: reference depth; stored depth less the tap step; weights
+  control_t                        control3;
+  logic [2:0]                      func3;
+  logic [LANES-1:0][53:0]          ref3;
+  logic [LANES-1:0][3:0][42:0]     limit3;
+  logic [LANES-1:0][3:0][16:0]     weight3;
+  owner_t [LANES-1:0]              owner3;
+
+  always_ff @(posedge clk) begin
+    control3 <= control2;
+    func3 <= func2;
+    owner3 <= owner2;
+    for (int l = 0; l < LANES; l++) begin
+      logic signed [65:0] sum;
+      sum = '0;
+      for (int k = 0; k < PIECES; k++) begin
+        sum = sum + (66'($signed(pair2[l][k])) <<< (k * CHUNK));
+      end
+      ref3[l] <= sum[65:12];
+      limit3[l][0] <= 43'({1'b0, depth2[l][0]});
+      limit3[l][1] <= 43'({1'b0, depth2[l][1]}) - 43'(dzdu2);
+      limit3[l][2] <= 43'({1'b0, depth2[l][2]}) - 43'(dzdv2);
+      limit3[l][3] <= 43'({1'b0, depth2[l][3]}) - 43'(dzduv2);
+      weight3[l][3] <= {1'b0, corner2[l]};
+      weight3[l][1] <= {1'b0, fu2[l], 8'd0} - {1'b0, corner2[l]};
+      weight3[l][2] <= {1'b0, fv2[l], 8'd0} - {1'b0, corner2[l]};
+      weight3[l][0] <= 17'h10000 - {1'b0, fu2[l], 8'd0} - {1'b0, fv2[l], 8'd0} + {1'b0, corner2[l]};
+    end
+  end
+
+  // Stage 4: compare, the difference being the reference less the limit
   function automatic logic passes(logic [2:0] func, logic signed [55:0] diff);
     logic below, equal;
     below = diff < 0;
@@ -128,29 +168,23 @@ module pcf_compare
   endfunction
 
   always_ff @(posedge clk) begin
-    pass_group.slot <= control2.slot;
-    pass_group.probes <= control2.probes;
-    pass_group.first <= control2.first;
-    pass_group.last <= control2.last;
-    pass_group.clip <= control2.clip;
-    pass_group.fill_error <= control2.fill_error;
-    pass_group.degenerate <= control2.degenerate;
+    pass_group.slot <= control3.slot;
+    pass_group.probes <= control3.probes;
+    pass_group.first <= control3.first;
+    pass_group.last <= control3.last;
+    pass_group.clip <= control3.clip;
+    pass_group.fill_error <= control3.fill_error;
+    pass_group.degenerate <= control3.degenerate;
     for (int l = 0; l < LANES; l++) begin
-      logic signed [55:0] base;
-      base = 56'($signed(ref2[l])) - 56'($signed({1'b0, depth2[l][0]}));
-      pass_group.lane[l].pass[0] <= passes(func2, base);
-      pass_group.lane[l].pass[1] <= passes(func2, 56'($signed(ref2[l])) + 56'(dzdu2)
-                                    - 56'($signed({1'b0, depth2[l][1]})));
-      pass_group.lane[l].pass[2] <= passes(func2, 56'($signed(ref2[l])) + 56'(dzdv2)
-                                    - 56'($signed({1'b0, depth2[l][2]})));
-      pass_group.lane[l].pass[3] <= passes(func2, 56'($signed(ref2[l])) + 56'(dzduv2)
-                                    - 56'($signed({1'b0, depth2[l][3]})));
-      pass_group.lane[l].weight <= weight2[l];
-      pass_group.lane[l].pixel <= owner2[l].pixel;
-      pass_group.lane[l].live <= owner2[l].live;
+      for (int t = 0; t < 4; t++) begin
+        pass_group.lane[l].pass[t] <= passes(func3, 56'($signed(ref3[l])) - 56'($signed(limit3[l][t])));
+      end
+      pass_group.lane[l].weight <= weight3[l];
+      pass_group.lane[l].pixel <= owner3[l].pixel;
+      pass_group.lane[l].live <= owner3[l].live;
     end
   end
 
-  assign pass_valid = valid[3];
+  assign pass_valid = valid[4];
 
 endmodule

@@ -1,6 +1,7 @@
-// Reduction: sums the weights of the passing taps per lane, accumulates them per pixel over
-// the quad's probes, and normalizes the sum to 16-bit coverage with the factor K[N]. The
-// normalizing product is split into four 21x6 products, summed in the last stage.
+// Reduction: sums the weights of the passing taps per lane, then per pixel over the lanes
+// of the group, accumulates the pixel sums over the quad's probes and normalizes to 16-bit
+// coverage with the factor K[N]. The normalizing product is split into four 21x6 products,
+// summed in the last stage.
 module pcf_reduce
   import pcf_pkg::*;
   import pcf_probe_pkg::*;
@@ -29,34 +30,35 @@ module pcf_reduce
   } control_t;
 
   // Stage clocks
-  logic valid1, done2, done3;
+  logic valid2, done3, done4;
   logic total_clk, product_clk, result_clk;
 
   pcf_clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (valid1),
+    .enable      (valid2),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 
   pcf_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (done2),
+    .enable      (done3),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   pcf_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (done3),
+    .enable      (done4),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
-  // Stage 1: weight of the passing taps
+  // Stage 1: weight of the passing taps, pixel select per lane
+  logic                         valid1;
   control_t                     control1;
   logic [LANES-1:0][16:0]       weight1;
-  logic [LANES-1:0][1:0]        pixel1;
+  logic [3:0][LANES-1:0]        select1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,47 +79,47 @@ module pcf_reduce
           sum = sum + pass_group.lane[l].weight[t];
         end
       end
-      weight1[l] <= pass_group.lane[l].live ? sum : 17'd0;
-      pixel1[l] <= pass_group.lane[l].pixel;
+      weight1[l] <= sum;
+      for (int p = 0; p < 4; p++) begin
+        select1[p][l] <= pass_group.lane[l].live && pass_group.lane[l].pixel == 2'(p);
+      end
     end
   end
 
-  // Stage 2: per-pixel accumulation over the probes
-  logic [3:0][20:0] total2;
-  logic [23:0]      factor2;
-  logic [5:0]       slot2;
-  logic [2:0]       status2;
+  // Stage 2: per-pixel sum over the lanes
+  control_t         control2;
+  logic [3:0][18:0] pixel2;
+
+  // Each pixel's accumulator clear is a register of its own, one per half of the total, to
+  // keep the fanout of the first-probe flag low.
+  logic [3:0][1:0]  keep2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done2 <= 1'b0;
+      valid2 <= 1'b0;
     end else begin
-      done2 <= valid1 && control1.last;
+      valid2 <= valid1;
     end
   end
 
-  always_ff @(posedge total_clk) begin
+  always_ff @(posedge clk) begin
+    control2 <= control1;
     for (int p = 0; p < 4; p++) begin
-      logic [20:0] sum;
-      sum = control1.first ? 21'd0 : total2[p];
+      logic [18:0] sum;
+      sum = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (pixel1[l] == 2'(p)) begin
-          sum = sum + 21'(weight1[l]);
+        if (select1[p][l]) begin
+          sum = sum + 19'(weight1[l]);
         end
       end
-      total2[p] <= sum;
+      pixel2[p] <= sum;
+      keep2[p] <= {2{!control1.first}};
     end
-    factor2 <= NORM[control1.probes];
-    slot2 <= control1.slot;
-    status2[ST_CLIP] <= control1.clip || (!control1.first && status2[ST_CLIP]);
-    status2[ST_FILL_ERROR] <= control1.fill_error;
-    status2[ST_DEGENERATE] <= control1.degenerate;
   end
 
-  // Stage 3: normalizing partial products, six bits of the factor each; the rounding half
-  // rides in the top one
-  logic [3:0][26:0] part0_3, part1_3, part2_3;
-  logic [3:0][27:0] part3_3;
+  // Stage 3: accumulation over the probes
+  logic [3:0][20:0] total3;
+  logic [23:0]      factor3;
   logic [5:0]       slot3;
   logic [2:0]       status3;
 
@@ -125,27 +127,55 @@ module pcf_reduce
     if (!rst_n) begin
       done3 <= 1'b0;
     end else begin
-      done3 <= done2;
+      done3 <= valid2 && control2.last;
+    end
+  end
+
+  always_ff @(posedge total_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic [20:0] base;
+      base = {total3[p][20:11] & {10{keep2[p][1]}}, total3[p][10:0] & {11{keep2[p][0]}}};
+      total3[p] <= base + 21'(pixel2[p]);
+    end
+    factor3 <= NORM[control2.probes];
+    slot3 <= control2.slot;
+    status3[ST_CLIP] <= control2.clip || (!control2.first && status3[ST_CLIP]);
+    status3[ST_FILL_ERROR] <= control2.fill_error;
+    status3[ST_DEGENERATE] <= control2.degenerate;
+  end
+
+  // Stage 4: normalizing partial products, six bits of the factor each; the rounding half
+  // rides in the top one
+  logic [3:0][26:0] part0_4, part1_4, part2_4;
+  logic [3:0][27:0] part3_4;
+  logic [5:0]       slot4;
+  logic [2:0]       status4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done4 <= 1'b0;
+    end else begin
+      done4 <= done3;
     end
   end
 
   always_ff @(posedge product_clk) begin
     for (int p = 0; p < 4; p++) begin
-      part0_3[p] <= total2[p] * factor2[5:0];
-      part1_3[p] <= total2[p] * factor2[11:6];
-      part2_3[p] <= total2[p] * factor2[17:12];
-      part3_3[p] <= 28'(total2[p] * factor2[23:18]) + 28'd32;
+      part0_4[p] <= total3[p] * factor3[5:0];
+      part1_4[p] <= total3[p] * factor3[11:6];
+      part2_4[p] <= total3[p] * factor3[17:12];
+      part3_4[p] <= 28'(total3[p] * factor3[23:18]) + 28'd32;
     end
-    slot3 <= slot2;
-    status3 <= status2;
+    slot4 <= slot3;
+    status4 <= status3;
   end
 
-  // Stage 4: sum, rounding and saturation
+  // Stage 5: sum, rounding and saturation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= done3;
+      res_valid <= done4;
     end
   end
 
@@ -153,13 +183,13 @@ module pcf_reduce
     for (int p = 0; p < 4; p++) begin
       logic [45:0] product;
       logic [21:0] rounded;
-      product = ({18'd0, part3_3[p]} << 18) + ({19'd0, part2_3[p]} << 12) + ({19'd0, part1_3[p]} << 6)
-              + {19'd0, part0_3[p]};
+      product = ({18'd0, part3_4[p]} << 18) + ({19'd0, part2_4[p]} << 12) + ({19'd0, part1_4[p]} << 6)
+              + {19'd0, part0_4[p]};
       rounded = product[45:24];
       res_cov[16*p +: 16] <= (rounded > 22'd65535) ? 16'hFFFF : rounded[15:0];
     end
-    res_slot <= slot3;
-    res_status <= status3;
+    res_slot <= slot4;
+    res_status <= status4;
   end
 
 endmodule
