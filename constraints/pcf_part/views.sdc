@@ -1,0 +1,18 @@
+# pcf_part functional mode for writing timing views
+set tex_period 694.4
+
+# tex_clk
+create_clock -name tex_clk -period $tex_period [get_ports tex_clk]
+set_clock_uncertainty -setup [expr {0.03 * $tex_period}] [get_clocks tex_clk]
+set_clock_uncertainty -hold 8 [get_clocks tex_clk]
+
+# Mode
+# Scan shift is off in functional mode, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# mbist_cmd[12] is the MBIST mode bit of mbist_cmd_t; at 0 the depth banks belong to the datapath.
+set_case_analysis 0 [get_ports {mbist_cmd[12]}]
+
+# No driving cell on the ports here. A view would otherwise count the driver's delay into every arc, which
+# the top's own wiring already holds.
+set port_driver ""
+source [file join [file dirname [info script]] boundary.sdc]

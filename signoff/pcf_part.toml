@@ -1,0 +1,45 @@
+include = "signoff/pcf_part.limits.toml"
+design = "designs/pcf_part.json"
+
+[files]
+synth = "build/pcf_part/synth.v"
+def = "build/pcf_part/6_final.def"
+gds = "build/pcf_part/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pcf_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcf_part/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/pcf_part/mbist.sdc"]
+
+# Port budgets: the top takes 60% of each boundary path (specification, Partition port budgets)
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Macros
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/lib/model/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch ahead of its scan output"
