@@ -1,0 +1,21 @@
+# Commands of the tools in use. The Makefile and the flow name only these
+# variables, so a change of tools stays in this folder.
+
+SYNTH_VERSION := gatesyn 0.19.0
+LAYOUT_VERSION := laypnr 0.25.0
+SIM_VERSION := poppy 2026-12-14
+EQUIV_VERSION := eqcheck 0.14.0
+
+# Synthesis of level $(1) into build/$(1)/synth.v
+synthesize = LEVEL=$(1) LEVEL_DIR=build/$(1) THREADS=$(THREADS) \
+  FILE_LIST=$(FILE_LIST) SDC=$(call sdc,$(1)) BOX_LIB=$(PART_VIEWS)/pcf_part_ss.lib \
+  TMPDIR=/tmp gatesyn tools/synth.tcl > build/$(1)/logs/synth.log 2>&1
+
+# One layout step: flow/$(1)/$(2).tcl, with further environment in $(3)
+layout = THREADS=$(THREADS) SDC=$(call sdc,$(1)) FLOW_HOOKS=tools/hooks \
+  PART_VIEWS=$(PART_VIEWS) $(3) \
+  laypnr -threads $(THREADS) -no_splash -exit flow/$(1)/$(2).tcl > build/$(1)/logs/$(2)$(4).log 2>&1
+
+# Files the layout tool reads besides the flow's own
+LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
+SYNTH_TOOL_INPUTS := tools/synth.tcl
