@@ -1,0 +1,25 @@
+# Sizes of the block plan that both levels' floorplans follow
+
+# Partitions stand 10 um apart and from the top's west, north and east edges
+set plan_spacing 10.0
+
+# The hub strip needs about 55 um for the bus cut; the plan gives it 60
+set plan_strip 60.0
+set plan_least_strip 55.0
+set plan_aspect 1.7
+
+# Cache column: two facing pairs of fakeram_256x128 (16.72 um wide) side by
+# side, 6 um pin channels, 2 um between the pairs and at the sides
+set plan_data_width 16.72
+set plan_data_height 84.0
+set plan_pin_channel 6.0
+set plan_column_width [expr {ceil((2 * (2 * $plan_data_width + $plan_pin_channel) + 3 * 2.0) / 0.576) * 0.576}]
+
+# Top die for partitions of the given size
+proc top_die {part_width part_height} {
+  global plan_spacing plan_column_width plan_aspect
+  set width [snap [expr {4 * $part_width + $plan_column_width + 6 * $plan_spacing}] 0.576 up]
+  set height [snap [expr {$width / $plan_aspect}] 0.576 up]
+  set strip [expr {$height - $part_height - 2 * $plan_spacing}]
+  return [list $width $height $strip]
+}

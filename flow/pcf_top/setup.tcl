@@ -1,0 +1,30 @@
+# Top-level settings, read by every stage
+
+source flow/lib/platform.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+set level pcf_top
+set level_dir build/pcf_top
+file mkdir $level_dir/reports
+set_thread_count $::env(THREADS)
+
+# The partition's views: LEF, and Liberty at each corner once they exist
+set part_views $::env(PART_VIEWS)
+read_corner_views $top_macros [list pcf_part $part_views/pcf_part]
+
+# Routing: signals on M2 to M7, the grid on M1, M2 and M5 to M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Place and route settings by stage
+set place_density 0.62
+set cts_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 30
+set hold_margin 10
+
+# Scan: 56 chains, the first 52 through the partitions, 13 each
+set scan_chains 56
+set part_chains 13
+set scan_exclude {*_sync.meta* *_sync.q*}
