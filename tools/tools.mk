@@ -19,3 +19,12 @@ layout = THREADS=$(THREADS) SDC=$(call sdc,$(1)) FLOW_HOOKS=tools/hooks \
 # Files the layout tool reads besides the flow's own
 LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
+
+# Every command the project runs, for the CI's first step
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad verilator klayout make python3
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done; echo "all tools found"
