@@ -56,7 +56,7 @@
       "tb/pcf_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_part[0].u_part",
+    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload"
     ]

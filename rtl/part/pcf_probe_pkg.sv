@@ -93,29 +93,29 @@ package pcf_probe_pkg;
 
   localparam logic [255:0][9:0] RECIP = recip_table();
 
-  // Half-step factor H[N] = floor(2^16 / (2N) + 1/2), indexed by N
-  function automatic logic [16:0][15:0] half_step_table();
-    logic [16:0][15:0] table_value;
-    table_value[0] = '0;
+  // Half-step factor H[N] = floor(2^16 / (2N) + 1/2), indexed by N; entries past 16 are never used
+  function automatic logic [31:0][15:0] half_step_table();
+    logic [31:0][15:0] table_value;
+    table_value = '0;
     for (int n = 1; n <= 16; n++) begin
       table_value[n] = 16'((65536 + n) / (2 * n));
     end
     return table_value;
   endfunction
 
-  localparam logic [16:0][15:0] HALF_STEP = half_step_table();
+  localparam logic [31:0][15:0] HALF_STEP = half_step_table();
 
-  // Normalization factor K[N] = floor(2^24 * 65535 / (65536 N) + 1/2), indexed by N
-  function automatic logic [16:0][23:0] norm_table();
-    logic [16:0][23:0] table_value;
-    table_value[0] = '0;
+  // Normalization factor K[N] = floor(2^24 * 65535 / (65536 N) + 1/2), indexed by N; entries past 16 are never used
+  function automatic logic [31:0][23:0] norm_table();
+    logic [31:0][23:0] table_value;
+    table_value = '0;
     for (int n = 1; n <= 16; n++) begin
       table_value[n] = 24'((33553920 + n) / (2 * n));
     end
     return table_value;
   endfunction
 
-  localparam logic [16:0][23:0] NORM = norm_table();
+  localparam logic [31:0][23:0] NORM = norm_table();
 
   // D32F to U1.32
   function automatic logic [32:0] fixz(logic [31:0] f);

@@ -60,6 +60,7 @@ module pcf_cache
   logic [5:0] clear_index;
   logic       clear_last;
   logic [3:0] tag_clear;
+  logic       plru_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,8 +72,9 @@ module pcf_cache
 
   assign draining = (drain_count != 10'd0);
 
-  // clear_last marks the cycle that writes set 63, and tag_clear holds one copy
-  // of clear_active per tag macro to keep the select nets small.
+  // clear_last marks the cycle that writes set 63. tag_clear holds one copy of
+  // clear_active per tag macro, and plru_clear one for the tree bits, to keep
+  // each net small.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
@@ -80,6 +82,7 @@ module pcf_cache
       clear_index <= 6'd0;
       clear_last <= 1'b0;
       tag_clear <= '1;
+      plru_clear <= 1'b1;
     end else if (clear_active) begin
       clear_index <= clear_index + 6'd1;
       clear_last <= (clear_index == 6'd62);
@@ -87,11 +90,13 @@ module pcf_cache
         clear_active <= 1'b0;
         clear_after_reset <= 1'b0;
         tag_clear <= '0;
+        plru_clear <= 1'b0;
       end
     end else if (clear_start) begin
       clear_active <= 1'b1;
       clear_index <= 6'd0;
       tag_clear <= '1;
+      plru_clear <= 1'b1;
     end
   end
 
@@ -161,7 +166,10 @@ module pcf_cache
   tile_t      tile;
   logic [1:0] tile_part;
   logic       preparing;
+  logic       summing;
   logic       starting;
+  logic [11:0] product_high;
+  logic [10:0] product_low;
   logic [7:0] blocks_x;
   logic [7:0] blocks_y;
   logic [7:0] row_step;
@@ -189,10 +197,12 @@ module pcf_cache
     if (!rst_n) begin
       tile_active <= 1'b0;
       preparing <= 1'b0;
+      summing <= 1'b0;
       starting <= 1'b0;
     end else begin
       preparing <= offer;
-      starting <= preparing;
+      summing <= preparing;
+      starting <= summing;
       if (offer) begin
         tile_active <= 1'b1;
       end else if (last_sent) begin
@@ -202,8 +212,9 @@ module pcf_cache
   end
 
   // Tile size and first block row
-  // The product is registered a cycle before the walker starts, because the
-  // multiply and the base add do not fit in one period.
+  // The row offset takes two cycles before the walker starts, as two partial
+  // products and then their sum, because the multiply and the base add do not
+  // fit in one period.
   always_comb begin
     blocks_x = {1'b0, tile.width_m1[11:5]} + 8'd1;
     blocks_y = {1'b0, tile.height_m1[11:5]} + 8'd1;
@@ -211,12 +222,16 @@ module pcf_cache
 
   always_ff @(posedge clk) begin
     if (preparing) begin
-      row_offset <= 15'(tile.oy4[9:3] * blocks_x);
+      product_high <= 12'(tile.oy4[9:6] * blocks_x);
+      product_low <= 11'(tile.oy4[5:3] * blocks_x);
       row_step <= blocks_x;
       lx_last <= (blocks_x == 8'd1) ? 3'd3 : 3'd7;
       ly_last <= (blocks_y == 8'd1) ? 4'd7 : 4'd15;
       sector_last <= 9'h1ff >> (2'(blocks_x == 8'd1) + 2'(blocks_y == 8'd1));
       origin_x <= {tile.ox8, 3'b000};
+    end
+    if (summing) begin
+      row_offset <= {product_high, 3'b000} + 15'(product_low);
     end
   end
 
@@ -259,6 +274,7 @@ module pcf_cache
   // Lookup stages A (tags being read) and B (tags in the wrappers' read registers)
   logic       a_valid;
   logic [5:0] a_set;
+  logic [5:0] a_plru_set;
   walk_t      a_walk;
   logic       b_valid;
   logic [LINE_ADDR_W-1:0] b_line;
@@ -303,7 +319,7 @@ module pcf_cache
     r0_use = r0_valid && !draining;
     tag_write = r1_valid && r1_last;
     // A lookup issued while stage B rewinds only reads the tags and is dropped
-    issue = tile_active && !preparing && !starting && !walk_done && !tag_write && !clear_active
+    issue = tile_active && !preparing && !summing && !starting && !walk_done && !tag_write && !clear_active
             && (hq_count + 3'(a_valid) + 3'(b_valid) < 3'(HIT_DEPTH));
   end
 
@@ -384,6 +400,7 @@ module pcf_cache
 
   always_ff @(posedge clk) begin
     a_set <= walk_set;
+    a_plru_set <= walk_set;
     a_walk <= walk;
     b_line <= {a_walk.block_row + 28'(a_walk.x[11:5]), a_walk.y[4:2], a_walk.x[4:3]};
     b_walk <= a_walk;
@@ -487,7 +504,7 @@ module pcf_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_active) begin
+    if (!rst_n || plru_clear) begin
       plru_bits <= '0;
     end else if (touch_q) begin
       plru_bits[touch_set_q] <= touched(plru_bits[touch_set_q], touch_way_q);
@@ -496,10 +513,10 @@ module pcf_cache
 
   // Tree bits read in stage A, with the update written at the same edge
   always_ff @(posedge clk) begin
-    if (touch_q && touch_set_q == a_set) begin
-      plru_b <= touched(plru_bits[a_set], touch_way_q);
+    if (touch_q && touch_set_q == a_plru_set) begin
+      plru_b <= touched(plru_bits[a_plru_set], touch_way_q);
     end else begin
-      plru_b <= plru_bits[a_set];
+      plru_b <= plru_bits[a_plru_set];
     end
   end
 
@@ -698,17 +715,19 @@ module pcf_cache
   end
 
   // Hit queue and sector streamer
+  // The queue is a ring. Every lookup writes the free entry at hq_write, and
+  // only a hit marks it valid, so the tag compare never steers the payload.
   logic       read_go;
   logic [1:0] read_sector;
   logic       hq_pop;
   logic       hq_push;
-  logic [2:0] hq_kept;
+  logic [1:0] hq_read;
+  logic [1:0] hq_write;
 
   always_comb begin
-    read_go = hq_valid[0] && !r0_valid && !r1_valid;
+    read_go = hq_valid[hq_read] && !r0_valid && !r1_valid;
     hq_pop = read_go && (read_sector == 2'd3);
     hq_push = b_valid && hit;
-    hq_kept = hq_count - 3'(hq_pop);
   end
 
   always_ff @(posedge clk) begin
@@ -720,25 +739,26 @@ module pcf_cache
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < HIT_DEPTH; e++) begin
-      if (b_valid && hq_kept == 3'(e)) begin
-        hq_set[e] <= b_line[5:0];
-        hq_way[e] <= hit_index;
-        hq_pos[e] <= {b_walk.y[5:2], b_walk.x[5:3]};
-      end else if (hq_pop && e < HIT_DEPTH - 1) begin
-        hq_set[e] <= hq_set[e + 1];
-        hq_way[e] <= hq_way[e + 1];
-        hq_pos[e] <= hq_pos[e + 1];
-      end
+    if (b_valid) begin
+      hq_set[hq_write] <= b_line[5:0];
+      hq_way[hq_write] <= hit_index;
+      hq_pos[hq_write] <= {b_walk.y[5:2], b_walk.x[5:3]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hq_valid <= '0;
+      hq_read <= 2'd0;
+      hq_write <= 2'd0;
     end else begin
-      for (int e = 0; e < HIT_DEPTH; e++) begin
-        hq_valid[e] <= (3'(e) < hq_kept + 3'(hq_push));
+      if (hq_pop) begin
+        hq_valid[hq_read] <= 1'b0;
+        hq_read <= hq_read + 2'd1;
+      end
+      if (hq_push) begin
+        hq_valid[hq_write] <= 1'b1;
+        hq_write <= hq_write + 2'd1;
       end
     end
   end
@@ -763,13 +783,13 @@ module pcf_cache
 
   always_ff @(posedge clk) begin
     h1_sector <= read_sector;
-    h1_pos <= hq_pos[0];
+    h1_pos <= hq_pos[hq_read];
     h2_sector <= h1_sector;
     h2_pos <= h1_pos;
   end
 
   // Fill bus register
-  logic [8:0] sent;
+  logic [8:0] remaining;
   logic       at_last;
   logic [PARTS-1:0] fill_valid_q;
   logic [PARTS-1:0] fill_last_q;
@@ -796,12 +816,15 @@ module pcf_cache
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || starting) begin
-      sent <= 9'd0;
+    if (!rst_n) begin
+      remaining <= 9'd0;
+      at_last <= 1'b0;
+    end else if (starting) begin
+      remaining <= sector_last;
       at_last <= 1'b0;
     end else if (fill_go) begin
-      sent <= sent + 9'd1;
-      at_last <= (sent + 9'd1 == sector_last);
+      remaining <= remaining - 9'd1;
+      at_last <= (remaining == 9'd1);
     end
   end
 
@@ -880,7 +903,7 @@ module pcf_cache
     for (int m = 0; m < 8; m++) begin
       data_ce[m] = 1'b0;
       data_we[m] = 1'b0;
-      data_addr[m] = {hq_set[0], hq_way[0]};
+      data_addr[m] = {hq_set[hq_read], hq_way[hq_read]};
       if (r1_valid && r1_sector == 2'(m / 2)) begin
         data_ce[m] = 1'b1;
         data_we[m] = 1'b1;
@@ -913,7 +936,7 @@ module pcf_cache
       assert (!(r0_use && r0_last && beat != 2'd3));
       assert (!(alloc && inflight_b[victim]));
       assert (!(alloc && mt_valid[free_index]));
-      assert (!(hq_push && hq_kept == 3'(HIT_DEPTH)));
+      assert (!(b_valid && hq_valid[hq_write]));
       for (int i = 0; i < L2_IDS; i++) begin
         assert (!(alloc && mt_valid[i] && mt_line[i] == b_line));
       end

@@ -87,7 +87,8 @@ module pcf_dispatch
   // Command register stall
   // Counts keep a partition within its queue, so cmd_ready should not fall;
   // if it does, the shared command word is held for every partition.
-  logic stall;
+  logic             stall;
+  logic [PARTS-1:0] cmd_valid_q;
 
   always_comb begin
     stall = |(cmd_valid_q & ~cmd_ready);
@@ -195,7 +196,6 @@ module pcf_dispatch
   // Command register
   // cmd_valid is gated with the port copy of the synchronised reset, which
   // asserts asynchronously, so no command is passed in the cycle a reset begins.
-  logic [PARTS-1:0] cmd_valid_q;
   logic             cmd_clk;
 
   always_ff @(posedge clk) begin

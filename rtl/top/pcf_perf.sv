@@ -14,7 +14,7 @@ module pcf_perf
   input  logic                  copy_loaded,
 
   output logic [5:0][31:0]      counters,
-  output logic [5:0]            carries
+  output logic [5:0][2:0]       carries
 );
 
   // Events, registered first because some come straight from ready pins
@@ -61,17 +61,19 @@ module pcf_perf
     end
   end
 
-  // Counters, split at bit 8
-  // The carry out of the low byte reaches the upper bits a cycle later. Until
-  // then it stands in carries, and a reader adds it at bit 8.
+  // Counters, in bytes
+  // A carry out of byte j reaches byte j + 1 a cycle later. Until then it
+  // stands in carries[k][j], with weight 2^(8j + 8), and a reader adds it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counters <= '0;
       carries <= '0;
     end else begin
       for (int k = 0; k < 6; k++) begin
-        {carries[k], counters[k][7:0]} <= 9'(counters[k][7:0]) + 9'(increment[k]);
-        counters[k][31:8] <= counters[k][31:8] + 24'(carries[k]);
+        {carries[k][0], counters[k][7:0]} <= 9'(counters[k][7:0]) + 9'(increment[k]);
+        {carries[k][1], counters[k][15:8]} <= 9'(counters[k][15:8]) + 9'(carries[k][0]);
+        {carries[k][2], counters[k][23:16]} <= 9'(counters[k][23:16]) + 9'(carries[k][1]);
+        counters[k][31:24] <= counters[k][31:24] + 8'(carries[k][2]);
       end
     end
   end

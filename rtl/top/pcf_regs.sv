@@ -2,8 +2,9 @@
 // A rising request, synchronised here, reads or writes one register and raises the
 // acknowledge, which falls after the request does. The edge detector comes out of
 // reset as if the request had already been seen, so a request still high from
-// before a texture reset is never acted on. A read takes two cycles, and the
-// acknowledge rises with the read data.
+// before a texture reset is never acted on. A read takes four cycles, to add
+// the counters' pending carries a byte at a time, and the acknowledge rises
+// with the read data.
 module pcf_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,13 +26,15 @@ module pcf_regs (
 
   // Counters
   input  logic [5:0][31:0] counters,
-  input  logic [5:0]       carries
+  input  logic [5:0][2:0]  carries
 );
 
   logic req_sync;
   logic req_seen;
   logic act;
   logic act_q;
+  logic act_q2;
+  logic act_q3;
 
   pcf_sync u_req_sync (
     .clk (clk),
@@ -43,11 +46,15 @@ module pcf_regs (
     if (!rst_n) begin
       req_seen <= 1'b1;
       act_q <= 1'b0;
+      act_q2 <= 1'b0;
+      act_q3 <= 1'b0;
       tex_ack <= 1'b0;
     end else begin
       req_seen <= req_sync;
       act_q <= act;
-      if (act_q) begin
+      act_q2 <= act_q;
+      act_q3 <= act_q2;
+      if (act_q3) begin
         tex_ack <= 1'b1;
       end else if (!req_sync) begin
         tex_ack <= 1'b0;
@@ -72,14 +79,15 @@ module pcf_regs (
 
   // Read data, held while the acknowledge is high
   logic [31:0] read_value;
-  logic        read_carry;
-  logic [31:0] read_q;
-  logic        read_carry_q;
+  logic [2:0]  read_carries;
+  logic [31:0] sum_q;
+  logic [2:0]  carries_q;
+  logic        byte_carry_q;
 
   always_comb begin
-    read_carry = 1'b0;
+    read_carries = 3'd0;
     if (xfer_addr >= 4'h4 && xfer_addr <= 4'h9) begin
-      read_carry = carries[3'(xfer_addr - 4'h4)];
+      read_carries = carries[3'(xfer_addr - 4'h4)];
     end
     case (xfer_addr)
       4'h0: read_value = {31'd0, enable};
@@ -94,13 +102,20 @@ module pcf_regs (
     endcase
   end
 
+  // Pending carries are added to bytes 1, 2 and 3 in turn
   always_ff @(posedge clk) begin
     if (act) begin
-      read_q <= read_value;
-      read_carry_q <= read_carry;
+      sum_q <= read_value;
+      carries_q <= read_carries;
     end
     if (act_q) begin
-      xfer_rdata <= read_q + {23'd0, read_carry_q, 8'd0};
+      {byte_carry_q, sum_q[15:8]} <= 9'(sum_q[15:8]) + 9'(carries_q[0]);
+    end
+    if (act_q2) begin
+      {byte_carry_q, sum_q[23:16]} <= 9'(sum_q[23:16]) + 9'(carries_q[1]) + 9'(byte_carry_q);
+    end
+    if (act_q3) begin
+      xfer_rdata <= {sum_q[31:24] + 8'(carries_q[2]) + 8'(byte_carry_q), sum_q[23:0]};
     end
   end
 

@@ -31,6 +31,8 @@ module pcf_req_stage
 );
 
   localparam int DEPTH = 3;
+  localparam int SLICES = 8;
+  localparam int SLICE_W = (REQ_W + SLICES - 1) / SLICES;
 
   // Pin registers
   logic  pin_valid;
@@ -64,65 +66,108 @@ module pcf_req_stage
   // Tile origin, clamped into the padded map
   // In units of 8 texels across and 4 down the origin is 4*(cx/32) - 2 and
   // 8*(cy/32) - 4, and the upper clamp is the padded size minus the tile size.
-  logic [7:0] blocks_x;
-  logic [7:0] blocks_y;
-  logic [9:0] ox_raw;
-  logic [9:0] ox_max;
-  logic [10:0] oy_raw;
-  logic [10:0] oy_max;
-  tile_t new_tile;
+  // With c = cx/32 and w = width_m1/32, the clamp applies exactly when c >= w,
+  // so the test needs no subtraction, and the clamped origin comes from the
+  // map size alone. The same holds down the map.
+  logic [6:0] col;
+  logic [6:0] row;
+  logic       col_zero;
+  logic       row_zero;
+  logic       col_clamp;
+  logic       row_clamp;
+  logic [8:0] ox_max;
+  logic [9:0] oy_max;
+  tile_t      new_tile;
 
   always_comb begin
-    blocks_x = {1'b0, pin_quad.width_m1[11:5]} + 8'd1;
-    blocks_y = {1'b0, pin_quad.height_m1[11:5]} + 8'd1;
-    ox_raw = {1'b0, cx[11:5], 2'b00} - 10'd2;
-    oy_raw = {1'b0, cy[11:5], 3'b000} - 11'd4;
-    ox_max = {blocks_x, 2'b00} - ((blocks_x == 8'd1) ? 10'd4 : 10'd8);
-    oy_max = {blocks_y, 3'b000} - ((blocks_y == 8'd1) ? 11'd8 : 11'd16);
+    col = cx[11:5];
+    row = cy[11:5];
+    col_zero = (col == 7'd0);
+    row_zero = (row == 7'd0);
+    col_clamp = (col >= pin_quad.width_m1[11:5]);
+    row_clamp = (row >= pin_quad.height_m1[11:5]);
+    ox_max = (pin_quad.width_m1[11:5] == 7'd0) ? 9'd0 : {pin_quad.width_m1[11:5] - 7'd1, 2'b00};
+    oy_max = (pin_quad.height_m1[11:5] == 7'd0) ? 10'd0 : {pin_quad.height_m1[11:5] - 7'd1, 3'b000};
     new_tile.base = pin_quad.base;
     new_tile.height_m1 = pin_quad.height_m1;
     new_tile.width_m1 = pin_quad.width_m1;
-    if (cx[11:5] == 7'd0) begin
+    if (col_zero) begin
       new_tile.ox8 = 9'd0;
-    end else if (ox_raw > ox_max) begin
-      new_tile.ox8 = ox_max[8:0];
+    end else if (col_clamp) begin
+      new_tile.ox8 = ox_max;
     end else begin
-      new_tile.ox8 = ox_raw[8:0];
+      new_tile.ox8 = {col - 7'd1, 2'b10};
     end
-    if (cy[11:5] == 7'd0) begin
+    if (row_zero) begin
       new_tile.oy4 = 10'd0;
-    end else if (oy_raw > oy_max) begin
-      new_tile.oy4 = oy_max[9:0];
+    end else if (row_clamp) begin
+      new_tile.oy4 = oy_max;
     end else begin
-      new_tile.oy4 = oy_raw[9:0];
+      new_tile.oy4 = {row - 7'd1, 3'b100};
     end
   end
+
+  // Key compare against a held tile, without building the new origin first
+  function automatic logic same_key(input tile_t held);
+    logic x_equal;
+    logic y_equal;
+    if (col_zero) begin
+      x_equal = (held.ox8 == 9'd0);
+    end else if (col_clamp) begin
+      x_equal = (held.ox8 == ox_max);
+    end else begin
+      x_equal = (held.ox8[1:0] == 2'b10) && ({1'b0, col} == {1'b0, held.ox8[8:2]} + 8'd1);
+    end
+    if (row_zero) begin
+      y_equal = (held.oy4 == 10'd0);
+    end else if (row_clamp) begin
+      y_equal = (held.oy4 == oy_max);
+    end else begin
+      y_equal = (held.oy4[2:0] == 3'b100) && ({1'b0, row} == {1'b0, held.oy4[9:3]} + 8'd1);
+    end
+    same_key = x_equal && y_equal && held.base == pin_quad.base
+               && held.width_m1 == pin_quad.width_m1 && held.height_m1 == pin_quad.height_m1;
+  endfunction
 
   // Queue
   quad_t [DEPTH-1:0]             entry_quad;
   tile_t [DEPTH-1:0]             entry_tile;
   logic [DEPTH-1:0][PARTS-1:0]   entry_match;
   logic [1:0]                    write_ptr;
-  logic [1:0]                    read_ptr;
   logic [1:0]                    tile_ptr;
+  logic [1:0]                    match_ptr;
+  logic [SLICES-1:0][1:0]        quad_ptr;
   logic [1:0]                    count;
   logic [1:0]                    count_next;
   logic                          ready_q;
 
-  assign head_quad = entry_quad[read_ptr];
+  // The head read is split into slices, each with its own copy of the read
+  // position, because one register would drive some 1,200 multiplexer selects.
+  always_comb begin
+    for (int b = 0; b < REQ_W; b++) begin
+      head_quad[b] = entry_quad[quad_ptr[b / SLICE_W]][b];
+    end
+  end
   assign head_tile = entry_tile[tile_ptr];
-  assign head_match = entry_match[tile_ptr];
+  assign head_match = entry_match[match_ptr];
   assign head_valid = (count != 2'd0);
 
   // Match bits after this cycle's table load
+  // same[e][f] says that entries e and f hold one key. It is kept from the
+  // writes, so a table load only selects bits and never compares keys.
+  logic [DEPTH-1:0][DEPTH-1:0]   same;
+  logic [DEPTH-1:0]              new_same;
   logic [DEPTH-1:0][PARTS-1:0]   kept_match;
   logic [PARTS-1:0]              new_match;
 
   always_comb begin
+    for (int f = 0; f < DEPTH; f++) begin
+      new_same[f] = same_key(entry_tile[f]);
+    end
     for (int e = 0; e < DEPTH; e++) begin
       for (int p = 0; p < PARTS; p++) begin
         if (load_valid && load_part == 2'(p)) begin
-          kept_match[e][p] = (entry_tile[e] == head_tile);
+          kept_match[e][p] = same[e][tile_ptr];
         end else begin
           kept_match[e][p] = entry_match[e][p];
         end
@@ -130,12 +175,26 @@ module pcf_req_stage
     end
     for (int p = 0; p < PARTS; p++) begin
       if (load_valid && load_part == 2'(p)) begin
-        new_match[p] = (new_tile == head_tile);
+        new_match[p] = new_same[tile_ptr];
       end else begin
-        new_match[p] = (new_tile == table_tile[p]);
+        new_match[p] = same_key(table_tile[p]);
       end
     end
     count_next = count - 2'(pop) + 2'(pin_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int f = 0; f < DEPTH; f++) begin
+        if (e == f) begin
+          same[e][f] <= 1'b1;
+        end else if (pin_valid && write_ptr == 2'(e)) begin
+          same[e][f] <= new_same[f];
+        end else if (pin_valid && write_ptr == 2'(f)) begin
+          same[e][f] <= new_same[e];
+        end
+      end
+    end
   end
 
   // Entry payloads, one clock gate each
@@ -169,20 +228,24 @@ module pcf_req_stage
     end
   end
 
-  // tile_ptr is a copy of read_ptr for the tile and match reads
+  // The read position is held in tile_ptr, match_ptr and quad_ptr, one copy per group of readers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= 2'd0;
-      read_ptr <= 2'd0;
       tile_ptr <= 2'd0;
+      match_ptr <= 2'd0;
+      quad_ptr <= '0;
       count <= 2'd0;
     end else begin
       if (pin_valid) begin
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
         tile_ptr <= (tile_ptr == 2'(DEPTH - 1)) ? 2'd0 : tile_ptr + 2'd1;
+        match_ptr <= (match_ptr == 2'(DEPTH - 1)) ? 2'd0 : match_ptr + 2'd1;
+        for (int k = 0; k < SLICES; k++) begin
+          quad_ptr[k] <= (quad_ptr[k] == 2'(DEPTH - 1)) ? 2'd0 : quad_ptr[k] + 2'd1;
+        end
       end
       count <= count_next;
     end

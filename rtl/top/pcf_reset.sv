@@ -17,22 +17,27 @@ module pcf_reset
   output logic             fab_port_rst_n
 );
 
+  // Ready and valid pins are gated with the rst_port_n copies, which keep the
+  // reset nets' large fan-out off the port paths.
   pcf_reset_sync u_tex (
-    .clk       (tex_clk),
-    .rst_in_n  (tex_rst_n),
-    .rst_out_n (tex_rst_sync_n)
+    .clk        (tex_clk),
+    .rst_in_n   (tex_rst_n),
+    .rst_out_n  (tex_rst_sync_n),
+    .rst_port_n (tex_port_rst_n)
   );
 
   pcf_reset_sync u_fab (
-    .clk       (fab_clk),
-    .rst_in_n  (fab_rst_n),
-    .rst_out_n (fab_rst_sync_n)
+    .clk        (fab_clk),
+    .rst_in_n   (fab_rst_n),
+    .rst_out_n  (fab_rst_sync_n),
+    .rst_port_n (fab_port_rst_n)
   );
 
   pcf_reset_sync u_tck (
-    .clk       (tck),
-    .rst_in_n  (trst_n),
-    .rst_out_n (tck_rst_sync_n)
+    .clk        (tck),
+    .rst_in_n   (trst_n),
+    .rst_out_n  (tck_rst_sync_n),
+    .rst_port_n ()
   );
 
   // Two more stages per partition, placed beside it. They clear together with
@@ -40,26 +45,11 @@ module pcf_reset
   // two cycles after the top.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     pcf_reset_sync u_pipe (
-      .clk       (tex_clk),
-      .rst_in_n  (tex_rst_sync_n),
-      .rst_out_n (part_rst_n[p])
+      .clk        (tex_clk),
+      .rst_in_n   (tex_rst_sync_n),
+      .rst_out_n  (part_rst_n[p]),
+      .rst_port_n ()
     );
   end
-
-  // Port gates
-  // Ready and valid pins are gated with these low-fanout copies, which assert
-  // with the synchronizers above and release two cycles after them, when the
-  // logic behind each port is already out of reset.
-  pcf_reset_sync u_tex_port (
-    .clk       (tex_clk),
-    .rst_in_n  (tex_rst_sync_n),
-    .rst_out_n (tex_port_rst_n)
-  );
-
-  pcf_reset_sync u_fab_port (
-    .clk       (fab_clk),
-    .rst_in_n  (fab_rst_sync_n),
-    .rst_out_n (fab_port_rst_n)
-  );
 
 endmodule

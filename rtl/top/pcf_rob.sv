@@ -41,6 +41,7 @@ module pcf_rob
   // Pointers
   logic [6:0] write_ptr;
   logic [6:0] read_ptr;
+  logic [5:0] tag_ptr;
 
   always_comb begin
     alloc_slot = write_ptr[5:0];
@@ -107,11 +108,45 @@ module pcf_rob
   logic [63:0][2:0] status;
 
   // The tag is written into the free slot at write_ptr in every cycle that one
-  // is free, which keeps the dispatch decision off the tag enables.
+  // is free, which keeps the dispatch decision off the tag enables. The write
+  // lands a cycle late from tag_hold, one copy per 16 slots, and a slot is
+  // never read that soon after its allocation.
+  logic [3:0][7:0] tag_hold;
+  logic [5:0]      hold_slot;
+  logic            hold_valid;
+
   always_ff @(posedge clk) begin
-    if (!full) begin
-      tags[write_ptr[5:0]] <= alloc_tag;
+    tag_hold <= {4{alloc_tag}};
+    hold_slot <= tag_ptr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= !full;
     end
+  end
+
+  for (genvar slot = 0; slot < 64; slot++) begin : g_tag
+    logic tag_clk;
+    logic [7:0] tag_q;
+
+    pcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_valid && hold_slot == 6'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= tag_hold[slot / 16];
+    end
+
+    assign tags[slot] = tag_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (wr_valid) begin
       status[wr_slot] <= wr_status;
     end
@@ -145,6 +180,7 @@ module pcf_rob
   // Head read
   logic [5:0]  head;
   logic [5:0]  head_copy;
+  logic [2:0][5:0] status_copy;
   logic        head_ready;
   logic        write_hit;
   logic        issue;
@@ -154,7 +190,7 @@ module pcf_rob
   logic [7:0]  s1_tag;
   logic [2:0]  s1_status;
   logic        s2_valid;
-  logic        s2_bypass;
+  logic [3:0]  s2_bypass;
   logic [63:0] s2_data;
   logic [7:0]  s2_tag;
   logic [2:0]  s2_status;
@@ -173,14 +209,20 @@ module pcf_rob
       write_ptr <= 7'd0;
       read_ptr <= 7'd0;
       head_copy <= 6'd0;
+      status_copy <= '0;
+      tag_ptr <= 6'd0;
       done <= '0;
     end else begin
       if (alloc) begin
         write_ptr <= write_ptr + 7'd1;
+        tag_ptr <= tag_ptr + 6'd1;
       end
       if (issue) begin
         read_ptr <= read_ptr + 7'd1;
         head_copy <= head_copy + 6'd1;
+        for (int b = 0; b < 3; b++) begin
+          status_copy[b] <= status_copy[b] + 6'd1;
+        end
       end
       for (int s = 0; s < 64; s++) begin
         if (issue && head == 6'(s)) begin
@@ -211,9 +253,12 @@ module pcf_rob
     end else begin
       s1_bypass <= (bypass_a_valid && bypass_a_slot == head) || (bypass_b_valid && bypass_b_slot == head);
       s1_data <= (bypass_a_valid && bypass_a_slot == head) ? bypass_a_data : bypass_b_data;
-      s1_status <= status[head_copy];
+      for (int b = 0; b < 3; b++) begin
+        s1_status[b] <= status[status_copy[b]][b];
+      end
     end
-    s2_bypass <= s1_bypass;
+    // One copy per 16-bit lane of the coverage select
+    s2_bypass <= {4{s1_bypass}};
     s2_data <= s1_data;
     s2_tag <= s1_tag;
     s2_status <= s1_status;
@@ -238,7 +283,9 @@ module pcf_rob
   always_comb begin
     incoming.status = s2_status;
     incoming.tag = s2_tag;
-    incoming.cov = s2_bypass ? s2_data : rf_rdata;
+    for (int lane = 0; lane < 4; lane++) begin
+      incoming.cov[lane] = s2_bypass[lane] ? s2_data[16 * lane +: 16] : rf_rdata[16 * lane +: 16];
+    end
     out_load = !out_q_valid || res_ready;
     buffer_pop = out_load && (buffer_count != 3'd0);
     buffer_push = s2_valid && !(out_load && buffer_count == 3'd0);
@@ -323,6 +370,8 @@ module pcf_rob
       assert (!(wr_valid && done[wr_slot]));
       assert (!(wr_valid && (7'(wr_age[5:0]) >= (write_ptr - read_ptr))));
       assert (!(buffer_push && buffer_count == 3'd4));
+      // A tag lands a cycle after its allocation, so its slot is not issued then
+      assert (!(issue && hold_valid && hold_slot == head));
     end
   end
 

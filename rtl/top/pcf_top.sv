@@ -224,36 +224,120 @@ module pcf_top
   logic [PARTS-1:0][2:0]          queue_status;
   logic [PARTS-1:0]               queue_pop;
 
-  for (genvar p = 0; p < PARTS; p++) begin : g_part
-    // Partition chains are stitched after placement
-    pcf_part u_part (
-      .tex_clk     (tex_clk),
-      .tex_rst_n   (part_rst_n[p]),
-      .cmd_valid   (cmd_valid[p]),
-      .cmd_ready   (cmd_ready[p]),
-      .cmd_data    (cmd_data),
-      .win_valid   (win_valid[p]),
-      .win_ready   (win_ready[p]),
-      .win_tile    (win_tile[p]),
-      .fill_valid  (fill_valid[p]),
-      .fill_sector (fill_sector[p]),
-      .fill_data   (fill_data),
-      .fill_error  (fill_error[p]),
-      .fill_last   (fill_last[p]),
-      .cov_valid   (cov_valid[p]),
-      .cov_ready   (cov_ready[p]),
-      .cov_slot    (cov_slot[p]),
-      .cov_data    (cov_data[p]),
-      .cov_status  (cov_status[p]),
-      .cov_probes  (cov_probes[p]),
-      .cov_replay  (cov_replay[p]),
-      .mbist_cmd   (part_mbist_cmd[p]),
-      .mbist_fail  (part_mbist_fail[p]),
-      .scan_en     (scan_en),
-      .scan_in     ({PART_CHAINS{1'b0}}),
-      .scan_out    ()
-    );
+  // Partitions; their chains are stitched after placement
+  pcf_part u_part0 (
+    .tex_clk     (tex_clk),
+    .tex_rst_n   (part_rst_n[0]),
+    .cmd_valid   (cmd_valid[0]),
+    .cmd_ready   (cmd_ready[0]),
+    .cmd_data    (cmd_data),
+    .win_valid   (win_valid[0]),
+    .win_ready   (win_ready[0]),
+    .win_tile    (win_tile[0]),
+    .fill_valid  (fill_valid[0]),
+    .fill_sector (fill_sector[0]),
+    .fill_data   (fill_data),
+    .fill_error  (fill_error[0]),
+    .fill_last   (fill_last[0]),
+    .cov_valid   (cov_valid[0]),
+    .cov_ready   (cov_ready[0]),
+    .cov_slot    (cov_slot[0]),
+    .cov_data    (cov_data[0]),
+    .cov_status  (cov_status[0]),
+    .cov_probes  (cov_probes[0]),
+    .cov_replay  (cov_replay[0]),
+    .mbist_cmd   (part_mbist_cmd[0]),
+    .mbist_fail  (part_mbist_fail[0]),
+    .scan_en     (scan_en),
+    .scan_in     ({PART_CHAINS{1'b0}}),
+    .scan_out    ()
+  );
 
+  pcf_part u_part1 (
+    .tex_clk     (tex_clk),
+    .tex_rst_n   (part_rst_n[1]),
+    .cmd_valid   (cmd_valid[1]),
+    .cmd_ready   (cmd_ready[1]),
+    .cmd_data    (cmd_data),
+    .win_valid   (win_valid[1]),
+    .win_ready   (win_ready[1]),
+    .win_tile    (win_tile[1]),
+    .fill_valid  (fill_valid[1]),
+    .fill_sector (fill_sector[1]),
+    .fill_data   (fill_data),
+    .fill_error  (fill_error[1]),
+    .fill_last   (fill_last[1]),
+    .cov_valid   (cov_valid[1]),
+    .cov_ready   (cov_ready[1]),
+    .cov_slot    (cov_slot[1]),
+    .cov_data    (cov_data[1]),
+    .cov_status  (cov_status[1]),
+    .cov_probes  (cov_probes[1]),
+    .cov_replay  (cov_replay[1]),
+    .mbist_cmd   (part_mbist_cmd[1]),
+    .mbist_fail  (part_mbist_fail[1]),
+    .scan_en     (scan_en),
+    .scan_in     ({PART_CHAINS{1'b0}}),
+    .scan_out    ()
+  );
+
+  pcf_part u_part2 (
+    .tex_clk     (tex_clk),
+    .tex_rst_n   (part_rst_n[2]),
+    .cmd_valid   (cmd_valid[2]),
+    .cmd_ready   (cmd_ready[2]),
+    .cmd_data    (cmd_data),
+    .win_valid   (win_valid[2]),
+    .win_ready   (win_ready[2]),
+    .win_tile    (win_tile[2]),
+    .fill_valid  (fill_valid[2]),
+    .fill_sector (fill_sector[2]),
+    .fill_data   (fill_data),
+    .fill_error  (fill_error[2]),
+    .fill_last   (fill_last[2]),
+    .cov_valid   (cov_valid[2]),
+    .cov_ready   (cov_ready[2]),
+    .cov_slot    (cov_slot[2]),
+    .cov_data    (cov_data[2]),
+    .cov_status  (cov_status[2]),
+    .cov_probes  (cov_probes[2]),
+    .cov_replay  (cov_replay[2]),
+    .mbist_cmd   (part_mbist_cmd[2]),
+    .mbist_fail  (part_mbist_fail[2]),
+    .scan_en     (scan_en),
+    .scan_in     ({PART_CHAINS{1'b0}}),
+    .scan_out    ()
+  );
+
+  pcf_part u_part3 (
+    .tex_clk     (tex_clk),
+    .tex_rst_n   (part_rst_n[3]),
+    .cmd_valid   (cmd_valid[3]),
+    .cmd_ready   (cmd_ready[3]),
+    .cmd_data    (cmd_data),
+    .win_valid   (win_valid[3]),
+    .win_ready   (win_ready[3]),
+    .win_tile    (win_tile[3]),
+    .fill_valid  (fill_valid[3]),
+    .fill_sector (fill_sector[3]),
+    .fill_data   (fill_data),
+    .fill_error  (fill_error[3]),
+    .fill_last   (fill_last[3]),
+    .cov_valid   (cov_valid[3]),
+    .cov_ready   (cov_ready[3]),
+    .cov_slot    (cov_slot[3]),
+    .cov_data    (cov_data[3]),
+    .cov_status  (cov_status[3]),
+    .cov_probes  (cov_probes[3]),
+    .cov_replay  (cov_replay[3]),
+    .mbist_cmd   (part_mbist_cmd[3]),
+    .mbist_fail  (part_mbist_fail[3]),
+    .scan_en     (scan_en),
+    .scan_in     ({PART_CHAINS{1'b0}}),
+    .scan_out    ()
+  );
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
     pcf_result_queue u_queue (
       .clk         (tex_clk),
       .rst_n       (rst_n),
@@ -300,7 +384,7 @@ module pcf_top
 
   // Performance counters
   logic [5:0][31:0] counters;
-  logic [5:0]       carries;
+  logic [5:0][2:0]  carries;
 
   pcf_perf u_perf (
     .clk          (tex_clk),
