@@ -504,6 +504,15 @@ released synchronously inside the block.
        ends MBIST mode
      - ``tap_tdo_en`` low
 
+A reset is asserted at once, and every ready or valid output that ends a
+transfer falls in the same cycle. It is released through a two-stage
+synchronizer, so the logic leaves reset at the second rising edge of its
+clock after the pin rises. That edge is where a reset ends: the first
+access (an AHB-Lite transfer, a TAP move out of Test-Logic-Reset) may
+start in the cycle after it. Until then ``ahb_hreadyout`` stays high with
+OKAY and no transfer is taken, and the TAP holds Test-Logic-Reset, so TMS
+must stay high for the first two ``tck`` cycles after ``trst_n`` rises.
+
 After ``tex_rst_n`` ends, ``req_ready`` stays low while the cache drains
 the L2: for ``L2_MAX_LATENCY + 64`` = 576 cycles it accepts and drops
 every return and sends no request, and meanwhile it writes ``valid = 0``
