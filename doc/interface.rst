@@ -303,7 +303,8 @@ synchronises tex_rst_n and pipelines it to each partition.
    * - cov_probes
      - out
      - 5
-     - Probe count N of the quad whose result is on ``cov_``
+     - Probe count N of a quad, for one cycle when the stepper takes the
+       quad, 0 otherwise
    * - cov_replay
      - out
      - 1
@@ -508,10 +509,11 @@ A reset is asserted at once, and every ready or valid output that ends a
 transfer falls in the same cycle. It is released through a two-stage
 synchronizer, so the logic leaves reset at the second rising edge of its
 clock after the pin rises. That edge is where a reset ends: the first
-access (an AHB-Lite transfer, a TAP move out of Test-Logic-Reset) may
-start in the cycle after it. Until then ``ahb_hreadyout`` stays high with
-OKAY and no transfer is taken, and the TAP holds Test-Logic-Reset, so TMS
-must stay high for the first two ``tck`` cycles after ``trst_n`` rises.
+access (an AHB-Lite transfer, say) may start in the cycle after it. Until
+then ``ahb_hreadyout`` stays high with OKAY and no transfer is taken. The
+TAP is the exception, as IEEE 1149.1 requires: ``trst_n`` resets and
+releases its controller directly, so the first rising edge of ``tck``
+after ``trst_n`` rises already acts on TMS.
 
 After ``tex_rst_n`` ends, ``req_ready`` stays low while the cache drains
 the L2: for ``L2_MAX_LATENCY + 64`` = 576 cycles it accepts and drops

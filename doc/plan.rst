@@ -261,7 +261,7 @@ both slopes are 0 and the probe count is 1.
 Otherwise let ``mag = |det|`` and ``e`` the index of its highest set bit.
 The reciprocal table index is ``t = mag >> (e - 8)`` if ``e >= 8`` and
 ``t = mag << (8 - e)`` otherwise, so 256 <= t <= 511, and the table value
-is ``R = floor(2^19 / (2t + 1))`` (512 to 1021). Then::
+is ``R = floor(2^19 / (2t + 1))`` (512 to 1022). Then::
 
     pu = numu * R        (negated when det < 0)
     dzdu = pu >>> (e - 2)    if e >= 2, else pu << (2 - e)

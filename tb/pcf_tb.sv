@@ -1,0 +1,1641 @@
+// Top-level testbench: request and result ports against the reference model, L2, AHB-Lite and TAP
+module pcf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pcf_pkg::*;
+  import pcf_ref::*;
+
+  // Clocks in ns; the texture clock comes from +period_ns
+  real tex_period = 0.6944;
+  localparam real FAB_PERIOD = 1.25;
+  localparam real TCK_PERIOD = 20.0;
+
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int TEX_RESET_CYCLES = 16;
+  localparam int FAB_RESET_CYCLES = 16;
+  localparam int TAP_RESET_CYCLES = 2;
+
+  // The reset synchronisers let an asynchronous assertion reach the port registers at
+  // the next edges, so the ports are judged from the third edge of a reset. A release
+  // takes a few more edges through the synchroniser before the drain starts counting.
+  localparam int RESET_ACT_EDGES = 2;
+  localparam int RELEASE_EDGES = 4;
+  localparam int DRAIN_SLACK = 12;
+
+  // Longest latency the specification allows for one probe, plus one per further probe
+  localparam int LATENCY_LIMIT = 36;
+
+  // Registers
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_INVALIDATE = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_PERF_RESULTS = 12'h010;
+  localparam logic [11:0] REG_PERF_PROBES = 12'h014;
+  localparam logic [11:0] REG_PERF_LOADS = 12'h018;
+  localparam logic [11:0] REG_PERF_MISSES = 12'h01C;
+  localparam logic [11:0] REG_PERF_REPLAYS = 12'h020;
+  localparam logic [11:0] REG_PERF_COPIES = 12'h024;
+
+  // TAP instructions and registers
+  localparam logic [3:0] IR_EXTEST = 4'b0000;
+  localparam logic [3:0] IR_SAMPLE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h0001_0001;
+  localparam int MBIST_STATUS_BITS = 94;
+
+  // Ports
+  logic                   tex_clk = 1'b0;
+  logic                   fab_clk = 1'b0;
+  logic                   tck = 1'b0;
+  logic                   tex_rst_n = 1'b1;
+  logic                   fab_rst_n = 1'b1;
+  logic                   trst_n = 1'b1;
+
+  logic                   req_valid = 1'b0;
+  logic                   req_ready;
+  logic [REQ_W-1:0]       req_quad = '0;
+  logic                   res_valid;
+  logic                   res_ready = 1'b0;
+  logic [RES_W-1:0]       res_data;
+
+  logic                   l2_req_valid;
+  logic                   l2_req_ready;
+  logic [LINE_ADDR_W-1:0] l2_req_addr;
+  logic [3:0]             l2_req_id;
+  logic                   l2_rsp_valid;
+  logic                   l2_rsp_ready;
+  logic [3:0]             l2_rsp_id;
+  logic [FILL_W-1:0]      l2_rsp_data;
+  logic                   l2_rsp_error;
+  logic                   l2_rsp_last;
+
+  logic                   ahb_hsel;
+  logic [11:0]            ahb_haddr;
+  logic [1:0]             ahb_htrans;
+  logic                   ahb_hwrite;
+  logic [2:0]             ahb_hsize;
+  logic [31:0]            ahb_hwdata;
+  logic                   ahb_hready;
+  logic                   ahb_hreadyout;
+  logic                   ahb_hresp;
+  logic [31:0]            ahb_hrdata;
+
+  logic                   tap_tdi;
+  logic                   tap_tms;
+  logic                   tap_tdo;
+  logic                   tap_tdo_en;
+
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // The bench is the only master, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  pcf_top dut (
+    .tex_clk       (tex_clk),
+    .tex_rst_n     (tex_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_quad      (req_quad),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_ready  (l2_rsp_ready),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_data   (l2_rsp_data),
+    .l2_rsp_error  (l2_rsp_error),
+    .l2_rsp_last   (l2_rsp_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .tap_tdi       (tap_tdi),
+    .tap_tms       (tap_tms),
+    .tap_tdo       (tap_tdo),
+    .tap_tdo_en    (tap_tdo_en),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  pcf_l2_model u_l2 (
+    .tex_clk      (tex_clk),
+    .l2_req_valid (l2_req_valid),
+    .l2_req_ready (l2_req_ready),
+    .l2_req_addr  (l2_req_addr),
+    .l2_req_id    (l2_req_id),
+    .l2_rsp_valid (l2_rsp_valid),
+    .l2_rsp_ready (l2_rsp_ready),
+    .l2_rsp_id    (l2_rsp_id),
+    .l2_rsp_data  (l2_rsp_data),
+    .l2_rsp_error (l2_rsp_error),
+    .l2_rsp_last  (l2_rsp_last)
+  );
+
+  pcf_ahb_master u_ahb (
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  pcf_tap_driver u_tap (
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tap_tms    (tap_tms),
+    .tap_tdi    (tap_tdi),
+    .tap_tdo    (tap_tdo),
+    .tap_tdo_en (tap_tdo_en)
+  );
+
+  // Clocks, started at unrelated phases
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", tex_period));
+    forever begin
+      #(tex_period / 2.0);
+      tex_clk = ~tex_clk;
+    end
+  end
+
+  initial begin
+    #0.137;
+    forever begin
+      #(FAB_PERIOD / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // Errors and progress
+
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t %s", $time, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_l2.errors + u_ahb.errors + u_tap.errors;
+  endfunction
+
+  // Stop at once when the run cannot go on, or has failed often enough
+  function automatic void finish_failed(string message);
+    $display("ERROR %0t %s", $time, message);
+    $display("pcf_tb: test %s stopped at %0t, %0d errors", test_name, $time, total_errors() + 1);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  always @(posedge tex_clk)
+    if (total_errors() >= 20)
+      finish_failed("too many errors");
+
+  // Maps and quads
+
+  typedef struct {
+    logic [27:0] base;
+    logic [11:0] width_m1;
+    logic [11:0] height_m1;
+  } map_s;
+
+  typedef enum int {
+    FP_ISO,
+    FP_ANISO,
+    FP_MINIFIED,
+    FP_DEGENERATE,
+    FP_WILD
+  } footprint_e;
+
+  map_s map_main;
+  int unsigned map_seed = 1;
+  logic [7:0] next_tag = 8'd0;
+  int special_depth_pct = 3;
+
+  function automatic map_s make_map(int base, int width, int height);
+    map_s map;
+    map.base = 28'(base);
+    map.width_m1 = 12'(width - 1);
+    map.height_m1 = 12'(height - 1);
+    return map;
+  endfunction
+
+  function automatic logic [31:0] random_depth();
+    if ($urandom_range(99, 0) < special_depth_pct) begin
+      case ($urandom_range(5, 0))
+        0: return 32'h0000_0000;
+        1: return 32'h3F80_0000;
+        2: return 32'hBE80_0000;
+        3: return 32'h7F80_0000;
+        4: return 32'h3F40_0000;
+        default: return 32'h3300_0000;
+      endcase
+    end
+    return {1'b0, 8'd126, 6'd0, 17'($urandom)};
+  endfunction
+
+  function automatic logic [2:0] random_func();
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 30)
+      return CMP_LEQUAL;
+    if (pick < 55)
+      return CMP_GREATER;
+    if (pick < 70)
+      return CMP_LESS;
+    if (pick < 85)
+      return CMP_GEQUAL;
+    return 3'($urandom_range(7, 0));
+  endfunction
+
+  function automatic int signed_range(int magnitude);
+    return $signed($urandom_range(2 * magnitude, 0)) - magnitude;
+  endfunction
+
+  // Quad centred at (cu, cv) in U12.12, with derivatives of the given kind; probes picks
+  // the probe count of an anisotropic footprint (1 or an even number up to 16).
+  function automatic quad_t make_quad(map_s map, longint cu, longint cv, footprint_e kind, int probes);
+    quad_t q;
+    longint a;
+    longint b;
+    longint c;
+    longint d;
+    longint minor;
+    longint major;
+    longint u0;
+    longint v0;
+    q = '0;
+    if (kind == FP_ANISO && probes == 1)
+      kind = FP_ISO;
+    a = 4096;
+    b = 0;
+    c = 0;
+    d = 4096;
+    case (kind)
+      FP_ISO: begin
+        a = $urandom_range(4096, 2048);
+        d = a + signed_range(int'(a) / 20);
+        b = signed_range(64);
+        c = signed_range(64);
+      end
+      FP_ANISO: begin
+        minor = $urandom_range(4096, 2600);
+        if (probes == 2)
+          major = minor * (1150 + $urandom_range(800, 0)) / 1000;
+        else
+          major = minor * (probes * 1000 - 850 + $urandom_range(800, 0)) / 1000;
+        if ($urandom_range(1, 0)) begin
+          a = major;
+          d = minor;
+          b = signed_range(48);
+          c = signed_range(48);
+        end else begin
+          b = major;
+          c = minor;
+          a = signed_range(48);
+          d = signed_range(48);
+        end
+        if ($urandom_range(1, 0))
+          a = -a;
+        if ($urandom_range(1, 0))
+          d = -d;
+        if ($urandom_range(1, 0))
+          b = -b;
+        if ($urandom_range(1, 0))
+          c = -c;
+      end
+      FP_MINIFIED: begin
+        minor = $urandom_range(12288, 6144);
+        major = minor * $urandom_range(4, 1);
+        a = ($urandom_range(1, 0)) ? major : -major;
+        d = minor;
+        b = signed_range(2048);
+        c = signed_range(2048);
+      end
+      FP_DEGENERATE: begin
+        a = signed_range(8192);
+        c = signed_range(8192);
+        case ($urandom_range(2, 0))
+          0: begin
+            b = 2 * a;
+            d = 2 * c;
+          end
+          1: begin
+            b = 0;
+            d = 0;
+          end
+          default: begin
+            a = 0;
+            b = 0;
+            c = 0;
+            d = 0;
+          end
+        endcase
+      end
+      default: begin
+        a = signed_range(40000);
+        b = signed_range(40000);
+        c = signed_range(40000);
+        d = signed_range(40000);
+      end
+    endcase
+
+    q.tag = next_tag;
+    next_tag++;
+    q.mask = ($urandom_range(7, 0) == 0) ? 4'($urandom) : 4'hF;
+    q.dudx = 25'(a);
+    q.dudy = 25'(b);
+    q.dvdx = 25'(c);
+    q.dvdy = 25'(d);
+    u0 = cu - (a + b) / 2;
+    v0 = cv - (c + d) / 2;
+    for (int i = 0; i < 4; i++) begin
+      longint u;
+      longint v;
+      u = u0 + (i & 1) * a + (i >> 1) * b;
+      v = v0 + (i & 1) * c + (i >> 1) * d;
+      q.pix[i].u = 24'((u < 0) ? 0 : (u > 24'hFFFFFF) ? 24'hFFFFFF : u);
+      q.pix[i].v = 24'((v < 0) ? 0 : (v > 24'hFFFFFF) ? 24'hFFFFFF : v);
+      q.pix[i].z = random_depth();
+    end
+    q.dzdx = 33'(signed_range(1 << 20));
+    q.dzdy = 33'(signed_range(1 << 20));
+    q.base = map.base;
+    q.width_m1 = map.width_m1;
+    q.height_m1 = map.height_m1;
+    q.bias = 32'(signed_range(1 << 20));
+    q.func = random_func();
+    q.limit = 5'd0;
+    if (kind == FP_ANISO && setup(q).probes != probes)
+      fail($sformatf("bench generator aimed at %0d probes and got %0d", probes, setup(q).probes));
+    return q;
+  endfunction
+
+  // Centre inside the 32x32 block (bx, by), so that every quad of that block has one tile key
+  function automatic quad_t block_quad(map_s map, int bx, int by, footprint_e kind, int probes);
+    longint cu;
+    longint cv;
+    cu = longint'(32 * bx + $urandom_range(31, 0)) * 4096 + $urandom_range(4095, 0);
+    cv = longint'(32 * by + $urandom_range(31, 0)) * 4096 + $urandom_range(4095, 0);
+    return make_quad(map, cu, cv, kind, probes);
+  endfunction
+
+  // Scoreboard
+
+  typedef struct {
+    quad_t       quad;
+    result_t     want;
+    int          probes;
+    int          replays;
+    longint      accepted;
+    longint      first_valid;
+    bit          error_allowed;
+    logic [90:0] key;
+  } expect_t;
+
+  quad_t   send_queue[$];
+  expect_t expected[$];
+  bit      send_enable = 1'b1;
+  int      req_gap_pct = 0;
+  int      res_stall_pct = 0;
+
+  // Tile key whose results may carry the fill-error bit, and what was seen of it
+  bit          error_key_on = 1'b0;
+  logic [90:0] error_key;
+  int          error_results = 0;
+  int          clean_after_error = 0;
+
+  // Tallies since the last texture reset, for the performance counters
+  longint results_seen = 0;
+  longint probes_sum = 0;
+  longint replays_sum = 0;
+  longint misses_seen = 0;
+  logic [90:0] keys_seen[$];
+
+  // Lines of every tile asked for so far; an L2 request must be one of them
+  bit allowed_lines[logic [LINE_ADDR_W-1:0]];
+  int line_requests[logic [LINE_ADDR_W-1:0]];
+
+  // Result record for throughput windows
+  bit     recording = 1'b0;
+  longint record_cycle[$];
+  int     record_probes[$];
+  int     last_latency = 0;
+
+  // Port and reset state, as seen at the last rising edge of tex_clk
+  longint cycle = 0;
+  int     reset_edges = 0;
+  int     since_release = 0;
+  bit     reset_seen = 1'b0;
+  bit     ready_after_drain = 1'b0;
+  bit     drain_checked = 1'b1;
+  longint invalidate_written = -1;
+  bit     invalidate_open = 1'b0;
+  bit     ctrl_enabled = 1'b1;
+  bit     ctrl_known = 1'b1;
+
+  logic                   held_l2_valid = 1'b0;
+  logic [LINE_ADDR_W+3:0] held_l2_request;
+  logic                   held_res_valid = 1'b0;
+  logic [RES_W-1:0]       held_res_data;
+
+  function automatic void note_key(logic [90:0] key);
+    foreach (keys_seen[i])
+      if (keys_seen[i] == key)
+        return;
+    keys_seen.push_back(key);
+  endfunction
+
+  function automatic void accept(quad_t q);
+    expect_t entry;
+    outcome_s outcome;
+    logic [LINE_ADDR_W-1:0] lines[$];
+    outcome = evaluate(q, map_seed);
+    entry.quad = q;
+    entry.want = outcome.res;
+    entry.probes = outcome.probes;
+    entry.replays = outcome.replays;
+    entry.accepted = cycle;
+    entry.first_valid = -1;
+    entry.key = tile_key(q);
+    entry.error_allowed = error_key_on && entry.key == error_key;
+    expected.push_back(entry);
+    probes_sum += outcome.probes;
+    replays_sum += outcome.replays;
+    note_key(entry.key);
+    tile_lines(q, lines);
+    foreach (lines[i])
+      allowed_lines[lines[i]] = 1'b1;
+  endfunction
+
+  // A result of the error tile either carries the fill-error bit, with its coverage left
+  // open because the errored sector's data is not defined, or is exact. Which quads see the
+  // errored load depends on when the error sector arrives, so only the order is fixed:
+  // once a clean result of that key has left, no later one may carry the error.
+  function automatic void check_result(expect_t entry, result_t got);
+    result_t want;
+    want = entry.want;
+    if (entry.error_allowed && got.status[ST_FILL_ERROR]) begin
+      error_results++;
+      if (clean_after_error > 0)
+        fail($sformatf("tag %0d: fill error after a clean result of the same tile", want.tag));
+      if (got.tag != want.tag || got.status[ST_CLIP] != want.status[ST_CLIP]
+          || got.status[ST_DEGENERATE] != want.status[ST_DEGENERATE])
+        fail($sformatf("tag %0d: errored result %h, want tag and status of %h", want.tag, got, want));
+      return;
+    end
+    if (entry.error_allowed && error_results > 0)
+      clean_after_error++;
+    if (got !== want) begin
+      fail($sformatf("result of tag %0d (accepted at cycle %0d): got %h want %h",
+                     want.tag, entry.accepted, got, want));
+      $display("  quad %h", entry.quad);
+      $display("  got  cov %h %h %h %h status %b", got.cov[0], got.cov[1], got.cov[2], got.cov[3], got.status);
+      $display("  want cov %h %h %h %h status %b", want.cov[0], want.cov[1], want.cov[2], want.cov[3], want.status);
+    end
+  endfunction
+
+  // Quads in flight are lost at a texture reset, and the counters restart
+  function automatic void flush_after_reset();
+    expected.delete();
+    results_seen = 0;
+    probes_sum = 0;
+    replays_sum = 0;
+    misses_seen = 0;
+    keys_seen.delete();
+    ctrl_enabled = 1'b1;
+    ctrl_known = 1'b1;
+    invalidate_open = 1'b0;
+  endfunction
+
+  // Port monitor and drivers at tex_clk
+  always @(posedge tex_clk) begin
+    bit in_reset;
+    bit settled;
+    cycle++;
+
+    // Reset tracking
+    if (!tex_rst_n) begin
+      reset_edges++;
+      since_release = 0;
+      if (reset_edges == RESET_ACT_EDGES + 1) begin
+        reset_seen = 1'b1;
+        flush_after_reset();
+      end
+    end else begin
+      if (reset_edges > 0) begin
+        ready_after_drain = 1'b0;
+        drain_checked = 1'b0;
+      end
+      reset_edges = 0;
+      if (since_release < 1000000000)
+        since_release++;
+    end
+    in_reset = !tex_rst_n && reset_edges > RESET_ACT_EDGES;
+    settled = tex_rst_n && reset_seen && since_release > RELEASE_EDGES;
+
+    // Ports while tex_rst_n is asserted
+    if (in_reset && (req_ready !== 1'b0 || res_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_rsp_ready !== 1'b0))
+      fail($sformatf("ports not idle during tex_rst_n: req_ready %b res_valid %b l2_req_valid %b l2_rsp_ready %b",
+                     req_ready, res_valid, l2_req_valid, l2_rsp_ready));
+
+    // Known outputs, and the cache always takes L2 returns outside reset
+    if (settled) begin
+      if ($isunknown({req_ready, res_valid, l2_req_valid, l2_rsp_ready}))
+        fail("texture-side control output unknown");
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail("res_data unknown while res_valid");
+      if (l2_req_valid === 1'b1 && $isunknown({l2_req_addr, l2_req_id}))
+        fail("L2 request unknown while l2_req_valid");
+      if (l2_rsp_ready !== 1'b1)
+        fail("l2_rsp_ready low outside reset");
+    end
+
+    // Drain after tex_rst_n: no request taken and no L2 request sent
+    if (tex_rst_n && reset_seen && since_release <= L2_DRAIN_CYCLES) begin
+      if (req_ready === 1'b1)
+        fail($sformatf("req_ready high %0d cycles after tex_rst_n, inside the drain", since_release));
+      if (l2_req_valid === 1'b1)
+        fail($sformatf("L2 request %0d cycles after tex_rst_n, inside the drain", since_release));
+    end
+    if (tex_rst_n && req_ready === 1'b1)
+      ready_after_drain = 1'b1;
+    if (tex_rst_n && reset_seen && !drain_checked && since_release == L2_DRAIN_CYCLES + DRAIN_SLACK) begin
+      drain_checked = 1'b1;
+      if (!ready_after_drain && ctrl_enabled && ctrl_known && !invalidate_open)
+        fail("req_ready still low after the reset drain");
+    end
+
+    // Valid held and payload stable until the handshake, on both outputs
+    if (tex_rst_n && held_l2_valid && (l2_req_valid !== 1'b1 || {l2_req_addr, l2_req_id} !== held_l2_request))
+      fail("L2 request dropped or changed before its handshake");
+    if (tex_rst_n && held_res_valid && (res_valid !== 1'b1 || res_data !== held_res_data))
+      fail("result dropped or changed before its handshake");
+    held_l2_valid = tex_rst_n && l2_req_valid === 1'b1 && l2_req_ready !== 1'b1;
+    held_l2_request = {l2_req_addr, l2_req_id};
+    held_res_valid = tex_rst_n && res_valid === 1'b1 && res_ready !== 1'b1;
+    held_res_data = res_data;
+
+    // Request handshake
+    if (req_valid && req_ready === 1'b1) begin
+      if (invalidate_open && invalidate_written >= 0 && cycle > invalidate_written + 4)
+        fail("request accepted while an invalidate was pending");
+      if (ctrl_known && !ctrl_enabled)
+        fail("request accepted while CTRL.enable was 0");
+      accept(quad_t'(req_quad));
+    end
+
+    // Result handshake, in request order
+    if (res_valid === 1'b1 && expected.size() > 0 && expected[0].first_valid < 0)
+      expected[0].first_valid = cycle;
+    if (res_valid === 1'b1 && res_ready) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("result %h with no request outstanding", res_data));
+      end else begin
+        expect_t entry;
+        entry = expected.pop_front();
+        check_result(entry, result_t'(res_data));
+        last_latency = int'(entry.first_valid - entry.accepted);
+        if (recording) begin
+          record_cycle.push_back(cycle);
+          record_probes.push_back(entry.probes);
+        end
+      end
+      results_seen++;
+    end
+
+    // L2 requests lie inside a tile that some quad asked for
+    if (l2_req_valid === 1'b1 && l2_req_ready) begin
+      misses_seen++;
+      if (!allowed_lines.exists(l2_req_addr))
+        fail($sformatf("L2 request for line 0x%09h outside every requested tile", l2_req_addr));
+      if (line_requests.exists(l2_req_addr))
+        line_requests[l2_req_addr]++;
+      else
+        line_requests[l2_req_addr] = 1;
+    end
+
+    // Request driver: valid stays up with a stable quad until taken
+    if (!req_valid || req_ready === 1'b1) begin
+      if (send_queue.size() > 0 && send_enable && $urandom_range(99, 0) >= req_gap_pct) begin
+        req_valid <= 1'b1;
+        req_quad <= send_queue.pop_front();
+      end else begin
+        req_valid <= 1'b0;
+      end
+    end
+    res_ready <= ($urandom_range(99, 0) >= res_stall_pct);
+  end
+
+  // Waits
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge tex_clk);
+  endtask
+
+  // Until every queued quad has been sent and every result returned
+  task automatic drain(string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((send_queue.size() > 0 || req_valid || expected.size() > 0) && waited < limit) begin
+      @(posedge tex_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      finish_failed($sformatf("%s: %0d quads unsent and %0d results missing after %0d cycles",
+                              what, send_queue.size(), expected.size(), limit));
+  endtask
+
+  // Registers
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    u_ahb.read(addr, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h got ERROR", addr));
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    bit error;
+    u_ahb.write(addr, data, error);
+    if (error)
+      fail($sformatf("write of 0x%03h got ERROR", addr));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, want 0x%08h (mask 0x%08h)", addr, data, want, mask));
+  endtask
+
+  // A quad already past the request register when the write lands may still be taken
+  task automatic set_enable(bit enable);
+    if (enable) begin
+      ctrl_enabled = 1'b1;
+      reg_write(REG_CTRL, 32'h1);
+      ctrl_known = 1'b1;
+    end else begin
+      reg_write(REG_CTRL, 32'h0);
+      cycles(4);
+      ctrl_enabled = 1'b0;
+      ctrl_known = 1'b1;
+    end
+  endtask
+
+  // Counters against the bench's own tallies, with loads given as a range
+  task automatic check_counters(string where, int loads_min, int loads_max, int copies_min, int copies_max);
+    logic [31:0] value;
+    reg_read(REG_PERF_RESULTS, value);
+    if (value != 32'(results_seen))
+      fail($sformatf("%s: PERF_RESULTS %0d, want %0d", where, value, results_seen));
+    reg_read(REG_PERF_PROBES, value);
+    if (value != 32'(probes_sum))
+      fail($sformatf("%s: PERF_PROBES %0d, want %0d", where, value, probes_sum));
+    reg_read(REG_PERF_REPLAYS, value);
+    if (value != 32'(replays_sum))
+      fail($sformatf("%s: PERF_REPLAYS %0d, want %0d", where, value, replays_sum));
+    reg_read(REG_PERF_MISSES, value);
+    if (value != 32'(misses_seen))
+      fail($sformatf("%s: PERF_MISSES %0d, want %0d", where, value, misses_seen));
+    reg_read(REG_PERF_LOADS, value);
+    if (int'(value) < loads_min || int'(value) > loads_max)
+      fail($sformatf("%s: PERF_LOADS %0d, want %0d to %0d", where, value, loads_min, loads_max));
+    reg_read(REG_PERF_COPIES, value);
+    if (int'(value) < copies_min || int'(value) > copies_max)
+      fail($sformatf("%s: PERF_COPIES %0d, want %0d to %0d", where, value, copies_min, copies_max));
+    $display("%s: counters checked (%0d results, %0d probes, %0d replays, %0d misses)",
+             where, results_seen, probes_sum, replays_sum, misses_seen);
+  endtask
+
+  // Resets
+
+  // Asserted between edges and held for exactly the given number of rising edges
+  task automatic pulse_tex_reset(int length);
+    @(negedge tex_clk);
+    #(tex_period / 8.0);
+    tex_rst_n = 1'b0;
+    repeat (length) @(posedge tex_clk);
+    #(tex_period / 8.0);
+    tex_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fab_reset(int length);
+    @(negedge fab_clk);
+    #(FAB_PERIOD / 8.0);
+    fab_rst_n = 1'b0;
+    repeat (length) @(posedge fab_clk);
+    #(FAB_PERIOD / 8.0);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset(int length);
+    @(negedge tck);
+    #(TCK_PERIOD / 8.0);
+    trst_n = 1'b0;
+    repeat (length) @(posedge tck);
+    #(TCK_PERIOD / 8.0);
+    trst_n = 1'b1;
+  endtask
+
+  // All three resets at their minimum lengths, together, from whatever state the design starts in
+  task automatic power_on();
+    #0.05;
+    tex_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    trst_n = 1'b0;
+    fork
+      begin
+        repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
+        #(tex_period / 8.0);
+        tex_rst_n = 1'b1;
+      end
+      begin
+        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+        #(FAB_PERIOD / 8.0);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        repeat (TAP_RESET_CYCLES) @(posedge tck);
+        #(TCK_PERIOD / 8.0);
+        trst_n = 1'b1;
+      end
+    join
+    u_tap.checking = 1'b1;
+  endtask
+
+  // Until the drain after a texture reset has ended and the request port is open
+  task automatic wait_drain_end();
+    int waited;
+    waited = 0;
+    while (!(tex_rst_n && since_release > L2_DRAIN_CYCLES && req_ready === 1'b1) && waited < 4000) begin
+      @(posedge tex_clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail("request port did not open after the reset drain");
+  endtask
+
+  // Throughput over the recorded results, leaving out the ramp at both ends. Results of a
+  // round-robin stream leave in groups, one per tile, so the window spans whole groups.
+  function automatic real window_rate(int skip_front, int skip_back, int group, output longint first, output longint last);
+    longint probes;
+    int from;
+    int to;
+    from = skip_front;
+    to = record_cycle.size() - 1 - skip_back;
+    to -= (to - from) % group;
+    probes = 0;
+    for (int i = from + 1; i <= to; i++)
+      probes += record_probes[i];
+    first = record_cycle[from];
+    last = record_cycle[to];
+    return real'(probes) / real'(last - first);
+  endfunction
+
+  // Common steps of the runs
+
+  // Tiles 0 to 3 of the main map, far enough apart that they share no line
+  int tile_bx[4] = '{3, 7, 3, 7};
+  int tile_by[4] = '{3, 3, 7, 7};
+
+  task automatic load_tiles(int count);
+    for (int t = 0; t < count; t++)
+      send_queue.push_back(block_quad(map_main, tile_bx[t], tile_by[t], FP_ISO, 1));
+    drain("tile loads");
+  endtask
+
+  function automatic int random_probes();
+    int pick;
+    pick = $urandom_range(5, 0);
+    return (pick == 0) ? 1 : (pick == 5) ? 16 : 2 * pick;
+  endfunction
+
+  function automatic quad_t ordinary_quad(int tile, int probes);
+    return block_quad(map_main, tile_bx[tile], tile_by[tile], (probes == 1) ? FP_ISO : FP_ANISO, probes);
+  endfunction
+
+  // TAP: IDCODE after a reset, taken from the first TCK cycle after trst_n or after a TMS reset
+  task automatic tap_check_idcode(bit first_cycle = 1'b0);
+    logic [127:0] data_out;
+    if (first_cycle)
+      u_tap.idle(1);
+    else
+      u_tap.reset_by_tms();
+    u_tap.shift_dr(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE after reset reads 0x%08h", data_out[31:0]));
+  endtask
+
+  task automatic tap_check_instructions();
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    logic [3:0] bypass_codes[4] = '{IR_EXTEST, IR_SAMPLE, IR_BYPASS, 4'b0110};
+    foreach (bypass_codes[i]) begin
+      u_tap.shift_ir(bypass_codes[i], captured);
+      if (captured !== 4'b0001)
+        fail($sformatf("instruction register captured %b", captured));
+      u_tap.shift_dr(9, 128'h1A5, data_out);
+      if (data_out[8:0] !== 9'h14A)
+        fail($sformatf("instruction %b: bypass path gave %b", bypass_codes[i], data_out[8:0]));
+    end
+    u_tap.shift_ir(IR_IDCODE, captured);
+    u_tap.shift_dr(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE reads 0x%08h", data_out[31:0]));
+  endtask
+
+  // Throughput runs: a sustained stream over four resident tiles
+
+  task automatic run_workload(int probes, string figure);
+    longint first;
+    longint last;
+    real rate;
+    int count;
+    u_l2.latency_min = 8;
+    u_l2.latency_max = 40;
+    load_tiles(4);
+    $display("tiles loaded at cycle %0d", cycle);
+
+    count = (probes == 16) ? 160 : 480;
+    record_cycle.delete();
+    record_probes.delete();
+    recording = 1'b1;
+    for (int n = 0; n < count; n++)
+      send_queue.push_back(ordinary_quad(n % 4, probes));
+    drain("stream");
+    recording = 1'b0;
+
+    rate = window_rate(16, 16, 4, first, last);
+    $display("stream of %0d %0d-probe quads, window cycles %0d to %0d", count, probes, first, last);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (probes == 16) begin
+      $display("FIGURE workload_window_start_ns %0.1f", real'(first) * tex_period);
+      $display("FIGURE workload_window_end_ns %0.1f", real'(last) * tex_period);
+    end
+    check_counters(test_name, 4, 4, 0, 0);
+  endtask
+
+  task automatic run_minified();
+    longint first;
+    longint last;
+    real rate;
+    load_tiles(4);
+    record_cycle.delete();
+    record_probes.delete();
+    recording = 1'b1;
+    for (int n = 0; n < 96; n++)
+      send_queue.push_back(block_quad(map_main, tile_bx[n % 4], tile_by[n % 4], FP_MINIFIED, 0));
+    drain("minified stream");
+    recording = 1'b0;
+    rate = window_rate(8, 8, 4, first, last);
+    $display("FIGURE quad_probes_per_cycle_minified %0.3f", rate);
+    $display("minified stream: %0d replay cycles in the model", replays_sum);
+    check_counters(test_name, 4, 4, 0, 0);
+  endtask
+
+  // Isolated quads on a resident tile. Latency counts from the edge that takes the request
+  // to the first edge at which res_valid is high for it.
+
+  task automatic run_latency();
+    int probe_counts[5] = '{1, 2, 4, 8, 16};
+    int worst[5] = '{0, 0, 0, 0, 0};
+    load_tiles(1);
+    foreach (probe_counts[p]) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        cycles(48);
+        send_queue.push_back(ordinary_quad(0, probe_counts[p]));
+        drain("isolated quad");
+        $display("latency of a %0d-probe quad: %0d cycles", probe_counts[p], last_latency);
+        if (last_latency > worst[p])
+          worst[p] = last_latency;
+      end
+      if (worst[p] > LATENCY_LIMIT + probe_counts[p] - 1)
+        fail($sformatf("%0d-probe quad took %0d cycles, limit %0d", probe_counts[p], worst[p],
+                       LATENCY_LIMIT + probe_counts[p] - 1));
+    end
+    $display("FIGURE latency_1probe_cycles %0d", worst[0]);
+    $display("FIGURE latency_16probe_cycles %0d", worst[4]);
+    check_counters(test_name, 1, 1, 0, 0);
+  endtask
+
+  // MBIST through the TAP
+
+  task automatic mbist_status(output logic [MBIST_STATUS_BITS-1:0] status);
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.shift_dr(MBIST_STATUS_BITS, '0, data_out);
+    status = data_out[MBIST_STATUS_BITS-1:0];
+  endtask
+
+  // One March C- run; with a fault, exactly that macro and address must be named
+  task automatic mbist_run(bit fault, int macro, int address);
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    logic [MBIST_STATUS_BITS-1:0] status;
+    logic [MBIST_MACROS-1:0] want_vector;
+    int polls;
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b01, data_out);
+    u_tap.shift_dr(2, 128'b11, data_out);
+    $display("MBIST started at %0t", $time);
+
+    // Nowhere near done one status shift later
+    mbist_status(status);
+    if (status[0] !== 1'b0)
+      fail("MBIST reports done right after its start");
+
+    polls = 0;
+    do begin
+      u_tap.idle(40);
+      mbist_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 6);
+    $display("MBIST status at %0t: done %b fail %b macro %0d address %0d", $time,
+             status[0], status[1], status[8:2], status[16:9]);
+    if (status[0] !== 1'b1)
+      fail("MBIST never reported done");
+    want_vector = '0;
+    if (fault)
+      want_vector[macro] = 1'b1;
+    if (status[1] !== fault)
+      fail($sformatf("MBIST fail bit %b, want %b", status[1], fault));
+    if (status[93:17] !== want_vector)
+      fail($sformatf("MBIST fail vector %h, want %h", status[93:17], want_vector));
+    if (fault && (int'(status[8:2]) != macro || int'(status[16:9]) != address))
+      fail($sformatf("MBIST names macro %0d address %0d, want macro %0d address %0d",
+                     status[8:2], status[16:9], macro, address));
+
+    // Leave MBIST mode
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b00, data_out);
+  endtask
+
+  // Instance path of macro number m, from the numbering in the interface description
+  function automatic string macro_path(int macro);
+    if (macro < 64)
+      return $sformatf("g_part[%0d].u_part.u_banks.u_bank%0d.u_macro", macro / 16, macro % 16);
+    if (macro < 72)
+      return $sformatf("u_cache.g_data[%0d].u_data.u_macro", macro - 64);
+    if (macro < 76)
+      return $sformatf("u_cache.g_tag[%0d].u_tag.u_macro", macro - 72);
+    return "u_rob.u_rob_rf.u_macro";
+  endfunction
+
+  task automatic run_mbist(bit with_fault);
+    int macros[4] = '{53, 74, 67, 76};
+    int addresses[4] = '{167, 44, 201, 63};
+    int bits[4] = '{17, 27, 100, 40};
+    tap_check_idcode();
+
+    // Some traffic first, so that the macros hold data
+    load_tiles(2);
+    for (int n = 0; n < 16; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    drain("traffic before MBIST");
+
+    if (!with_fault) begin
+      mbist_run(1'b0, 0, 0);
+    end else begin
+      foreach (macros[i]) begin
+        pcf_fault_pkg::flip_path = macro_path(macros[i]);
+        pcf_fault_pkg::flip_addr = addresses[i];
+        pcf_fault_pkg::flip_bit = bits[i];
+        pcf_fault_pkg::flip_on = 1'b1;
+        $display("fault in macro %0d (%s), address %0d, bit %0d", macros[i], pcf_fault_pkg::flip_path,
+                 addresses[i], bits[i]);
+        mbist_run(1'b1, macros[i], addresses[i]);
+        pcf_fault_pkg::flip_on = 1'b0;
+
+        // A texture reset clears the controller's status before the next run
+        pulse_tex_reset(TEX_RESET_CYCLES);
+        wait_drain_end();
+      end
+    end
+
+    // MBIST mode again, which only trst_n ends; after a texture reset the block filters again
+    begin
+      logic [3:0] captured;
+      logic [127:0] data_out;
+      u_tap.shift_ir(IR_MBIST_CTRL, captured);
+      u_tap.shift_dr(2, 128'b01, data_out);
+    end
+    pulse_tap_reset(TAP_RESET_CYCLES);
+    tap_check_idcode();
+    pulse_tex_reset(TEX_RESET_CYCLES);
+    wait_drain_end();
+    load_tiles(1);
+    for (int n = 0; n < 8; n++)
+      send_queue.push_back(ordinary_quad(0, random_probes()));
+    drain("traffic after MBIST");
+    check_counters(test_name, 1, 1, 0, 0);
+  endtask
+
+  // Resets
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int okay_count;
+    int error_count;
+    int taken_count;
+    logic [MBIST_STATUS_BITS-1:0] status;
+
+    // Reset values after the power-on resets
+    expect_reg(REG_CTRL, 32'h1, 32'h1);
+    expect_reg(REG_STATUS, 32'h0, 32'h3F);
+    tap_check_idcode();
+
+    // tex_rst_n alone in mid-traffic, with misses outstanding
+    $display("tex_rst_n in mid-traffic at cycle %0d", cycle);
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 120;
+    for (int n = 0; n < 40; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    cycles(150);
+    pulse_tex_reset(TEX_RESET_CYCLES);
+
+    // Register access in the first fab_clk cycle after the release: ERROR while the
+    // texture side is still held by its synchroniser, otherwise the drain flag is up
+    u_ahb.read(REG_STATUS, data, error);
+    if (!error && data[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h right after tex_rst_n, want the drain bit", data));
+    cycles(40);
+    expect_reg(REG_STATUS, 32'h2, 32'h2);
+    wait_drain_end();
+    expect_reg(REG_STATUS, 32'h0, 32'h3);
+    drain("traffic after tex_rst_n");
+    check_counters("after tex_rst_n", keys_seen.size(), keys_seen.size() + 2, 0, 0);
+
+    // tex_rst_n with 16 misses outstanding; the L2 answers them late, inside the drain
+    $display("tex_rst_n with 16 misses outstanding at cycle %0d", cycle);
+    u_l2.latency_min = 8;
+    u_l2.latency_max = 40;
+    u_l2.hold = 1'b1;
+    for (int n = 0; n < 4; n++)
+      send_queue.push_back(block_quad(map_main, 11, 11, FP_ISO, 1));
+    for (int n = 0; n < 400 && u_l2.busy_lines < L2_IDS; n++)
+      cycles(1);
+    if (u_l2.busy_lines != L2_IDS)
+      fail($sformatf("only %0d misses outstanding while the L2 held its returns", u_l2.busy_lines));
+    cycles(4);
+    send_enable = 1'b0;
+    pulse_tex_reset(TEX_RESET_CYCLES);
+    u_l2.release_late(280, 420);
+    send_queue.delete();
+    for (int n = 0; n < 6; n++)
+      send_queue.push_back(block_quad(map_main, (n % 2) ? 11 : 13, 11, FP_ANISO, 2));
+    send_enable = 1'b1;
+    drain("tiles after the reset with misses outstanding");
+    if (u_l2.busy_lines != 0)
+      fail("L2 lines still outstanding");
+
+    // fab_rst_n alone, in each cycle of a register write, with traffic running
+    $display("fab_rst_n sweep at cycle %0d", cycle);
+    req_gap_pct = 60;
+    for (int n = 0; n < 48; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    taken_count = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] first_read;
+      logic [31:0] settled_value;
+      ctrl_known = 1'b0;
+      fork
+        u_ahb.write(REG_CTRL, 32'h0, error);
+        begin
+          repeat (delay) @(posedge fab_clk);
+          pulse_fab_reset(FAB_RESET_CYCLES);
+        end
+      join
+      u_ahb.read(REG_CTRL, first_read, error);
+      if (error)
+        fail("read in the first cycle after fab_rst_n got ERROR");
+      cycles(20);
+      reg_read(REG_CTRL, settled_value);
+      cycles(20);
+      expect_reg(REG_CTRL, settled_value, 32'h1);
+      if (settled_value[0] == 1'b0)
+        taken_count++;
+      set_enable(1'b1);
+      expect_reg(REG_CTRL, 32'h1, 32'h1);
+    end
+    $display("fab_rst_n sweep: %0d of 12 interrupted writes took effect", taken_count);
+    if (taken_count == 0 || taken_count == 12)
+      fail("fab_rst_n sweep did not straddle the register transfer");
+    drain("traffic during fab_rst_n");
+    req_gap_pct = 0;
+
+    // tex_rst_n in each cycle of a register transfer
+    $display("tex_rst_n sweep at cycle %0d", cycle);
+    okay_count = 0;
+    error_count = 0;
+    for (int delay = 0; delay < 28; delay++) begin
+      bit write_access;
+      write_access = (delay % 2 == 0);
+      fork
+        begin
+          if (write_access)
+            u_ahb.write(REG_CTRL, 32'h0, error);
+          else
+            u_ahb.read(REG_CTRL, data, error);
+        end
+        begin
+          @(posedge fab_clk);
+          repeat (delay) @(posedge tex_clk);
+          pulse_tex_reset(TEX_RESET_CYCLES);
+        end
+      join
+      if (error)
+        error_count++;
+      else
+        okay_count++;
+      if (!write_access && !error && data[0] !== 1'b1)
+        fail($sformatf("CTRL read 0x%08h with OKAY around tex_rst_n", data));
+      cycles(RELEASE_EDGES + 6);
+
+      // The reset cleared CTRL, and a write answered with ERROR never acts later
+      expect_reg(REG_CTRL, 32'h1, 32'h1);
+      cycles(8);
+      expect_reg(REG_CTRL, 32'h1, 32'h1);
+    end
+    $display("tex_rst_n sweep: %0d OKAY, %0d ERROR", okay_count, error_count);
+    if (okay_count == 0 || error_count == 0)
+      fail("tex_rst_n sweep did not straddle the register transfer");
+    wait_drain_end();
+
+    // An access while tex_rst_n is held gets ERROR
+    fork
+      begin
+        @(negedge tex_clk);
+        tex_rst_n = 1'b0;
+        repeat (200) @(posedge tex_clk);
+        tex_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge fab_clk);
+        u_ahb.write(REG_CTRL, 32'h0, error);
+        if (!error)
+          fail("write during tex_rst_n got OKAY");
+        u_ahb.read(REG_PERF_RESULTS, data, error);
+        if (!error)
+          fail("read during tex_rst_n got OKAY");
+      end
+    join
+    wait_drain_end();
+    expect_reg(REG_CTRL, 32'h1, 32'h1);
+
+    // trst_n alone in mid-traffic, in the middle of a DR shift
+    $display("trst_n in mid-traffic at cycle %0d", cycle);
+    load_tiles(2);
+    for (int n = 0; n < 24; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    fork
+      mbist_status(status);
+      begin
+        repeat (30) @(posedge tck);
+        u_tap.stop = 1'b1;
+        pulse_tap_reset(TAP_RESET_CYCLES);
+        u_tap.stop = 1'b0;
+        tap_check_idcode(1'b1);
+      end
+    join
+    drain("traffic during trst_n");
+
+    // All three at once at their minimum lengths, with a quad stream, a register access and a shift in flight
+    $display("all resets together at cycle %0d", cycle);
+    for (int n = 0; n < 24; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    cycles(60);
+    fork
+      u_ahb.read(REG_PERF_PROBES, data, error);
+      mbist_status(status);
+      begin
+        repeat (3) @(posedge fab_clk);
+        u_tap.stop = 1'b1;
+        tex_rst_n = 1'b0;
+        fab_rst_n = 1'b0;
+        trst_n = 1'b0;
+        fork
+          begin
+            repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
+            #(tex_period / 8.0);
+            tex_rst_n = 1'b1;
+          end
+          begin
+            repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+            #(FAB_PERIOD / 8.0);
+            fab_rst_n = 1'b1;
+          end
+          begin
+            repeat (TAP_RESET_CYCLES) @(posedge tck);
+            #(TCK_PERIOD / 8.0);
+            trst_n = 1'b1;
+            u_tap.stop = 1'b0;
+          end
+        join
+      end
+    join
+    tap_check_idcode();
+    wait_drain_end();
+    expect_reg(REG_CTRL, 32'h1, 32'h1);
+    drain("traffic after all resets");
+    load_tiles(2);
+    for (int n = 0; n < 16; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    drain("traffic after all resets");
+    check_counters("after all resets", keys_seen.size(), keys_seen.size() + 2, 0, 0);
+  endtask
+
+  // Map edges and small maps
+
+  task automatic edge_quads(map_s map, longint u, longint v, int count);
+    footprint_e kinds[5] = '{FP_ISO, FP_ANISO, FP_MINIFIED, FP_DEGENERATE, FP_WILD};
+    for (int n = 0; n < count; n++) begin
+      footprint_e kind;
+      kind = kinds[$urandom_range(4, 0)];
+      send_queue.push_back(make_quad(map, u + signed_range(6000), v + signed_range(6000), kind, random_probes()));
+    end
+  endtask
+
+  task automatic run_edges();
+    map_s maps[6];
+    longint width;
+    longint height;
+    maps[0] = make_map(28'h0010_000, 300, 200);
+    maps[1] = make_map(28'h0020_000, 20, 40);
+    maps[2] = make_map(28'h0020_100, 1, 1);
+    maps[3] = make_map(28'h0020_200, 64, 64);
+    maps[4] = make_map(28'h0020_300, 100, 7);
+    maps[5] = make_map(28'hFFF_C000, 4096, 4096);
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 24;
+    u_l2.req_stall_pct = 30;
+    u_l2.beat_gap_pct = 20;
+
+    // Corners and edges of a map that is not a whole number of blocks
+    width = 300 * 4096;
+    height = 200 * 4096;
+    edge_quads(maps[0], 0, 0, 3);
+    edge_quads(maps[0], width, 0, 3);
+    edge_quads(maps[0], 0, height, 3);
+    edge_quads(maps[0], width, height, 3);
+    edge_quads(maps[0], width / 2, 0, 2);
+    edge_quads(maps[0], width, height / 2, 2);
+    edge_quads(maps[0], 24'hFFFFFF, 24'hFFFFFF, 2);
+    drain("map edges");
+
+    // Maps under 64 texels on a side
+    for (int m = 1; m <= 4; m++) begin
+      width = (longint'(maps[m].width_m1) + 1) * 4096;
+      height = (longint'(maps[m].height_m1) + 1) * 4096;
+      edge_quads(maps[m], width / 2, height / 2, 3);
+      edge_quads(maps[m], 0, height, 2);
+      edge_quads(maps[m], width, 0, 2);
+    end
+    drain("small maps");
+
+    // A map that ends at the top of the address space
+    edge_quads(maps[5], 24'hFFF000, 24'hFFF000, 4);
+    edge_quads(maps[5], 0, 24'hFFF000, 3);
+    drain("map at the end of the address space");
+    check_counters(test_name, keys_seen.size(), int'(results_seen), 0, 0);
+  endtask
+
+  // Invalidate in mid-traffic, then the map is redrawn
+
+  task automatic run_invalidate();
+    logic [31:0] data;
+    int waited;
+    load_tiles(4);
+    req_gap_pct = 30;
+    for (int n = 0; n < 80; n++)
+      send_queue.push_back(ordinary_quad(n % 4, random_probes()));
+    for (int n = 0; n < 12; n++)
+      send_queue.push_back(block_quad(map_main, 11, 3, FP_ANISO, 4));
+    for (int n = 0; n < 40; n++)
+      send_queue.push_back(ordinary_quad(n % 4, random_probes()));
+    cycles(200);
+
+    $display("invalidate written at cycle %0d", cycle);
+    reg_write(REG_INVALIDATE, 32'h1);
+    invalidate_written = cycle;
+    invalidate_open = 1'b1;
+    expect_reg(REG_STATUS, 32'h1, 32'h1);
+    expect_reg(REG_INVALIDATE, 32'h0);
+
+    // Once nothing is in flight the L2 contents change; later quads must see only the new map
+    waited = 0;
+    while ((expected.size() > 0 || u_l2.busy_lines > 0) && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    map_seed = map_seed * 7 + 3;
+    u_l2.seed = map_seed;
+    invalidate_open = 1'b0;
+    $display("map redrawn at cycle %0d", cycle);
+
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      waited++;
+    end while (data[0] !== 1'b0 && waited < 100);
+    if (data[0] !== 1'b0)
+      fail("invalidate still pending");
+    drain("quads after the invalidate");
+    for (int n = 0; n < 40; n++)
+      send_queue.push_back(ordinary_quad(n % 4, random_probes()));
+    drain("quads on the redrawn map");
+    req_gap_pct = 0;
+    check_counters(test_name, keys_seen.size() + 4, int'(results_seen), 0, 0);
+  endtask
+
+  // L2 read error on one line of a tile
+
+  task automatic run_l2_error();
+    quad_t probe;
+    logic [39:0] addr;
+    logic [LINE_ADDR_W-1:0] line;
+    logic [31:0] status;
+    bit one_error_bit;
+    int loads_before;
+
+    // The error line lies where tiles (5,5) and (6,5) overlap
+    u_l2.req_stall_pct = 20;
+    u_l2.beat_gap_pct = 10;
+    res_stall_pct = 20;
+    probe = block_quad(map_main, 5, 5, FP_ISO, 1);
+    addr = texel_addr(map_main.base, map_main.width_m1, 190, 166);
+    line = addr[39:7];
+    u_l2.error_line = line;
+    u_l2.error_count = 1;
+    error_key_on = 1'b1;
+    error_key = tile_key(probe);
+
+    for (int n = 0; n < 24; n++)
+      send_queue.push_back(block_quad(map_main, 5, 5, FP_ANISO, 2));
+    one_error_bit = 1'b0;
+    fork
+      drain("quads of the errored tile");
+      begin
+        wait (u_l2.errors_returned > 0);
+        for (int n = 0; n < 6 && !one_error_bit; n++) begin
+          reg_read(REG_STATUS, status);
+          if ($countones(status[5:2]) == 1)
+            one_error_bit = 1'b1;
+        end
+      end
+    join
+    if (!one_error_bit)
+      fail("STATUS never showed the partition with the errored tile");
+    $display("errored tile: %0d results with the fill-error bit", error_results);
+    if (error_results == 0)
+      fail("no result carried the fill-error bit");
+
+    // Later quads of the same key load it again and come back clean
+    for (int n = 0; n < 8; n++)
+      send_queue.push_back(block_quad(map_main, 5, 5, FP_ANISO, 2));
+    drain("quads after the error");
+    if (clean_after_error < 8)
+      fail($sformatf("only %0d clean results after the error", clean_after_error));
+    if (!line_requests.exists(line) || line_requests[line] < 2)
+      fail("the errored line was not read again");
+
+    // A neighbouring tile over the same line gets it clean
+    for (int n = 0; n < 8; n++)
+      send_queue.push_back(block_quad(map_main, 6, 5, FP_ANISO, 2));
+    drain("neighbouring tile");
+    error_key_on = 1'b0;
+    check_counters(test_name, 3, 3, 0, 0);
+  endtask
+
+  // Out-of-order completion at the reorder buffer
+
+  task automatic run_rob();
+    int patterns[3][4] = '{'{4, 2, 1, 1}, '{6, 2, 2, 1}, '{8, 4, 2, 1}};
+    load_tiles(4);
+    for (int n = 0; n < 24; n++)
+      for (int t = 0; t < 4; t++)
+        send_queue.push_back(ordinary_quad(t, patterns[n % 3][t]));
+    drain("directed patterns");
+    for (int n = 0; n < 160; n++)
+      send_queue.push_back(ordinary_quad($urandom_range(3, 0), random_probes()));
+    drain("random probe counts");
+    res_stall_pct = 40;
+    for (int n = 0; n < 96; n++)
+      send_queue.push_back(ordinary_quad($urandom_range(3, 0), random_probes()));
+    drain("with result backpressure");
+    res_stall_pct = 0;
+    check_counters(test_name, 4, 4, 0, 0);
+  endtask
+
+  // Remaining review cases
+
+  task automatic run_review();
+    logic [31:0] data;
+    logic [31:0] replays_start;
+    logic [31:0] replays_end;
+    bit error;
+    bit good;
+    int limits[9] = '{0, 1, 3, 5, 7, 15, 16, 17, 31};
+    int copies;
+    int waited;
+    longint replays_before;
+
+    load_tiles(4);
+
+    // Probe limits: odd limits act as the even number below
+    foreach (limits[i]) begin
+      quad_t q;
+      q = ordinary_quad(0, 16);
+      q.limit = 5'(limits[i]);
+      send_queue.push_back(q);
+    end
+    drain("probe limits");
+
+    // Replay count of single minified quads against the model
+    for (int n = 0; n < 6; n++) begin
+      reg_read(REG_PERF_REPLAYS, replays_start);
+      replays_before = replays_sum;
+      send_queue.push_back(block_quad(map_main, tile_bx[0], tile_by[0], FP_MINIFIED, 0));
+      drain("minified quad");
+      reg_read(REG_PERF_REPLAYS, replays_end);
+      $display("minified quad: %0d replays, model %0d", replays_end - replays_start, replays_sum - replays_before);
+      if (longint'(replays_end - replays_start) != replays_sum - replays_before)
+        fail($sformatf("PERF_REPLAYS rose by %0d, model %0d", replays_end - replays_start, replays_sum - replays_before));
+    end
+
+    // CTRL.enable holds every quad back
+    set_enable(1'b0);
+    for (int n = 0; n < 6; n++)
+      send_queue.push_back(ordinary_quad(0, 2));
+    cycles(120);
+    if (expected.size() != 0 || send_queue.size() != 5)
+      fail("quads taken while disabled");
+    set_enable(1'b1);
+    drain("after enable");
+
+    // Register bus rules
+    u_ahb.read(12'h0FC, data, error);
+    if (!error)
+      fail("unmapped read got OKAY");
+    u_ahb.write(12'h800, 32'h1, error);
+    if (!error)
+      fail("unmapped write got OKAY");
+    u_ahb.access(1'b1, REG_CTRL, 32'h0, 3'd0, data, error);
+    if (!error)
+      fail("byte write got OKAY");
+    u_ahb.access(1'b0, REG_CTRL, 32'h0, 3'd1, data, error);
+    if (!error)
+      fail("halfword read got OKAY");
+    expect_reg(REG_CTRL, 32'h1, 32'h1);
+    u_ahb.idle_transfer(good);
+    if (!good)
+      fail("IDLE transfer not answered at once with OKAY");
+    reg_read(REG_PERF_RESULTS, data);
+    reg_write(REG_PERF_RESULTS, 32'h1234_5678);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_PERF_RESULTS, data);
+    expect_reg(REG_STATUS, 32'h0, 32'h3F);
+    expect_reg(REG_INVALIDATE, 32'h0);
+
+    // TAP instructions
+    tap_check_idcode();
+    tap_check_instructions();
+
+    // One-tile bursts on a tile that is not held: its queue fills during the load, and the
+    // quad behind it waits. No second copy while the other partitions are busy.
+    for (int t = 0; t < 4; t++)
+      send_queue.push_back(ordinary_quad(t, 2));
+    drain("touch every tile");
+    for (int n = 0; n < 40; n++)
+      send_queue.push_back(block_quad(map_main, 11, 3, FP_ANISO, 2));
+    drain("burst with busy partitions");
+    expect_reg(REG_PERF_COPIES, 32'h0);
+
+    // After COPY_IDLE the burst may copy the tile, but not before it waited COPY_DEMAND cycles
+    $display("idle for the copy threshold at cycle %0d", cycle);
+    cycles(2200);
+    for (int n = 0; n < 40; n++)
+      send_queue.push_back(block_quad(map_main, 11, 7, FP_ANISO, 2));
+    waited = 0;
+    while (!(req_valid && req_ready === 1'b0 && expected.size() > 8) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(3);
+    expect_reg(REG_PERF_COPIES, 32'h0);
+    drain("burst with idle partitions");
+    reg_read(REG_PERF_COPIES, data);
+    copies = int'(data);
+    $display("second copies in the burst: %0d", copies);
+    if (copies < 1 || copies > 3)
+      fail($sformatf("PERF_COPIES %0d after a burst with idle partitions, want 1 to 3", copies));
+
+    // The other tiles still filter correctly, wherever they are now held
+    for (int n = 0; n < 12; n++)
+      send_queue.push_back(ordinary_quad(1 + n % 3, random_probes()));
+    drain("other tiles after the copies");
+    check_counters(test_name, 6 + copies, 9 + copies, copies, copies);
+  endtask
+
+  // Watchdog, about twice each run's own length in simulated time
+
+  initial begin
+    string name;
+    real limit_ns;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "latency":    limit_ns = 6000.0;
+      "workload", "probe4", "minified", "l2_error": limit_ns = 8000.0;
+      "rob":        limit_ns = 10000.0;
+      "edges", "invalidate": limit_ns = 15000.0;
+      "mbist":      limit_ns = 25000.0;
+      "review":     limit_ns = 30000.0;
+      "mbist_flip": limit_ns = 60000.0;
+      default:      limit_ns = 40000.0;
+    endcase
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    finish_failed("watchdog expired");
+  end
+
+  // Main
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("pcf_tb: test %s, tex_clk period %0.4f ns", test_name, tex_period);
+
+    map_main = make_map(28'h0004_000, 512, 512);
+    u_l2.checking = 1'b1;
+    power_on();
+    wait_drain_end();
+
+    case (test_name)
+      "workload":   run_workload(16, "quad_probes_per_cycle");
+      "probe4":     run_workload(4, "quad_probes_per_cycle_4probe");
+      "minified":   run_minified();
+      "latency":    run_latency();
+      "mbist":      run_mbist(1'b0);
+      "mbist_flip": run_mbist(1'b1);
+      "resets":     run_resets();
+      "edges":      run_edges();
+      "invalidate": run_invalidate();
+      "l2_error":   run_l2_error();
+      "rob":        run_rob();
+      "review":     run_review();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (expected.size() != 0)
+      fail($sformatf("%0d results never returned", expected.size()));
+    $display("pcf_tb: test %s done at %0t, %0d errors", test_name, $time, total_errors());
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
