@@ -524,7 +524,12 @@ partition's queue is full at 16 commands.
    key and no error flag. If a holder has queue space, the quad goes to a
    held one with the shortest queue, else to a loading one with the
    shortest queue (lowest partition number on a tie).
-2. If holders exist and all are full, the quad waits. A second copy is
+2. A holder counts as full when its count is 16 or its command port
+   cannot take a command (``cmd_ready`` low). A loading partition takes no
+   quad directly behind another quad, so that a quad never sits in the
+   command register of a partition that cannot take it; the quad right
+   after a tile load still goes in the next cycle. If holders exist and
+   all are full, the quad waits. A second copy is
    loaded only after the quad has waited ``COPY_DEMAND`` = 64 cycles, and
    only into a partition whose queue is empty and whose entry was last
    used at least ``COPY_IDLE`` = 2048 cycles before (about four tile

@@ -85,13 +85,28 @@ module pcf_dispatch
   inv_state_e inv_state;
 
   // Command register stall
-  // Counts keep a partition within its queue, so cmd_ready should not fall;
-  // if it does, the shared command word is held for every partition.
+  // A refused command holds the shared command word for every partition, and
+  // no quad waits while it does. The decision below keeps this rare and short.
   logic             stall;
   logic [PARTS-1:0] cmd_valid_q;
+  logic             cmd_load_q;
 
   always_comb begin
     stall = |(cmd_valid_q & ~cmd_ready);
+  end
+
+  // Command path free this cycle
+  // cmd_ready shows room for the command now at the pins, not for the next one.
+  // A loading partition does not drain, so it takes no quad right behind
+  // another; the quad that follows a tile load is let through, and a held
+  // partition drains soon enough for back-to-back dispatch.
+  logic [PARTS-1:0] path_free;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      path_free[p] = cmd_ready[p]
+                     && !(cmd_valid_q[p] && !cmd_load_q && state[p] == ST_LOADING);
+    end
   end
 
   // Holders and candidates
@@ -107,7 +122,7 @@ module pcf_dispatch
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
       holder[p] = head_match[p] && state[p] != ST_EMPTY && !error[p];
-      space[p] = (count[p] < 5'(QUEUE_FULL));
+      space[p] = (count[p] < 5'(QUEUE_FULL)) && path_free[p];
       held_room[p] = holder[p] && space[p] && state[p] == ST_HELD;
       loading_room[p] = holder[p] && space[p] && state[p] == ST_LOADING;
       copy_ok[p] = (count[p] == 5'd0) && idle[p][IDLE_BIT];
@@ -230,6 +245,14 @@ module pcf_dispatch
     cmd_data.mask <= head_quad.mask;
     cmd_data.slot <= rob_slot;
     cmd_data.load <= !send_quad;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_load_q <= 1'b0;
+    end else if (!stall) begin
+      cmd_load_q <= !send_quad;
+    end
   end
 
   // Wait for full holders

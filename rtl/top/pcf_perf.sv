@@ -6,7 +6,6 @@ module pcf_perf
   input  logic                  rst_n,
 
   input  logic                  result_sent,
-  input  logic [PARTS-1:0]      cov_taken,
   input  logic [PARTS-1:0][4:0] cov_probes,
   input  logic                  load_started,
   input  logic                  miss_sent,
@@ -35,9 +34,7 @@ module pcf_perf
       copy_q <= 1'b0;
     end else begin
       result_q <= result_sent;
-      for (int p = 0; p < PARTS; p++) begin
-        probes_q[p] <= cov_taken[p] ? cov_probes[p] : 5'd0;
-      end
+      probes_q <= cov_probes;
       load_q <= load_started;
       miss_q <= miss_sent;
       replay_q <= replay;

@@ -1,4 +1,4 @@
-// Reset synchronizers of the three clocks and the texture reset to the partitions
+// Reset synchronizers of the two functional clocks and the texture reset to the partitions
 module pcf_reset
   import pcf_pkg::*;
 (
@@ -6,12 +6,9 @@ module pcf_reset
   input  logic             tex_rst_n,
   input  logic             fab_clk,
   input  logic             fab_rst_n,
-  input  logic             tck,
-  input  logic             trst_n,
 
   output logic             tex_rst_sync_n,
   output logic             fab_rst_sync_n,
-  output logic             tck_rst_sync_n,
   output logic [PARTS-1:0] part_rst_n,
   output logic             tex_port_rst_n,
   output logic             fab_port_rst_n
@@ -31,13 +28,6 @@ module pcf_reset
     .rst_in_n   (fab_rst_n),
     .rst_out_n  (fab_rst_sync_n),
     .rst_port_n (fab_port_rst_n)
-  );
-
-  pcf_reset_sync u_tck (
-    .clk        (tck),
-    .rst_in_n   (trst_n),
-    .rst_out_n  (tck_rst_sync_n),
-    .rst_port_n ()
   );
 
   // Two more stages per partition, placed beside it. They clear together with

@@ -196,6 +196,8 @@ module pcf_rob
   logic [2:0]  s2_status;
   logic [63:0] rf_rdata;
   logic [2:0]  out_count;
+  logic        s1_lead;
+  logic        in_valid;
 
   always_comb begin
     head = read_ptr[5:0];
@@ -240,7 +242,7 @@ module pcf_rob
       s2_valid <= 1'b0;
     end else begin
       s1_valid <= issue;
-      s2_valid <= s1_valid;
+      s2_valid <= s1_valid && !s1_lead;
     end
   end
 
@@ -280,15 +282,25 @@ module pcf_rob
   logic          buffer_push;
   logic          out_clk;
 
+  // A bypassed result with s2 empty leaves from s1, a cycle early. Only the
+  // register-file read needs s2, and no older result can be behind it there.
   always_comb begin
-    incoming.status = s2_status;
-    incoming.tag = s2_tag;
-    for (int lane = 0; lane < 4; lane++) begin
-      incoming.cov[lane] = s2_bypass[lane] ? s2_data[16 * lane +: 16] : rf_rdata[16 * lane +: 16];
+    s1_lead = s1_valid && s1_bypass && !s2_valid;
+    in_valid = s2_valid || s1_lead;
+    if (s1_lead) begin
+      incoming.status = s1_status;
+      incoming.tag = s1_tag;
+      incoming.cov = s1_data;
+    end else begin
+      incoming.status = s2_status;
+      incoming.tag = s2_tag;
+      for (int lane = 0; lane < 4; lane++) begin
+        incoming.cov[lane] = s2_bypass[lane] ? s2_data[16 * lane +: 16] : rf_rdata[16 * lane +: 16];
+      end
     end
     out_load = !out_q_valid || res_ready;
     buffer_pop = out_load && (buffer_count != 3'd0);
-    buffer_push = s2_valid && !(out_load && buffer_count == 3'd0);
+    buffer_push = in_valid && !(out_load && buffer_count == 3'd0);
     out_count = 3'(out_q_valid) + buffer_count;
   end
 
@@ -297,7 +309,7 @@ module pcf_rob
 
     pcf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (s2_valid && buffer_write == 2'(e)),
+      .enable      (in_valid && buffer_write == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
@@ -330,7 +342,7 @@ module pcf_rob
       buffer_count <= 3'd0;
     end else begin
       if (out_load) begin
-        out_q_valid <= (buffer_count != 3'd0) || s2_valid;
+        out_q_valid <= (buffer_count != 3'd0) || in_valid;
       end
       buffer_write <= buffer_write + 2'(buffer_push);
       buffer_read <= buffer_read + 2'(buffer_pop);

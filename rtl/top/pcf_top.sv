@@ -53,7 +53,6 @@ module pcf_top
   // Resets
   logic             rst_n;
   logic             fab_sync_n;
-  logic             tck_sync_n;
   logic [PARTS-1:0] part_rst_n;
   logic             port_rst_n;
   logic             fab_port_n;
@@ -63,11 +62,8 @@ module pcf_top
     .tex_rst_n      (tex_rst_n),
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_rst_n),
-    .tck            (tck),
-    .trst_n         (trst_n),
     .tex_rst_sync_n (rst_n),
     .fab_rst_sync_n (fab_sync_n),
-    .tck_rst_sync_n (tck_sync_n),
     .part_rst_n     (part_rst_n),
     .tex_port_rst_n (port_rst_n),
     .fab_port_rst_n (fab_port_n)
@@ -390,7 +386,6 @@ module pcf_top
     .clk          (tex_clk),
     .rst_n        (rst_n),
     .result_sent  (result_sent),
-    .cov_taken    (result_taken),
     .cov_probes   (cov_probes),
     .load_started (load_started),
     .miss_sent    (miss_sent),
@@ -474,9 +469,11 @@ module pcf_top
     .fail_vector (mbist_fail_vector)
   );
 
+  // trst_n reaches the TAP unsynchronised, as IEEE 1149.1 requires, so the
+  // first TCK edge after its release already acts on TMS.
   pcf_tap u_tap (
     .tck               (tck),
-    .trst_n            (tck_sync_n),
+    .trst_n            (trst_n),
     .tap_tdi           (tap_tdi),
     .tap_tms           (tap_tms),
     .tap_tdo           (tap_tdo),
