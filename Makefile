@@ -1,7 +1,7 @@
 # NANTES-PCF: synthesis, layout and hand-off views of pcf_part and pcf_top
 
 THREADS ?= 8
-CI_STAGE ?= route
+CI_STAGE ?= grt
 FILE_LIST ?= rtl/files.f
 
 # Partition views the top is built on: the routed partition's (views) or the
@@ -27,6 +27,7 @@ synth-%: build/%/synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 place-%: build/%/3_place.odb ;
 cts-%: build/%/4_cts.odb ;
+grt-%: build/%/5_1_grt.odb ;
 route-%: build/%/5_route.odb ;
 final-pcf_part: $(PART)/6_final.gds $(PART)/views/pcf_part.lef picture-pcf_part
 final-pcf_top: $(TOP)/6_final.gds $(TOP)/views/pcf_top.lef picture-pcf_top
@@ -60,7 +61,7 @@ $(PART)/stamps/floorplan.sha: INPUTS = $(PART_SETUP) flow/pcf_part/floorplan.tcl
   flow/pcf_part/pdn.tcl doc/pins/pcf_part.csv
 $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v $(PART_VIEWS)/pcf_part.lef
 $(TOP)/stamps/floorplan.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/floorplan.tcl \
-  flow/pcf_top/pdn.tcl doc/pins/pcf_top.csv $(wildcard $(PART_VIEWS)/pcf_part_*.lib)
+  flow/pcf_top/pdn.tcl flow/pcf_top/bumps.tcl doc/pins/pcf_top.csv $(wildcard $(PART_VIEWS)/pcf_part_*.lib)
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan.sha
 	@mkdir -p build/$*/logs build/$*/reports
@@ -97,10 +98,19 @@ $(PART)/abstract/pcf_part.lef: $(PART)/stamps/abstract.sha
 	$(call views,pcf_part,$(PART_ABSTRACT_STAGE),$(PART)/abstract)
 $(PART)/abstract/pcf_part_ss.lib: $(PART)/abstract/pcf_part.lef ;
 
-# Routing
-$(PART)/stamps/route.sha: $(PART)/4_cts.odb
+# Global route and repair on its wires
+$(PART)/stamps/grt.sha: $(PART)/4_cts.odb
+$(PART)/stamps/grt.sha: INPUTS = $(PART_SETUP) flow/pcf_part/grt.tcl
+$(TOP)/stamps/grt.sha: $(TOP)/4_cts.odb
+$(TOP)/stamps/grt.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/grt.tcl
+
+build/%/5_1_grt.odb: build/%/stamps/grt.sha
+	$(call layout,$*,grt)
+
+# Detailed route
+$(PART)/stamps/route.sha: $(PART)/5_1_grt.odb
 $(PART)/stamps/route.sha: INPUTS = $(PART_SETUP) flow/pcf_part/route.tcl
-$(TOP)/stamps/route.sha: $(TOP)/4_cts.odb
+$(TOP)/stamps/route.sha: $(TOP)/5_1_grt.odb
 $(TOP)/stamps/route.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/route.tcl
 
 build/%/5_route.odb: build/%/stamps/route.sha
@@ -135,23 +145,29 @@ $(PART)/views/pcf_part_ss.lib: $(PART)/views/pcf_part.lef ;
 
 # Layout picture of the furthest stage reached
 picture-%:
-	@def=$$(ls -t build/$*/6_final.def build/$*/3_place.def build/$*/2_floorplan.def 2>/dev/null | head -1); \
+	@def=$$(ls -t $(foreach stage,6_final 5_1_grt 4_cts 3_place 2_floorplan,build/$*/$(stage).def) 2>/dev/null | head -1); \
 	test -n "$$def" || { echo "no layout of $* to draw"; exit 1; }; \
 	QT_QPA_PLATFORM=offscreen DEF=$$def PNG=build/$*/$*.png EXTRA_LEF=$(PART_VIEWS)/pcf_part.lef \
-	  openroad -no_init -exit scripts/layout_picture.tcl > build/$*/logs/picture.log 2>&1
+	  klayout -zz -r scripts/layout_picture.py > build/$*/logs/picture.log 2>&1 && tail -1 build/$*/logs/picture.log
 
 pins:
 	python3 scripts/pin_order.py doc/pins
 
-# Continuous integration: both levels at full size up to CI_STAGE, each stage
-# held to the gate (constraints, macros, supplies, routes, DRC and slack)
+# Continuous integration: both levels at full size up to CI_STAGE (place,
+# cts, grt or route), each stage held to the gate (constraints, macros,
+# supplies, routes, DRC and slack)
 CI_ABSTRACT = $(if $(filter place,$(CI_STAGE)),3_place,4_cts)
+GATE_STAGES_place := 2_floorplan,3_place
+GATE_STAGES_cts := $(GATE_STAGES_place),4_cts
+GATE_STAGES_grt := $(GATE_STAGES_cts),5_1_grt
+GATE_STAGES_route := $(GATE_STAGES_grt),5_route
 
 ci:
+	test -n "$(GATE_STAGES_$(CI_STAGE))" || { echo "CI_STAGE $(CI_STAGE) is none of place, cts, grt, route"; exit 1; }
 	$(MAKE) $(CI_STAGE)-pcf_part
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) $(PART)/abstract/pcf_part.lef
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) PART_VIEWS=$(PART)/abstract $(CI_STAGE)-pcf_top
-	python3 scripts/flow_gate.py signoff/pending $(PART)/reports $(TOP)/reports
+	python3 scripts/flow_gate.py signoff/pending $(GATE_STAGES_$(CI_STAGE)) $(PART) $(TOP)
 
 model:
 	$(MAKE) -C model

@@ -31,12 +31,13 @@ proc wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Optional step of the tool in use, kept apart from the flow
+# Step of the tool in use, kept apart from the flow in a hook of its own
 proc flow_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
-    puts "hook: $name"
-    source $::env(FLOW_HOOKS)/$name.tcl
+  set hook $::env(FLOW_HOOKS)/$name.tcl
+  if {![file exists $hook]} {
+    error "hook $hook is missing"
   }
+  source $hook
 }
 
 proc save_stage {name {def 0}} {
@@ -242,7 +243,6 @@ proc read_constraints {tree_built} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  flow_hook after_sdc
 }
 
 # SRAM clock pins come off the clock net before the tree is built, so that
@@ -296,7 +296,7 @@ proc attach_macro_clocks {detached} {
     set leaf_net [[$best findITerm CLK] getNet]
     set leaf [[$leaf_net getFirstOutput] getInst]
     set parent_net [[$leaf findITerm A] getNet]
-    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_$pin
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$name]
     set net [odb::dbNet_create $block clknet_sram_$name]
     $net setSigType CLOCK
@@ -311,32 +311,40 @@ proc attach_macro_clocks {detached} {
 }
 
 # Figures of a stage that CI holds to zero (counts) or to non-negative slack,
-# one "level:flow:item value" line each
-proc write_gate {stage {slacks {setup hold}} {routed 0}} {
+# one "level:flow:item value" line each. Items: unconstrained, macros,
+# supplies, routes (unrouted nets, wiring faults and router DRC markers),
+# setup and hold.
+proc write_gate {stage items} {
   global level level_dir
   set block [ord::get_db_block]
   set figures {}
 
-  sta::redirect_string_begin
-  check_setup -unconstrained_endpoints
-  set text [sta::redirect_string_end]
-  set unconstrained 0
-  regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
-  dict set figures unconstrained $unconstrained
+  if {"unconstrained" in $items} {
+    sta::redirect_string_begin
+    check_setup -unconstrained_endpoints
+    set text [sta::redirect_string_end]
+    set unconstrained 0
+    regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+    dict set figures unconstrained $unconstrained
+  }
 
-  dict set figures macros [llength [illegal_macros]]
+  if {"macros" in $items} {
+    dict set figures macros [llength [illegal_macros]]
+  }
 
-  set open_supplies 0
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        incr open_supplies
+  if {"supplies" in $items} {
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          incr open_supplies
+        }
       }
     }
+    dict set figures supplies $open_supplies
   }
-  dict set figures supplies $open_supplies
 
-  if {$routed} {
+  if {"routes" in $items} {
     set unrouted 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -348,20 +356,21 @@ proc write_gate {stage {slacks {setup hold}} {routed 0}} {
       }
     }
     dict set figures unrouted $unrouted
-    dict set figures wiring [check_wiring]
-    set markers 0
-    if {[file exists $level_dir/reports/5_route_drc.rpt]} {
-      set handle [open $level_dir/reports/5_route_drc.rpt]
-      set markers [regexp -all {violation type} [read $handle]]
-      close $handle
+    flow_hook wiring
+    dict set figures wiring $::wiring_faults
+    set report $level_dir/reports/5_route_drc.rpt
+    if {![file exists $report]} {
+      error "no router DRC report $report"
     }
-    dict set figures drc $markers
+    set handle [open $report]
+    dict set figures drc [regexp -all {violation type} [read $handle]]
+    close $handle
   }
 
-  if {"setup" in $slacks} {
+  if {"setup" in $items} {
     dict set figures setup [format %.1f [sta::worst_slack -max]]
   }
-  if {"hold" in $slacks} {
+  if {"hold" in $items} {
     dict set figures hold [format %.1f [sta::worst_slack -min]]
   }
 

@@ -22,6 +22,6 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 report_stage 4_cts
-write_gate 4_cts
+write_gate 4_cts {unconstrained macros supplies setup hold}
 report_clock_skew > $level_dir/reports/4_cts_skew.txt
-save_stage 4_cts
+save_stage 4_cts 1

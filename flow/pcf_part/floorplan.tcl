@@ -12,21 +12,26 @@ read_constraints 0
 
 # Die size
 #
-# The core holds cells (flip-flops counted as their scan twins), taps and the
-# sixteen banks at 62% utilization, so its area is A = (cells + macros) / 0.62.
+# The core holds the placed cells (flip-flops counted as their scan twins),
+# taps and the sixteen banks at 62% utilization, so its area is
+# A = (1.07 cells + macros) / 0.62.
 # The four partitions stand in a row under the top's north edge with the cache
 # column between the second and third, 10 um apart and from the edges, over a
 # 10 um channel and a 60 um hub strip. For the top to be 1.7:1 with that strip,
 # (4 W + Wc + 60) / 1.7 = H + 80, where H = A / (W - 2 m) + 2 m for a core
 # margin m. We solve for W by bisection, with the snapping to the routing grid
-# included. The first estimate (cells 8,800 um2, banks 5,620 um2, Wc 85 um)
-# gives A = 23,300 um2, W = 98 um and H = 238 um.
+# included. The scan netlist of 20,314 um2 with the banks' 5,618 um2 gives
+# A = 44,119 um2, W = 138 um and H = 328 um.
 source flow/lib/plan.tcl
 set utilization 0.62
 set margin 1.08
 set cell_area [cell_area_with_scan]
 set bank_area [macro_area]
-set core_area [expr {($cell_area * 1.01 + $bank_area) / $utilization}]
+# Placement's repair adds about 7% to the scan netlist's cell area (20,314 to
+# 21,793 um2 on the first full-size run), so the core is sized for the placed
+# cells, not the synthesized ones.
+set placement_growth 1.07
+set core_area [expr {($cell_area * $placement_growth + $bank_area) / $utilization}]
 
 proc part_height {width core_area margin} {
   return [snap [expr {$core_area / ($width - 2 * $margin) + 2 * $margin}] 0.576 up]
@@ -113,6 +118,6 @@ source flow/pcf_part/pdn.tcl
 
 scan_swap $scan_exclude tex_clk
 global_connect
-write_gate 2_floorplan {}
+write_gate 2_floorplan {macros supplies}
 save_stage 2_floorplan 1
 

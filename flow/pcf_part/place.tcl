@@ -27,7 +27,7 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 report_stage 3_place
-write_gate 3_place setup
+write_gate 3_place {unconstrained macros supplies setup}
 
 # Congestion as the global router sees it
 global_route -verbose -congestion_report_file $level_dir/reports/3_place_congestion.rpt -allow_congestion

@@ -18,4 +18,4 @@ write_verilog $level_dir/6_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
 report_stage 6_final
-write_gate 6_final {setup hold} 1
+write_gate 6_final {unconstrained macros supplies routes setup hold}

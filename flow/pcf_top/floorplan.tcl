@@ -131,8 +131,9 @@ foreach inst $partitions x $part_x {
 }
 
 source flow/pcf_top/pdn.tcl
+source flow/pcf_top/bumps.tcl
 
 scan_swap $scan_exclude {tex_clk fab_clk}
 global_connect
-write_gate 2_floorplan {}
+write_gate 2_floorplan {macros supplies}
 save_stage 2_floorplan 1

@@ -1,0 +1,33 @@
+# pcf_top functional mode for writing timing views
+set mode func
+source [file join [file dirname [info script]] names.sdc]
+
+# tex_clk
+set tex_period 694.4
+create_clock -name tex_clk -period $tex_period [get_ports tex_clk]
+set_clock_uncertainty -setup [expr {0.03 * $tex_period}] [get_clocks tex_clk]
+set_clock_uncertainty -hold 8 [get_clocks tex_clk]
+
+# fab_clk
+set fab_period 1250.0
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup [expr {0.03 * $fab_period}] [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# tck
+set tck_period 20000.0
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup [expr {0.03 * $tck_period}] [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+# Mode
+# Scan shift is off in functional mode, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+# MBIST_CTRL bit 0 is clear in functional mode, so every macro belongs to the datapath.
+set_mbist_mode 0
+
+# No driving cell on the ports here. A view would otherwise count the driver's delay into every arc, which
+# the chip's own wiring already holds.
+set port_driver ""
+source [file join [file dirname [info script]] boundary.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
