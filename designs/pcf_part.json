@@ -58,7 +58,18 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=probe4",
+      "+test=minified",
+      "+test=latency",
+      "+test=mbist",
+      "+test=mbist_flip",
+      "+test=resets",
+      "+test=edges",
+      "+test=invalidate",
+      "+test=l2_error",
+      "+test=rob",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=probe4",
+      "+test=minified",
+      "+test=latency",
+      "+test=mbist",
+      "+test=mbist_flip",
+      "+test=resets",
+      "+test=edges",
+      "+test=invalidate",
+      "+test=l2_error",
+      "+test=rob",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something, in order. Times are ps at SS (0.63 V,
+100 C) with 5% OCV and the setup uncertainty, and areas are standard-cell
+area without macros unless a row says otherwise. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - pcf_part
+     - synthesis
+     - -375 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 22,468 with banks
+     - trial_synthesis.rst
+   * - 1
+     - pcf_top
+     - synthesis
+     - -92 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 16,403 with macros
+     - trial_synthesis.rst
+   * - 2
+     - pcf_part
+     - clock tree
+     - -262
+     - -2,761 (placed)
+     - +0.8
+     - 0
+     - -
+     - 25,898 (placed)
+     - first_placement.rst
+   * - 2
+     - pcf_top
+     - placement
+     - -393
+     - -1,094
+     - -12.6
+     - 0
+     - -
+     - 187,358 with partitions
+     - first_placement.rst
+   * - 3
+     - pcf_part
+     - synthesis
+     - 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition_repipeline.rst
+   * - 4
+     - pcf_part
+     - global route
+     - -108.6
+     - -157.0
+     - +0.8
+     - 0
+     - -
+     - 28,024 (clock tree)
+     - scan_timing_grt.rst
+   * - 4
+     - pcf_top
+     - global route
+     - -181.0
+     - -113.8
+     - +0.9
+     - 0
+     - -
+     - -
+     - scan_timing_grt.rst
