@@ -612,8 +612,9 @@ load or miss is in flight, the cache writes ``valid = 0`` into every set
 of the four tag macros (64 cycles) and the tile table is cleared. Then
 ``req_ready`` rises again. A status bit shows the invalidate pending.
 Quads accepted before the write are still dispatched and complete against
-the old map, and the invalidate waits for them. With CTRL.enable at 0 it
-waits until enable is set again.
+the old map, and the invalidate waits for them. CTRL.enable holds back
+only new dispatches, so with enable at 0 and nothing in flight an
+invalidate completes at once.
 
 Performance
 -----------

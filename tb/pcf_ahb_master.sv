@@ -22,6 +22,9 @@ module pcf_ahb_master (
   int errors = 0;
   int transfers = 0;
 
+  // Set by the bench to drive the next address phase at once instead of at a falling edge
+  bit start_now = 1'b0;
+
   // Cycles since fab_rst_n was last low, for judging the slave's outputs
   int released = 0;
 
@@ -45,7 +48,10 @@ module pcf_ahb_master (
   task automatic access(input bit is_write, input logic [11:0] addr, input logic [31:0] wdata,
                         input logic [2:0] size, output logic [31:0] rdata, output bit error);
     int wait_cycles;
-    @(negedge fab_clk);
+    // With fab_clk high the next falling edge still comes before the sampling edge
+    if (!(start_now && fab_clk === 1'b0))
+      @(negedge fab_clk);
+    start_now = 1'b0;
     ahb_hsel = 1'b1;
     ahb_haddr = addr;
     ahb_htrans = NONSEQ;
@@ -85,14 +91,15 @@ module pcf_ahb_master (
     access(1'b0, addr, 32'd0, 3'd2, rdata, error);
   endtask
 
-  // IDLE with HSEL high must complete at once with OKAY
-  task automatic idle_transfer(output bit good);
+  // IDLE or BUSY with HSEL high must complete at once with OKAY
+  task automatic idle_transfer(output bit good, input logic [1:0] kind = IDLE);
     @(negedge fab_clk);
     ahb_hsel = 1'b1;
     ahb_haddr = 12'h000;
-    ahb_htrans = IDLE;
+    ahb_htrans = kind;
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
     good = ahb_hreadyout && !ahb_hresp;
     @(negedge fab_clk);
     good = good && ahb_hreadyout && !ahb_hresp;
@@ -117,8 +124,8 @@ module pcf_ahb_master (
     if ((released > 2 || reset_cycles > 2) && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail("HREADYOUT or HRESP unknown");
 
-    // While in reset the slave is ready with OKAY
-    if (reset_cycles > 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+    // While in reset the slave is ready with OKAY, from the first edge
+    if (reset_cycles > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail("slave not ready with OKAY during fab_rst_n");
 
     // ERROR takes two cycles: HREADYOUT low, then high, HRESP high in both

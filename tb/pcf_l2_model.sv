@@ -26,6 +26,11 @@ module pcf_l2_model (
   int          error_count = 0;
   bit          checking = 1'b0;
 
+  // One line answered late, for the cases that time a single return
+  bit          slow_on = 1'b0;
+  logic [LINE_ADDR_W-1:0] slow_line = '0;
+  int          slow_latency = 0;
+
   // Bookkeeping, read by the bench
   int          busy_lines = 0;
   int          requests = 0;
@@ -124,6 +129,8 @@ module pcf_l2_model (
       table_entry[l2_req_id].addr = l2_req_addr;
       table_entry[l2_req_id].seed = seed;
       table_entry[l2_req_id].due = $urandom_range(latency_max, latency_min);
+      if (slow_on && l2_req_addr == slow_line)
+        table_entry[l2_req_id].due = slow_latency;
       table_entry[l2_req_id].age = 0;
       table_entry[l2_req_id].error = 1'b0;
       if (error_count > 0 && l2_req_addr == error_line) begin

@@ -71,13 +71,12 @@ module pcf_tap_driver (
       fail("TDO changed while tck was high");
   end
 
-  // While trst_n is low the output is disabled, judged from the second rising edge
-  // because a flop that starts at a random value sees the reset at the first falling edge
+  // trst_n resets the controller directly, so the output is disabled from the first edge
   int reset_edges = 0;
 
   always @(posedge tck) begin
     reset_edges = trst_n ? 0 : reset_edges + 1;
-    if (reset_edges >= 2 && tap_tdo_en !== 1'b0)
+    if (reset_edges >= 1 && tap_tdo_en !== 1'b0)
       fail("tap_tdo_en high during trst_n");
   end
 

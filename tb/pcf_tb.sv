@@ -17,11 +17,9 @@ module pcf_tb;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int TAP_RESET_CYCLES = 2;
 
-  // The reset synchronisers let an asynchronous assertion reach the port registers at
-  // the next edges, so the ports are judged from the third edge of a reset. A release
-  // takes a few more edges through the synchroniser before the drain starts counting.
-  localparam int RESET_ACT_EDGES = 2;
-  localparam int RELEASE_EDGES = 4;
+  // A reset acts at once on the ports and ends at the second rising edge after the pin rises
+  localparam int RESET_ACT_EDGES = 0;
+  localparam int RELEASE_EDGES = 2;
   localparam int DRAIN_SLACK = 12;
 
   // Longest latency the specification allows for one probe, plus one per further probe
@@ -434,6 +432,9 @@ module pcf_tb;
   expect_t expected[$];
   bit      send_enable = 1'b1;
   int      req_gap_pct = 0;
+
+  // Cycles with l2_rsp_ready low outside reset; one error, and the count at the end
+  int      rsp_ready_low = 0;
   int      res_stall_pct = 0;
 
   // Tile key whose results may carry the fill-error bit, and what was seen of it
@@ -452,6 +453,16 @@ module pcf_tb;
   // Lines of every tile asked for so far; an L2 request must be one of them
   bit allowed_lines[logic [LINE_ADDR_W-1:0]];
   int line_requests[logic [LINE_ADDR_W-1:0]];
+
+  // Lines in flight at the L2 port, by identifier, since the last texture reset
+  bit                     id_busy[L2_IDS];
+  logic [LINE_ADDR_W-1:0] id_line[L2_IDS];
+  int                     set_peak = 0;
+
+  // Request port opened by the monitor in the first cycle after the reset drain
+  bit     open_after_drain = 1'b0;
+  longint first_taken_after_drain = -1;
+  result_t last_result;
 
   // Result record for throughput windows
   bit     recording = 1'b0;
@@ -535,6 +546,8 @@ module pcf_tb;
   // Quads in flight are lost at a texture reset, and the counters restart
   function automatic void flush_after_reset();
     expected.delete();
+    foreach (id_busy[i])
+      id_busy[i] = 1'b0;
     results_seen = 0;
     probes_sum = 0;
     replays_sum = 0;
@@ -584,12 +597,15 @@ module pcf_tb;
         fail("res_data unknown while res_valid");
       if (l2_req_valid === 1'b1 && $isunknown({l2_req_addr, l2_req_id}))
         fail("L2 request unknown while l2_req_valid");
-      if (l2_rsp_ready !== 1'b1)
-        fail("l2_rsp_ready low outside reset");
+      if (l2_rsp_ready !== 1'b1) begin
+        if (rsp_ready_low == 0)
+          fail($sformatf("l2_rsp_ready low %0d cycles after tex_rst_n rose", since_release));
+        rsp_ready_low++;
+      end
     end
 
     // Drain after tex_rst_n: no request taken and no L2 request sent
-    if (tex_rst_n && reset_seen && since_release <= L2_DRAIN_CYCLES) begin
+    if (tex_rst_n && reset_seen && since_release <= RELEASE_EDGES + L2_DRAIN_CYCLES) begin
       if (req_ready === 1'b1)
         fail($sformatf("req_ready high %0d cycles after tex_rst_n, inside the drain", since_release));
       if (l2_req_valid === 1'b1)
@@ -597,7 +613,7 @@ module pcf_tb;
     end
     if (tex_rst_n && req_ready === 1'b1)
       ready_after_drain = 1'b1;
-    if (tex_rst_n && reset_seen && !drain_checked && since_release == L2_DRAIN_CYCLES + DRAIN_SLACK) begin
+    if (tex_rst_n && reset_seen && !drain_checked && since_release == RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK) begin
       drain_checked = 1'b1;
       if (!ready_after_drain && ctrl_enabled && ctrl_known && !invalidate_open)
         fail("req_ready still low after the reset drain");
@@ -619,6 +635,8 @@ module pcf_tb;
         fail("request accepted while an invalidate was pending");
       if (ctrl_known && !ctrl_enabled)
         fail("request accepted while CTRL.enable was 0");
+      if (reset_seen && first_taken_after_drain < 0)
+        first_taken_after_drain = since_release - RELEASE_EDGES - L2_DRAIN_CYCLES;
       accept(quad_t'(req_quad));
     end
 
@@ -631,6 +649,7 @@ module pcf_tb;
       end else begin
         expect_t entry;
         entry = expected.pop_front();
+        last_result = result_t'(res_data);
         check_result(entry, result_t'(res_data));
         last_latency = int'(entry.first_valid - entry.accepted);
         if (recording) begin
@@ -641,8 +660,28 @@ module pcf_tb;
       results_seen++;
     end
 
-    // L2 requests lie inside a tile that some quad asked for
+    // L2 returns free their line at the last beat
+    if (tex_rst_n && l2_rsp_valid && l2_rsp_ready === 1'b1 && l2_rsp_last)
+      id_busy[l2_rsp_id] = 1'b0;
+
+    // L2 requests lie inside a tile that some quad asked for. A line in flight keeps its
+    // way and is never asked for twice, so a set never has more than four lines in flight.
     if (l2_req_valid === 1'b1 && l2_req_ready) begin
+      int in_set;
+      in_set = 0;
+      foreach (id_busy[i])
+        if (id_busy[i]) begin
+          if (id_line[i] == l2_req_addr)
+            fail($sformatf("second L2 request for line 0x%09h while it is in flight", l2_req_addr));
+          if (id_line[i][5:0] == l2_req_addr[5:0])
+            in_set++;
+        end
+      if (in_set >= 4)
+        fail($sformatf("L2 request for line 0x%09h with four lines of its set in flight", l2_req_addr));
+      if (in_set + 1 > set_peak)
+        set_peak = in_set + 1;
+      id_busy[l2_req_id] = 1'b1;
+      id_line[l2_req_id] = l2_req_addr;
       misses_seen++;
       if (!allowed_lines.exists(l2_req_addr))
         fail($sformatf("L2 request for line 0x%09h outside every requested tile", l2_req_addr));
@@ -654,6 +693,10 @@ module pcf_tb;
 
     // Request driver: valid stays up with a stable quad until taken
     if (!req_valid || req_ready === 1'b1) begin
+      if (open_after_drain && tex_rst_n && since_release >= RELEASE_EDGES + L2_DRAIN_CYCLES) begin
+        send_enable = 1'b1;
+        open_after_drain = 1'b0;
+      end
       if (send_queue.size() > 0 && send_enable && $urandom_range(99, 0) >= req_gap_pct) begin
         req_valid <= 1'b1;
         req_quad <= send_queue.pop_front();
@@ -811,6 +854,48 @@ module pcf_tb;
     end
     if (waited >= 4000)
       fail("request port did not open after the reset drain");
+  endtask
+
+  // Accesses in the first cycle after a reset ends, which is the second rising edge of the
+  // reset's own clock after the pin rises. A register read there may still get ERROR while
+  // the texture side's reset state crosses to fab_clk.
+  task automatic first_access_after_tex_reset();
+    logic [31:0] data;
+    bit error;
+    repeat (RELEASE_EDGES) @(posedge tex_clk);
+    #0.01;
+    u_ahb.start_now = 1'b1;
+    u_ahb.read(REG_STATUS, data, error);
+    if (!error && data[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h in the first cycle after tex_rst_n, want the drain bit", data));
+  endtask
+
+  task automatic first_access_after_fab_reset(bit is_write, logic [31:0] wdata, output logic [31:0] rdata,
+                                              output bit error);
+    repeat (RELEASE_EDGES) @(posedge fab_clk);
+    #0.01;
+    u_ahb.start_now = 1'b1;
+    u_ahb.access(is_write, REG_CTRL, wdata, 3'd2, rdata, error);
+  endtask
+
+  // Texture reset with the request port closed, then a quad offered in the first cycle
+  // that the drain allows
+  task automatic tex_reset_first_request(int length);
+    send_enable = 1'b0;
+    while (req_valid)
+      cycles(1);
+    pulse_tex_reset(length);
+    first_taken_after_drain = -1;
+    open_after_drain = 1'b1;
+    first_access_after_tex_reset();
+  endtask
+
+  task automatic check_first_request(string where);
+    wait_drain_end();
+    cycles(DRAIN_SLACK);
+    $display("%s: first request taken %0d cycles after the drain", where, first_taken_after_drain);
+    if (first_taken_after_drain < 1 || first_taken_after_drain > DRAIN_SLACK)
+      fail($sformatf("%s: first request taken %0d cycles after the drain", where, first_taken_after_drain));
   endtask
 
   // Throughput over the recorded results, leaving out the ramp at both ends. Results of a
@@ -1012,7 +1097,7 @@ module pcf_tb;
   // Instance path of macro number m, from the numbering in the interface description
   function automatic string macro_path(int macro);
     if (macro < 64)
-      return $sformatf("g_part[%0d].u_part.u_banks.u_bank%0d.u_macro", macro / 16, macro % 16);
+      return $sformatf("u_part%0d.u_banks.u_bank%0d.u_macro", macro / 16, macro % 16);
     if (macro < 72)
       return $sformatf("u_cache.g_data[%0d].u_data.u_macro", macro - 64);
     if (macro < 76)
@@ -1034,6 +1119,22 @@ module pcf_tb;
 
     if (!with_fault) begin
       mbist_run(1'b0, 0, 0);
+
+      // A run stopped by clearing the mode bit reads not done
+      begin
+        logic [3:0] captured;
+        logic [127:0] data_out;
+        logic [MBIST_STATUS_BITS-1:0] status;
+        u_tap.shift_ir(IR_MBIST_CTRL, captured);
+        u_tap.shift_dr(2, 128'b01, data_out);
+        u_tap.shift_dr(2, 128'b11, data_out);
+        u_tap.idle(10);
+        u_tap.shift_dr(2, 128'b00, data_out);
+        mbist_status(status);
+        if (status[0] !== 1'b0)
+          fail("MBIST reports done after a stopped run");
+        mbist_run(1'b0, 0, 0);
+      end
     end else begin
       foreach (macros[i]) begin
         pcf_fault_pkg::flip_path = macro_path(macros[i]);
@@ -1092,20 +1193,23 @@ module pcf_tb;
       send_queue.push_back(ordinary_quad(n % 2, random_probes()));
     cycles(150);
     pulse_tex_reset(TEX_RESET_CYCLES);
-
-    // Register access in the first fab_clk cycle after the release: ERROR while the
-    // texture side is still held by its synchroniser, otherwise the drain flag is up
-    u_ahb.read(REG_STATUS, data, error);
-    if (!error && data[1] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h right after tex_rst_n, want the drain bit", data));
+    first_access_after_tex_reset();
     cycles(40);
     expect_reg(REG_STATUS, 32'h2, 32'h2);
     wait_drain_end();
     expect_reg(REG_STATUS, 32'h0, 32'h3);
     drain("traffic after tex_rst_n");
-    check_counters("after tex_rst_n", keys_seen.size(), keys_seen.size() + 2, 0, 0);
+    check_counters("after tex_rst_n", keys_seen.size(), keys_seen.size() + 4, 0, 2);
 
-    // tex_rst_n with 16 misses outstanding; the L2 answers them late, inside the drain
+    // A quad and a register access in the first cycles that a texture reset allows
+    for (int n = 0; n < 4; n++)
+      send_queue.push_back(ordinary_quad(n % 2, random_probes()));
+    tex_reset_first_request(TEX_RESET_CYCLES);
+    check_first_request("tex_rst_n");
+    drain("first request after tex_rst_n");
+
+    // tex_rst_n with 16 misses outstanding; the L2 answers them 100 to 500 cycles later,
+    // inside the drain, from the map as it was, and the map changes during the reset
     $display("tex_rst_n with 16 misses outstanding at cycle %0d", cycle);
     u_l2.latency_min = 8;
     u_l2.latency_max = 40;
@@ -1119,7 +1223,9 @@ module pcf_tb;
     cycles(4);
     send_enable = 1'b0;
     pulse_tex_reset(TEX_RESET_CYCLES);
-    u_l2.release_late(280, 420);
+    u_l2.release_late(100, 500);
+    map_seed = map_seed * 5 + 1;
+    u_l2.seed = map_seed;
     send_queue.delete();
     for (int n = 0; n < 6; n++)
       send_queue.push_back(block_quad(map_main, (n % 2) ? 11 : 13, 11, FP_ANISO, 2));
@@ -1127,6 +1233,30 @@ module pcf_tb;
     drain("tiles after the reset with misses outstanding");
     if (u_l2.busy_lines != 0)
       fail("L2 lines still outstanding");
+
+    // The tag SRAMs keep their valid bits through a reset: load a tile, redraw the map,
+    // reset, and every line of the tile must come from the L2 again
+    begin
+      quad_t q;
+      logic [LINE_ADDR_W-1:0] lines[$];
+      int requests_before[$];
+      q = block_quad(map_main, 13, 13, FP_ISO, 1);
+      send_queue.push_back(q);
+      drain("tile before the redraw");
+      tile_lines(q, lines);
+      foreach (lines[i])
+        requests_before.push_back(line_requests.exists(lines[i]) ? line_requests[lines[i]] : 0);
+      map_seed = map_seed * 5 + 1;
+      u_l2.seed = map_seed;
+      pulse_tex_reset(TEX_RESET_CYCLES);
+      wait_drain_end();
+      for (int n = 0; n < 6; n++)
+        send_queue.push_back(block_quad(map_main, 13, 13, FP_ANISO, 4));
+      drain("tile after the redraw");
+      foreach (lines[i])
+        if (!line_requests.exists(lines[i]) || line_requests[lines[i]] != requests_before[i] + 1)
+          fail($sformatf("line 0x%09h not read again after tex_rst_n", lines[i]));
+    end
 
     // fab_rst_n alone, in each cycle of a register write, with traffic running
     $display("fab_rst_n sweep at cycle %0d", cycle);
@@ -1145,13 +1275,16 @@ module pcf_tb;
           pulse_fab_reset(FAB_RESET_CYCLES);
         end
       join
-      u_ahb.read(REG_CTRL, first_read, error);
-      if (error)
-        fail("read in the first cycle after fab_rst_n got ERROR");
+      send_queue.push_back(ordinary_quad(0, 2));
+      first_access_after_fab_reset(delay % 3 == 0, 32'h1, first_read, error);
       cycles(20);
       reg_read(REG_CTRL, settled_value);
       cycles(20);
       expect_reg(REG_CTRL, settled_value, 32'h1);
+      if (delay % 3 != 0 && !error && first_read[0] !== settled_value[0])
+        fail($sformatf("CTRL read 0x%08h in the first cycle after fab_rst_n, later 0x%08h", first_read, settled_value));
+      if (delay % 3 == 0 && !error && settled_value[0] !== 1'b1)
+        fail("write in the first cycle after fab_rst_n got OKAY and did not act");
       if (settled_value[0] == 1'b0)
         taken_count++;
       set_enable(1'b1);
@@ -1234,7 +1367,14 @@ module pcf_tb;
         u_tap.stop = 1'b1;
         pulse_tap_reset(TAP_RESET_CYCLES);
         u_tap.stop = 1'b0;
-        tap_check_idcode(1'b1);
+        fork
+          tap_check_idcode(1'b1);
+          send_queue.push_back(ordinary_quad(1, 2));
+          begin
+            u_ahb.start_now = 1'b1;
+            reg_read(REG_CTRL, data);
+          end
+        join
       end
     join
     drain("traffic during trst_n");
@@ -1273,7 +1413,7 @@ module pcf_tb;
         join
       end
     join
-    tap_check_idcode();
+    tap_check_idcode(1'b1);
     wait_drain_end();
     expect_reg(REG_CTRL, 32'h1, 32'h1);
     drain("traffic after all resets");
@@ -1281,7 +1421,7 @@ module pcf_tb;
     for (int n = 0; n < 16; n++)
       send_queue.push_back(ordinary_quad(n % 2, random_probes()));
     drain("traffic after all resets");
-    check_counters("after all resets", keys_seen.size(), keys_seen.size() + 2, 0, 0);
+    check_counters("after all resets", keys_seen.size(), keys_seen.size() + 4, 0, 2);
   endtask
 
   // Map edges and small maps
@@ -1336,6 +1476,23 @@ module pcf_tb;
     edge_quads(maps[5], 24'hFFF000, 24'hFFF000, 4);
     edge_quads(maps[5], 0, 24'hFFF000, 3);
     drain("map at the end of the address space");
+
+    // Five 64x64 maps whose lines fall in the same sets, loaded in turn into four partitions
+    // with slow, reordered returns: sets fill with lines in flight while hits stream
+    set_peak = 0;
+    u_l2.latency_min = 40;
+    u_l2.latency_max = 160;
+    u_l2.req_stall_pct = 0;
+    u_l2.beat_gap_pct = 0;
+    for (int round = 0; round < 2; round++)
+      for (int m = 0; m < 5; m++) begin
+        map_s small_map;
+        small_map = make_map(28'h0030_000 + 28'(8 * m), 64, 64);
+        send_queue.push_back(make_quad(small_map, 32 * 4096 + $urandom_range(4095, 0), 32 * 4096, FP_ISO, 1));
+        send_queue.push_back(make_quad(small_map, 20 * 4096, 44 * 4096, FP_ANISO, 4));
+      end
+    drain("maps that share sets", 40000);
+    $display("most lines of one set in flight: %0d", set_peak);
     check_counters(test_name, keys_seen.size(), int'(results_seen), 0, 0);
   endtask
 
@@ -1385,6 +1542,157 @@ module pcf_tb;
     drain("quads on the redrawn map");
     req_gap_pct = 0;
     check_counters(test_name, keys_seen.size() + 4, int'(results_seen), 0, 0);
+    invalidate_case_resident();
+    invalidate_case_misses();
+    invalidate_case_disabled();
+    invalidate_case_tile_edge();
+    random_liveness();
+  endtask
+
+  task automatic wait_invalidate_done(string where);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      waited++;
+    end while (data[0] !== 1'b0 && waited < 200);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: invalidate still pending", where));
+  endtask
+
+  // Tiles resident, the map redrawn, invalidate written, then quads of the same tiles
+  task automatic invalidate_case_resident();
+    logic [31:0] loads_before;
+    logic [31:0] loads_after;
+    load_tiles(4);
+    reg_read(REG_PERF_LOADS, loads_before);
+    map_seed = map_seed * 7 + 3;
+    u_l2.seed = map_seed;
+    reg_write(REG_INVALIDATE, 32'h1);
+    wait_invalidate_done("resident tiles");
+    for (int n = 0; n < 16; n++)
+      send_queue.push_back(ordinary_quad(n % 4, random_probes()));
+    drain("resident tiles after the invalidate");
+    reg_read(REG_PERF_LOADS, loads_after);
+    if (loads_after - loads_before != 4)
+      fail($sformatf("%0d tile loads after the invalidate, want 4", loads_after - loads_before));
+  endtask
+
+  // Invalidate while a tile load has misses held at the L2: the port stays closed and the
+  // pending bit set until the last return, and later quads see the new map
+  task automatic invalidate_case_misses();
+    logic [31:0] data;
+    int waited;
+    u_l2.hold = 1'b1;
+    send_queue.push_back(block_quad(map_main, 11, 11, FP_ANISO, 2));
+    waited = 0;
+    while (u_l2.busy_lines < 8 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    reg_write(REG_INVALIDATE, 32'h1);
+    invalidate_written = cycle;
+    invalidate_open = 1'b1;
+    for (int n = 0; n < 8; n++)
+      send_queue.push_back(block_quad(map_main, 11, 11, FP_ANISO, 2));
+    cycles(300);
+    reg_read(REG_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail("invalidate not pending while misses were held");
+    u_l2.release_late(20, 200);
+    waited = 0;
+    while ((expected.size() > 0 || u_l2.busy_lines > 0) && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    map_seed = map_seed * 7 + 3;
+    u_l2.seed = map_seed;
+    invalidate_open = 1'b0;
+    wait_invalidate_done("held misses");
+    drain("quads after an invalidate with held misses");
+  endtask
+
+  // With CTRL.enable at 0 and nothing in flight the invalidate still completes
+  task automatic invalidate_case_disabled();
+    logic [31:0] data;
+    set_enable(1'b0);
+    reg_write(REG_INVALIDATE, 32'h1);
+    cycles(100);
+    reg_read(REG_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("invalidate still pending with nothing in flight while CTRL.enable was 0");
+    set_enable(1'b1);
+    wait_invalidate_done("after enable");
+  endtask
+
+  // A footprint that reaches past the edge of a neighbouring tile gives the same result
+  // after that tile was loaded as from an empty block
+  task automatic invalidate_case_tile_edge();
+    quad_t q;
+    result_t first;
+    do
+      q = make_quad(map_main, 144 * 4096 + 2048, 112 * 4096 + 2048, FP_ANISO, 12);
+    while ($signed(q.dudx) < 4 * 4096 && $signed(q.dudx) > -4 * 4096);
+    send_queue.push_back(make_quad(map_main, 120 * 4096, 112 * 4096, FP_ISO, 1));
+    send_queue.push_back(q);
+    drain("quad beside a neighbouring tile");
+    first = last_result;
+    reg_write(REG_INVALIDATE, 32'h1);
+    wait_invalidate_done("before the empty run");
+    send_queue.push_back(q);
+    drain("the same quad from empty");
+    if (last_result !== first)
+      fail($sformatf("quad beside a neighbouring tile gave %h, from empty %h", first, last_result));
+  endtask
+
+  // Random traffic over a few tiles with L2 errors, reordered returns, invalidates and
+  // texture resets. Every request accepted after the last reset must return.
+  task automatic random_liveness();
+    int blocks[6][2] = '{'{3, 3}, '{7, 3}, '{3, 7}, '{9, 9}, '{12, 12}, '{5, 12}};
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 120;
+    u_l2.req_stall_pct = 20;
+    u_l2.beat_gap_pct = 20;
+    for (int episode = 0; episode < 6; episode++) begin
+      quad_t q;
+      logic [39:0] addr;
+      int pick;
+      pick = $urandom_range(5, 0);
+      q = block_quad(map_main, blocks[pick][0], blocks[pick][1], FP_ISO, 1);
+      addr = texel_addr(map_main.base, map_main.width_m1, 32 * blocks[pick][0] + 4, 32 * blocks[pick][1] + 4);
+      u_l2.error_line = addr[39:7];
+      u_l2.error_count = 1;
+      error_key_on = 1'b1;
+      error_key = tile_key(q);
+      error_results = 0;
+      clean_after_error = 0;
+      req_gap_pct = $urandom_range(50, 0);
+      res_stall_pct = $urandom_range(30, 0);
+      for (int n = 0; n < 30; n++) begin
+        pick = $urandom_range(5, 0);
+        send_queue.push_back(block_quad(map_main, blocks[pick][0], blocks[pick][1], FP_ANISO, random_probes()));
+      end
+      cycles($urandom_range(300, 20));
+      case ($urandom_range(2, 0))
+        0: reg_write(REG_INVALIDATE, 32'h1);
+        1: pulse_tex_reset(TEX_RESET_CYCLES + $urandom_range(8, 0));
+        default: ;
+      endcase
+      drain("random traffic", 30000);
+    end
+    error_key_on = 1'b0;
+    u_l2.error_count = 0;
+    req_gap_pct = 0;
+    res_stall_pct = 0;
+    wait_invalidate_done("random traffic");
+
+    // Queues fill at random here, so the copy rules may act; this case judges only liveness
+    begin
+      logic [31:0] copies;
+      reg_read(REG_PERF_COPIES, copies);
+      check_counters(test_name, keys_seen.size(), int'(results_seen) + 8 + int'(copies), int'(copies), int'(copies));
+    end
   endtask
 
   // L2 read error on one line of a tile
@@ -1442,8 +1750,67 @@ module pcf_tb;
     for (int n = 0; n < 8; n++)
       send_queue.push_back(block_quad(map_main, 6, 5, FP_ANISO, 2));
     drain("neighbouring tile");
+
+    // A steady stream on a tile whose load has a transient error: the entry stops matching
+    // at the error, and later quads of the stream reload the tile and come back clean
+    probe = block_quad(map_main, 3, 11, FP_ISO, 1);
+    addr = texel_addr(map_main.base, map_main.width_m1, 100, 360);
+    u_l2.error_line = addr[39:7];
+    u_l2.error_count = 1;
+    error_key = tile_key(probe);
+    error_results = 0;
+    clean_after_error = 0;
+    req_gap_pct = 70;
+    for (int n = 0; n < 64; n++)
+      send_queue.push_back(block_quad(map_main, 3, 11, FP_ANISO, 4));
+    drain("steady stream over a transient error");
+    req_gap_pct = 0;
+    $display("steady stream: %0d results with the error, %0d clean after it", error_results, clean_after_error);
+    if (error_results == 0 || clean_after_error == 0)
+      fail("steady stream did not recover from the transient error");
     error_key_on = 1'b0;
-    check_counters(test_name, 3, 3, 0, 0);
+    res_stall_pct = 0;
+
+    // Two partitions load overlapping tiles back to back while the shared line is late.
+    // The delay is swept so that its last beat meets the second walk's lookup.
+    for (int step = 0; step < 16; step++) begin
+      map_s fresh;
+      logic [LINE_ADDR_W-1:0] shared;
+      fresh = make_map(28'h0100_000 + 28'(256 * step), 512, 512);
+      addr = texel_addr(fresh.base, fresh.width_m1, 184, 160);
+      shared = addr[39:7];
+      u_l2.slow_on = 1'b1;
+      u_l2.slow_line = shared;
+      u_l2.slow_latency = 100 + 6 * step;
+      send_queue.push_back(block_quad(fresh, 5, 5, FP_ISO, 1));
+      send_queue.push_back(block_quad(fresh, 6, 5, FP_ISO, 1));
+      drain("overlapping tiles with a late shared line");
+      if (!line_requests.exists(shared) || line_requests[shared] != 1)
+        fail($sformatf("shared line 0x%09h requested %0d times, want 1", shared,
+                       line_requests.exists(shared) ? line_requests[shared] : 0));
+    end
+
+    // A quad for a new tile whose last line is 480 cycles late waits for fill_last
+    begin
+      logic [LINE_ADDR_W-1:0] lines[$];
+      probe = block_quad(map_main, 13, 3, FP_ANISO, 2);
+      tile_lines(probe, lines);
+      u_l2.slow_line = lines[lines.size() - 1];
+      u_l2.slow_latency = 480;
+      send_queue.push_back(probe);
+      drain("quad behind a late last line");
+      $display("quad behind a late last line: %0d cycles", last_latency);
+      if (last_latency < 480)
+        fail($sformatf("quad behind a late last line returned after %0d cycles", last_latency));
+    end
+    u_l2.slow_on = 1'b0;
+
+    // The steady stream may wait COPY_DEMAND cycles at a full holder, so copies are allowed
+    begin
+      logic [31:0] copies;
+      reg_read(REG_PERF_COPIES, copies);
+      check_counters(test_name, 3 + 2 + 32 + 1, 3 + 4 + 32 + 1 + int'(copies), int'(copies), int'(copies));
+    end
   endtask
 
   // Out-of-order completion at the reorder buffer
@@ -1474,7 +1841,6 @@ module pcf_tb;
     logic [31:0] replays_end;
     bit error;
     bit good;
-    int limits[9] = '{0, 1, 3, 5, 7, 15, 16, 17, 31};
     int copies;
     int waited;
     longint replays_before;
@@ -1482,13 +1848,60 @@ module pcf_tb;
     load_tiles(4);
 
     // Probe limits: odd limits act as the even number below
-    foreach (limits[i]) begin
+    for (int limit = 0; limit < 32; limit++) begin
       quad_t q;
-      q = ordinary_quad(0, 16);
-      q.limit = 5'(limits[i]);
+      q = ordinary_quad(limit % 4, 16);
+      q.limit = 5'(limit);
       send_queue.push_back(q);
     end
     drain("probe limits");
+
+    // Every compare function
+    for (int n = 0; n < 32; n++) begin
+      quad_t q;
+      q = ordinary_quad(n % 4, 2);
+      q.func = 3'(n % 8);
+      send_queue.push_back(q);
+    end
+    drain("compare functions");
+
+    // Limit 5 acts as 4: a stream of 8-probe quads limited to 5 takes 4 cycles a quad
+    begin
+      longint first;
+      longint last;
+      real rate;
+      record_cycle.delete();
+      record_probes.delete();
+      recording = 1'b1;
+      for (int n = 0; n < 48; n++) begin
+        quad_t q;
+        q = ordinary_quad(1, 8);
+        q.limit = 5'd5;
+        send_queue.push_back(q);
+      end
+      drain("limit 5 stream");
+      recording = 1'b0;
+      rate = window_rate(8, 4, 1, first, last);
+      $display("limit 5 stream: %0.2f cycles per quad", 4.0 / rate);
+      if (rate < 4.0 / 4.4)
+        fail($sformatf("limit 5 stream takes %0.2f cycles per quad, want 4", 4.0 / rate));
+    end
+
+    // A new tile A in the least recently used partition, and at once a new tile B that
+    // replaces it there, while the other partitions stay busy
+    for (int n = 0; n < 4; n++)
+      for (int t = 1; t < 4; t++)
+        send_queue.push_back(ordinary_quad(t, 16));
+    for (int n = 0; n < 4; n++)
+      send_queue.push_back(block_quad(map_main, 9, 9, FP_ANISO, 4));
+    for (int t = 1; t < 4; t++)
+      send_queue.push_back(ordinary_quad(t, 16));
+    for (int n = 0; n < 4; n++)
+      send_queue.push_back(block_quad(map_main, 9, 13, FP_ANISO, 4));
+    for (int n = 0; n < 4; n++)
+      for (int t = 1; t < 4; t++)
+        send_queue.push_back(ordinary_quad(t, 16));
+    drain("tile replaced behind its own quads");
 
     // Replay count of single minified quads against the model
     for (int n = 0; n < 6; n++) begin
@@ -1529,6 +1942,16 @@ module pcf_tb;
     u_ahb.idle_transfer(good);
     if (!good)
       fail("IDLE transfer not answered at once with OKAY");
+    u_ahb.idle_transfer(good, 2'b01);
+    if (!good)
+      fail("BUSY transfer not answered at once with OKAY");
+    u_ahb.read(12'h00C, data, error);
+    if (!error)
+      fail("read of the unmapped word 0x00C got OKAY");
+    u_ahb.write(REG_INVALIDATE, 32'h0, error);
+    if (error)
+      fail("write of 0 to INVALIDATE got ERROR");
+    expect_reg(REG_STATUS, 32'h0, 32'h1);
     reg_read(REG_PERF_RESULTS, data);
     reg_write(REG_PERF_RESULTS, 32'h1234_5678);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -1545,6 +1968,29 @@ module pcf_tb;
     for (int t = 0; t < 4; t++)
       send_queue.push_back(ordinary_quad(t, 2));
     drain("touch every tile");
+    expect_reg(REG_PERF_COPIES, 32'h0);
+
+    // Bursts of 64 quads per tile over four resident tiles: no copy while the holders
+    // have room, and the rate stays close to one partition's full rate
+    begin
+      longint first;
+      longint last;
+      real rate;
+      record_cycle.delete();
+      record_probes.delete();
+      recording = 1'b1;
+      for (int round = 0; round < 2; round++)
+        for (int t = 0; t < 4; t++)
+          for (int n = 0; n < 64; n++)
+            send_queue.push_back(ordinary_quad(t, 4));
+      drain("bursts per tile");
+      recording = 1'b0;
+      rate = window_rate(16, 16, 1, first, last);
+      $display("FIGURE quad_probes_per_cycle_bursts %0.3f", rate);
+      if (rate < 0.9)
+        fail($sformatf("bursts per tile ran at %0.3f quad-probes per cycle", rate));
+      expect_reg(REG_PERF_COPIES, 32'h0);
+    end
     for (int n = 0; n < 40; n++)
       send_queue.push_back(block_quad(map_main, 11, 3, FP_ANISO, 2));
     drain("burst with busy partitions");
@@ -1573,7 +2019,7 @@ module pcf_tb;
     for (int n = 0; n < 12; n++)
       send_queue.push_back(ordinary_quad(1 + n % 3, random_probes()));
     drain("other tiles after the copies");
-    check_counters(test_name, 6 + copies, 9 + copies, copies, copies);
+    check_counters(test_name, 8 + copies, 12 + copies, copies, copies);
   endtask
 
   // Watchdog, about twice each run's own length in simulated time
@@ -1585,11 +2031,12 @@ module pcf_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "latency":    limit_ns = 6000.0;
-      "workload", "probe4", "minified", "l2_error": limit_ns = 8000.0;
+      "workload", "probe4", "minified": limit_ns = 8000.0;
       "rob":        limit_ns = 10000.0;
-      "edges", "invalidate": limit_ns = 15000.0;
-      "mbist":      limit_ns = 25000.0;
-      "review":     limit_ns = 30000.0;
+      "edges":      limit_ns = 20000.0;
+      "l2_error":   limit_ns = 40000.0;
+      "invalidate": limit_ns = 100000.0;
+      "mbist", "review": limit_ns = 40000.0;
       "mbist_flip": limit_ns = 60000.0;
       default:      limit_ns = 40000.0;
     endcase
@@ -1630,6 +2077,8 @@ module pcf_tb;
 
     if (expected.size() != 0)
       fail($sformatf("%0d results never returned", expected.size()));
+    if (rsp_ready_low > 0)
+      $display("l2_rsp_ready was low in %0d cycles outside reset", rsp_ready_low);
     $display("pcf_tb: test %s done at %0t, %0d errors", test_name, $time, total_errors());
     if (total_errors() == 0)
       $display("BENCH PASS");

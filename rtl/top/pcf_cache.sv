@@ -107,18 +107,11 @@ module pcf_cache
   // Each ready and valid that ends a transfer is gated with the port copy of
   // the synchronised reset, which asserts asynchronously, so it falls in the
   // cycle the reset is asserted rather than at the next edge.
-  logic rsp_ready_q;
+  // The return port is ready whenever the cache is out of reset, from the
+  // first edge after the reset ends; the reset copy is itself a register.
   logic req_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_ready_q <= 1'b0;
-    end else begin
-      rsp_ready_q <= 1'b1;
-    end
-  end
-
-  assign l2_rsp_ready = rsp_ready_q && port_rst_n;
+  assign l2_rsp_ready = port_rst_n;
   assign l2_req_valid = req_valid_q && port_rst_n;
 
   // Window arbitration, round-robin
