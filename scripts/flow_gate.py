@@ -35,7 +35,11 @@ def pending_keys(path):
 
 
 def listed(key, keys):
-    return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
+    """A figure LEVEL:flow:ITEM is open when signoff/pending lists flow/LEVEL/ITEM.
+    Sign-off reads keys with colons as its own checks, so the flow's rows use slashes."""
+    level, _, item = key.split(":", 2)
+    name = f"flow/{level}/{item}"
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in keys)
 
 
 def check_level(folder, stages, keys):
