@@ -89,3 +89,23 @@ did not produce the figure.
      - -
      - -
      - scan_timing_grt.rst
+   * - 5
+     - pcf_part
+     - global route
+     - -108.6
+     - -157.0
+     - +0.8
+     - 0
+     - -
+     - -
+     - ci_check.rst
+   * - 5
+     - pcf_top
+     - global route
+     - -416.0
+     - -259.2
+     - +0.8
+     - 0
+     - -
+     - 202,864 with partitions
+     - ci_check.rst

@@ -707,6 +707,79 @@ module pcf_tb;
     res_ready <= ($urandom_range(99, 0) >= res_stall_pct);
   end
 
+  // Second-copy opportunities seen at the ports
+
+  // A quad that cannot be dispatched holds req_ready low, so a run of low cycles as long as
+  // COPY_DEMAND, less a few cycles for the request pipeline, is a quad that may have waited
+  // long enough to ask for a copy. Cycles with CTRL.enable at 0 pause the run.
+  localparam int COPY_DEMAND = 64;
+  localparam int COPY_IDLE = 2048;
+  localparam int DEMAND_SLACK = 4;
+  localparam int IDLE_SLACK = 8;
+
+  // A tile accepted within COPY_IDLE keeps its partition busy. With least recently used
+  // replacement, PARTS different tiles in that window have used every partition, so no copy
+  // may follow. An errored entry can be reloaded out of that order, so an L2 error opens
+  // the window test for good.
+  longint tile_last_taken[logic [90:0]];
+  longint copy_clock = 0;
+  longint copy_settle = 0;
+  int     wait_run = 0;
+  bit     wait_qualified = 1'b0;
+  longint qualified_end = -1000;
+  bit     fill_error_seen = 1'b0;
+  int     demand_episodes = 0;
+  int     copy_chances = 0;
+  int     chances_checked = 0;
+  longint copies_checked = 0;
+
+  function automatic int recent_tiles();
+    int count;
+    count = 0;
+    foreach (tile_last_taken[key])
+      if (copy_clock - tile_last_taken[key] < COPY_IDLE - IDLE_SLACK)
+        count++;
+    return count;
+  endfunction
+
+  always @(posedge tex_clk) begin
+    copy_clock++;
+    if (!tex_rst_n) begin
+      copy_settle = 0;
+      tile_last_taken.delete();
+      wait_run = 0;
+      wait_qualified = 1'b0;
+      qualified_end = -1000;
+      fill_error_seen = 1'b0;
+      demand_episodes = 0;
+      copy_chances = 0;
+      chances_checked = 0;
+      copies_checked = 0;
+    end else begin
+      copy_settle++;
+      if (l2_rsp_valid && l2_rsp_ready === 1'b1 && l2_rsp_error)
+        fill_error_seen = 1'b1;
+      if (req_valid && req_ready === 1'b1)
+        tile_last_taken[tile_key(quad_t'(req_quad))] = copy_clock;
+
+      if (copy_settle <= RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK || req_ready === 1'b1) begin
+        if (wait_qualified)
+          qualified_end = copy_clock;
+        wait_run = 0;
+        wait_qualified = 1'b0;
+      end else if (!(ctrl_known && !ctrl_enabled)) begin
+        wait_run++;
+        if (wait_run == COPY_DEMAND - DEMAND_SLACK)
+          demand_episodes++;
+        if (wait_run >= COPY_DEMAND - DEMAND_SLACK && !wait_qualified
+            && (fill_error_seen || recent_tiles() < PARTS)) begin
+          wait_qualified = 1'b1;
+          copy_chances++;
+        end
+      end
+    end
+  end
+
   // Waits
 
   task automatic cycles(int count);
@@ -763,8 +836,26 @@ module pcf_tb;
     end
   endtask
 
+  // Copies since the last check against the chances seen since then. A qualifying run that
+  // is still open, or closed just now, keeps its credit, because its copy can land later.
+  task automatic check_copies(string where);
+    logic [31:0] value;
+    int allowed;
+    reg_read(REG_PERF_COPIES, value);
+    allowed = copy_chances - chances_checked;
+    $display("%s: PERF_COPIES %0d, %0d since the last check, %0d allowed (%0d waits of COPY_DEMAND)",
+             where, value, longint'(value) - copies_checked, allowed, demand_episodes);
+    if (longint'(value) - copies_checked > allowed)
+      fail($sformatf("%s: PERF_COPIES rose by %0d with %0d copy chances", where,
+                     longint'(value) - copies_checked, allowed));
+    copies_checked = longint'(value);
+    chances_checked = copy_chances;
+    if (wait_qualified || copy_clock - qualified_end <= 32)
+      chances_checked--;
+  endtask
+
   // Counters against the bench's own tallies, with loads given as a range
-  task automatic check_counters(string where, int loads_min, int loads_max, int copies_min, int copies_max);
+  task automatic check_counters(string where, int loads_min, int loads_max);
     logic [31:0] value;
     reg_read(REG_PERF_RESULTS, value);
     if (value != 32'(results_seen))
@@ -781,9 +872,7 @@ module pcf_tb;
     reg_read(REG_PERF_LOADS, value);
     if (int'(value) < loads_min || int'(value) > loads_max)
       fail($sformatf("%s: PERF_LOADS %0d, want %0d to %0d", where, value, loads_min, loads_max));
-    reg_read(REG_PERF_COPIES, value);
-    if (int'(value) < copies_min || int'(value) > copies_max)
-      fail($sformatf("%s: PERF_COPIES %0d, want %0d to %0d", where, value, copies_min, copies_max));
+    check_copies(where);
     $display("%s: counters checked (%0d results, %0d probes, %0d replays, %0d misses)",
              where, results_seen, probes_sum, replays_sum, misses_seen);
   endtask
@@ -995,7 +1084,7 @@ module pcf_tb;
       $display("FIGURE workload_window_start_ns %0.1f", real'(first) * tex_period);
       $display("FIGURE workload_window_end_ns %0.1f", real'(last) * tex_period);
     end
-    check_counters(test_name, 4, 4, 0, 0);
+    check_counters(test_name, 4, 4);
   endtask
 
   task automatic run_minified();
@@ -1013,7 +1102,7 @@ module pcf_tb;
     rate = window_rate(8, 8, 4, first, last);
     $display("FIGURE quad_probes_per_cycle_minified %0.3f", rate);
     $display("minified stream: %0d replay cycles in the model", replays_sum);
-    check_counters(test_name, 4, 4, 0, 0);
+    check_counters(test_name, 4, 4);
   endtask
 
   // Isolated quads on a resident tile. Latency counts from the edge that takes the request
@@ -1038,7 +1127,7 @@ module pcf_tb;
     end
     $display("FIGURE latency_1probe_cycles %0d", worst[0]);
     $display("FIGURE latency_16probe_cycles %0d", worst[4]);
-    check_counters(test_name, 1, 1, 0, 0);
+    check_counters(test_name, 1, 1);
   endtask
 
   // MBIST through the TAP
@@ -1167,7 +1256,7 @@ module pcf_tb;
     for (int n = 0; n < 8; n++)
       send_queue.push_back(ordinary_quad(0, random_probes()));
     drain("traffic after MBIST");
-    check_counters(test_name, 1, 1, 0, 0);
+    check_counters(test_name, 1, 1);
   endtask
 
   // Resets
@@ -1199,7 +1288,7 @@ module pcf_tb;
     wait_drain_end();
     expect_reg(REG_STATUS, 32'h0, 32'h3);
     drain("traffic after tex_rst_n");
-    check_counters("after tex_rst_n", keys_seen.size(), keys_seen.size() + 4, 0, 2);
+    check_counters("after tex_rst_n", keys_seen.size(), keys_seen.size() + 4);
 
     // A quad and a register access in the first cycles that a texture reset allows
     for (int n = 0; n < 4; n++)
@@ -1388,7 +1477,9 @@ module pcf_tb;
       u_ahb.read(REG_PERF_PROBES, data, error);
       mbist_status(status);
       begin
+        // Resets fall between edges, as in the single-reset pulses
         repeat (3) @(posedge fab_clk);
+        #(FAB_PERIOD / 8.0);
         u_tap.stop = 1'b1;
         tex_rst_n = 1'b0;
         fab_rst_n = 1'b0;
@@ -1421,7 +1512,7 @@ module pcf_tb;
     for (int n = 0; n < 16; n++)
       send_queue.push_back(ordinary_quad(n % 2, random_probes()));
     drain("traffic after all resets");
-    check_counters("after all resets", keys_seen.size(), keys_seen.size() + 4, 0, 2);
+    check_counters("after all resets", keys_seen.size(), keys_seen.size() + 4);
   endtask
 
   // Map edges and small maps
@@ -1493,7 +1584,7 @@ module pcf_tb;
       end
     drain("maps that share sets", 40000);
     $display("most lines of one set in flight: %0d", set_peak);
-    check_counters(test_name, keys_seen.size(), int'(results_seen), 0, 0);
+    check_counters(test_name, keys_seen.size(), int'(results_seen));
   endtask
 
   // Invalidate in mid-traffic, then the map is redrawn
@@ -1541,7 +1632,7 @@ module pcf_tb;
       send_queue.push_back(ordinary_quad(n % 4, random_probes()));
     drain("quads on the redrawn map");
     req_gap_pct = 0;
-    check_counters(test_name, keys_seen.size() + 4, int'(results_seen), 0, 0);
+    check_counters(test_name, keys_seen.size() + 4, int'(results_seen));
     invalidate_case_resident();
     invalidate_case_misses();
     invalidate_case_disabled();
@@ -1587,7 +1678,8 @@ module pcf_tb;
     u_l2.hold = 1'b1;
     send_queue.push_back(block_quad(map_main, 11, 11, FP_ANISO, 2));
     waited = 0;
-    while (u_l2.busy_lines < 8 && waited < 2000) begin
+    // The hold stays inside the L2's stated maximum latency of 512 cycles
+    while (u_l2.busy_lines < 8 && waited < 120) begin
       cycles(1);
       waited++;
     end
@@ -1596,11 +1688,11 @@ module pcf_tb;
     invalidate_open = 1'b1;
     for (int n = 0; n < 8; n++)
       send_queue.push_back(block_quad(map_main, 11, 11, FP_ANISO, 2));
-    cycles(300);
+    cycles(150);
     reg_read(REG_STATUS, data);
     if (data[0] !== 1'b1)
       fail("invalidate not pending while misses were held");
-    u_l2.release_late(20, 200);
+    u_l2.release_late(10, 100);
     waited = 0;
     while ((expected.size() > 0 || u_l2.busy_lines > 0) && waited < 20000) begin
       cycles(1);
@@ -1687,11 +1779,11 @@ module pcf_tb;
     res_stall_pct = 0;
     wait_invalidate_done("random traffic");
 
-    // Queues fill at random here, so the copy rules may act; this case judges only liveness
+    // Queues fill at random here, so copies are bounded only by the waits seen
     begin
       logic [31:0] copies;
       reg_read(REG_PERF_COPIES, copies);
-      check_counters(test_name, keys_seen.size(), int'(results_seen) + 8 + int'(copies), int'(copies), int'(copies));
+      check_counters(test_name, keys_seen.size(), int'(results_seen) + 8 + int'(copies));
     end
   endtask
 
@@ -1805,11 +1897,11 @@ module pcf_tb;
     end
     u_l2.slow_on = 1'b0;
 
-    // The steady stream may wait COPY_DEMAND cycles at a full holder, so copies are allowed
+    // The steady stream may wait COPY_DEMAND cycles at a full holder, so copies may follow
     begin
       logic [31:0] copies;
       reg_read(REG_PERF_COPIES, copies);
-      check_counters(test_name, 3 + 2 + 32 + 1, 3 + 4 + 32 + 1 + int'(copies), int'(copies), int'(copies));
+      check_counters(test_name, 3 + 2 + 32 + 1, 3 + 4 + 32 + 1 + int'(copies));
     end
   endtask
 
@@ -1830,7 +1922,7 @@ module pcf_tb;
       send_queue.push_back(ordinary_quad($urandom_range(3, 0), random_probes()));
     drain("with result backpressure");
     res_stall_pct = 0;
-    check_counters(test_name, 4, 4, 0, 0);
+    check_counters(test_name, 4, 4);
   endtask
 
   // Remaining review cases
@@ -1968,14 +2060,16 @@ module pcf_tb;
     for (int t = 0; t < 4; t++)
       send_queue.push_back(ordinary_quad(t, 2));
     drain("touch every tile");
-    expect_reg(REG_PERF_COPIES, 32'h0);
+    check_copies("touch every tile");
 
-    // Bursts of 64 quads per tile over four resident tiles: no copy while the holders
-    // have room, and the rate stays close to one partition's full rate
+    // Bursts of 64 quads per tile over four resident tiles keep every partition in use, so
+    // no copy is allowed, and the rate stays close to one partition's full rate
     begin
       longint first;
       longint last;
       real rate;
+      int chances_before;
+      chances_before = copy_chances;
       record_cycle.delete();
       record_probes.delete();
       recording = 1'b1;
@@ -1989,12 +2083,14 @@ module pcf_tb;
       $display("FIGURE quad_probes_per_cycle_bursts %0.3f", rate);
       if (rate < 0.9)
         fail($sformatf("bursts per tile ran at %0.3f quad-probes per cycle", rate));
-      expect_reg(REG_PERF_COPIES, 32'h0);
+      if (copy_chances != chances_before)
+        fail($sformatf("bursts per tile gave %0d copy chances, want 0", copy_chances - chances_before));
+      check_copies("bursts per tile");
     end
     for (int n = 0; n < 40; n++)
       send_queue.push_back(block_quad(map_main, 11, 3, FP_ANISO, 2));
     drain("burst with busy partitions");
-    expect_reg(REG_PERF_COPIES, 32'h0);
+    check_copies("burst with busy partitions");
 
     // After COPY_IDLE the burst may copy the tile, but not before it waited COPY_DEMAND cycles
     $display("idle for the copy threshold at cycle %0d", cycle);
@@ -2002,24 +2098,28 @@ module pcf_tb;
     for (int n = 0; n < 40; n++)
       send_queue.push_back(block_quad(map_main, 11, 7, FP_ANISO, 2));
     waited = 0;
-    while (!(req_valid && req_ready === 1'b0 && expected.size() > 8) && waited < 2000) begin
+    while (!(req_valid && req_ready === 1'b0) && waited < 2000) begin
       cycles(1);
       waited++;
     end
-    cycles(3);
-    expect_reg(REG_PERF_COPIES, 32'h0);
+    if (waited >= 2000)
+      fail("burst with idle partitions never held back");
+    check_copies("burst held back");
     drain("burst with idle partitions");
+    check_copies("burst with idle partitions");
+
+    // Every partition is idle and empty, so a quad that waits COPY_DEMAND must get a copy
     reg_read(REG_PERF_COPIES, data);
     copies = int'(data);
     $display("second copies in the burst: %0d", copies);
-    if (copies < 1 || copies > 3)
-      fail($sformatf("PERF_COPIES %0d after a burst with idle partitions, want 1 to 3", copies));
+    if (copies < 1 || copies > PARTS - 1)
+      fail($sformatf("PERF_COPIES %0d after a burst with idle partitions, want 1 to %0d", copies, PARTS - 1));
 
     // The other tiles still filter correctly, wherever they are now held
     for (int n = 0; n < 12; n++)
       send_queue.push_back(ordinary_quad(1 + n % 3, random_probes()));
     drain("other tiles after the copies");
-    check_counters(test_name, 8 + copies, 12 + copies, copies, copies);
+    check_counters(test_name, 8 + copies, 12 + copies);
   endtask
 
   // Watchdog, about twice each run's own length in simulated time
