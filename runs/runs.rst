@@ -109,3 +109,13 @@ did not produce the figure.
      - -
      - 202,864 with partitions
      - ci_check.rst
+   * - 6
+     - pcf_top
+     - mutants (RTL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants_first.rst
