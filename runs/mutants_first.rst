@@ -4,14 +4,15 @@ Run 6: first mutant draw on the top's bench
 Once all twelve bench runs passed, the sign-off command's mutant check
 ran on the top's configuration (6 threads, 1,364 s). It met both bars,
 so mutants join CI from here. Seven mutants survived and need better
-tests:
+tests. The reasons below are read from the bench's stimulus and have not
+been confirmed by a run:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place and change
-     - Why the bench misses it
+     - Likely reason, not yet confirmed
    * - 3
      - pcf_tap.sv:64, TMS stuck at 1 in Exit1-DR
      - the TAP driver never visits Pause-DR
