@@ -358,7 +358,11 @@ proc write_gate {stage items} {
     dict set figures unrouted $unrouted
     flow_hook wiring
     dict set figures wiring $::wiring_faults
-    set report $level_dir/reports/5_route_drc.rpt
+    # the final stage's own check, after the repair's reroutes, else the router's
+    set report $level_dir/reports/${stage}_drc.rpt
+    if {![file exists $report]} {
+      set report $level_dir/reports/5_route_drc.rpt
+    }
     if {![file exists $report]} {
       error "no router DRC report $report"
     }

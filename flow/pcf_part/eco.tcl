@@ -1,14 +1,26 @@
-# Partition final round: fill, netlist, DEF, and timing on extracted wires
+# Partition final round: repair on extracted wires, fill, netlist, DEF and timing
 
 source flow/pcf_part/setup.tcl
 
 read_db $level_dir/5_route.odb
 wire_values
 read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Timing as routed, before the repair
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route_extracted
+
+# The hook reroutes what it changes, at the slow and fast corners together
+set ::setup_margin $eco_setup_margin
+set ::hold_margin $eco_hold_margin
+flow_hook routed_repair
 
 filler_placement [fill_cells]
 global_connect
 check_placement -verbose
+file delete -force $level_dir/reports/6_final_drc.rpt
+drt::check_drc -output_file $level_dir/reports/6_final_drc.rpt
 
 # The database and DEF are written before extraction, which drops the
 # router's patches

@@ -22,6 +22,8 @@ set cts_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Scan: flip-flops left out of the chains (synchronizers)
 set scan_chains 13

@@ -23,6 +23,8 @@ set cts_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set hold_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # Scan: 56 chains, the first 52 through the partitions, 13 each
 set scan_chains 56
