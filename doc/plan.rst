@@ -515,6 +515,17 @@ quad's centre, tile origin and tile key, and the dispatcher chooses a
 partition and allocates the next reorder-buffer slot. A quad is
 dispatched in order; while it cannot go anywhere, ``req_ready`` stays low.
 
+The command word goes out through four copies of the command register,
+one for each partition and placed beside it, because a single register in
+the hub strip had to reach the far partition's pins, about 600 um away,
+within one cycle. With the copies the head-of-queue registers reach a copy
+in one cycle and the copy reaches its partition's pins in the next, which
+is the same cycle count as before. A copy holds its word only while its own
+partition refuses a command (``cmd_valid`` high, ``cmd_ready`` low). Only
+one partition is sent a command at a time, so the other copies may take
+the next word meanwhile, and their partitions ignore it because their
+``cmd_valid`` is low.
+
 The dispatcher keeps one entry per partition: the tile key, a state
 (empty, loading or held), an error flag, the count of commands queued or
 in flight in that partition, and the time the entry was last used. A
@@ -625,7 +636,7 @@ more probes with the tiles resident. The request port takes one quad per
 cycle, so 4-probe quads are the limiting case. A one-probe quad returns
 at most 36 cycles after the edge that accepts its request, plus one cycle
 per further probe, without contention. The budget is 36 cycles: 3 for the
-request stage and dispatch, 1 for the top's command register, 28 in the
+request stage and dispatch, 1 for the top's command registers, 28 in the
 partition, 2 from the partition's result to the ROB and 2 for the ROB
 bypass and the result register. It uses the two spare cycles of the first
 plan, so no further stage can be added on this path.

@@ -1,4 +1,4 @@
-// Dispatcher: tile table, partition choice, command register and invalidate.
+// Dispatcher: tile table, partition choice, command registers and invalidate.
 // Every cycle the head quad goes to a partition that holds or is loading its tile
 // (held first, then the shortest queue), or a tile load is sent to the least
 // recently used partition and the quad follows it a cycle later. The choice, the
@@ -52,7 +52,7 @@ module pcf_dispatch
   // Command register to the partitions
   output logic [PARTS-1:0]         cmd_valid,
   input  logic [PARTS-1:0]         cmd_ready,
-  output cmd_t                     cmd_data
+  output cmd_t [PARTS-1:0]         cmd_data
 );
 
   localparam int COPY_DEMAND = 64;
@@ -211,8 +211,6 @@ module pcf_dispatch
   // Command register
   // cmd_valid is gated with the port copy of the synchronised reset, which
   // asserts asynchronously, so no command is passed in the cycle a reset begins.
-  logic             cmd_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid_q <= '0;
@@ -223,28 +221,37 @@ module pcf_dispatch
 
   assign cmd_valid = cmd_valid_q & {PARTS{port_rst_n}};
 
-  pcf_clock_gate u_cmd_gate (
-    .clk         (clk),
-    .enable      (!stall),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_clk)
-  );
+  // Command copies
+  // Each partition has its own copy of the command word, placed beside it, so
+  // that the broadcast crosses the die in two register stages and not one. A
+  // copy holds only while its own partition refuses a command. Commands go to
+  // one partition at a time, so the other copies may load the next word meanwhile.
+  for (genvar p = 0; p < PARTS; p++) begin : g_cmd
+    logic cmd_clk;
 
-  always_ff @(posedge cmd_clk) begin
-    cmd_data.tile <= head_tile;
-    cmd_data.limit <= head_quad.limit;
-    cmd_data.func <= head_quad.func;
-    cmd_data.bias <= head_quad.bias;
-    cmd_data.dzdy <= head_quad.dzdy;
-    cmd_data.dzdx <= head_quad.dzdx;
-    cmd_data.dvdy <= head_quad.dvdy;
-    cmd_data.dudy <= head_quad.dudy;
-    cmd_data.dvdx <= head_quad.dvdx;
-    cmd_data.dudx <= head_quad.dudx;
-    cmd_data.pix <= head_quad.pix;
-    cmd_data.mask <= head_quad.mask;
-    cmd_data.slot <= rob_slot;
-    cmd_data.load <= !send_quad;
+    pcf_clock_gate u_cmd_gate (
+      .clk         (clk),
+      .enable      (!(cmd_valid_q[p] && !cmd_ready[p])),
+      .test_enable (scan_en),
+      .gated_clk   (cmd_clk)
+    );
+
+    always_ff @(posedge cmd_clk) begin
+      cmd_data[p].tile <= head_tile;
+      cmd_data[p].limit <= head_quad.limit;
+      cmd_data[p].func <= head_quad.func;
+      cmd_data[p].bias <= head_quad.bias;
+      cmd_data[p].dzdy <= head_quad.dzdy;
+      cmd_data[p].dzdx <= head_quad.dzdx;
+      cmd_data[p].dvdy <= head_quad.dvdy;
+      cmd_data[p].dudy <= head_quad.dudy;
+      cmd_data[p].dvdx <= head_quad.dvdx;
+      cmd_data[p].dudx <= head_quad.dudx;
+      cmd_data[p].pix <= head_quad.pix;
+      cmd_data[p].mask <= head_quad.mask;
+      cmd_data[p].slot <= rob_slot;
+      cmd_data[p].load <= !send_quad;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -286,6 +293,23 @@ module pcf_dispatch
     assign table_tile[p] = tile_q;
   end
 
+  // Queue counts
+  // The choice comes late in the cycle, behind cmd_ready from the partitions,
+  // so both next values are formed first and the choice only selects one.
+  logic [PARTS-1:0][4:0] count_base;
+  logic [PARTS-1:0][4:0] count_up;
+  logic [PARTS-1:0][4:0] loads_base;
+  logic [PARTS-1:0][4:0] loads_up;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      count_base[p] = count[p] - 5'(result_taken[p]) - 5'(fill_last[p]);
+      count_up[p] = count_base[p] + 5'd1;
+      loads_base[p] = loads[p] - 5'(fill_last[p]);
+      loads_up[p] = loads_base[p] + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || table_clear) begin
       state <= {PARTS{ST_EMPTY}};
@@ -294,12 +318,12 @@ module pcf_dispatch
       loads <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        count[p] <= count[p] + 5'(target[p]) - 5'(result_taken[p]) - 5'(fill_last[p]);
-        loads[p] <= loads[p] + 5'(load_valid && target[p]) - 5'(fill_last[p]);
+        count[p] <= target[p] ? count_up[p] : count_base[p];
+        loads[p] <= (load_valid && target[p]) ? loads_up[p] : loads_base[p];
         if (load_valid && target[p]) begin
           state[p] <= ST_LOADING;
           error[p] <= 1'b0;
-        end else if (error[p] && count[p] - 5'(result_taken[p]) - 5'(fill_last[p]) == 5'd0) begin
+        end else if (error[p] && count_base[p] == 5'd0) begin
           state[p] <= ST_EMPTY;
           error[p] <= 1'b0;
         end else begin

@@ -123,7 +123,7 @@ module pcf_top
   logic [PARTS-1:0]      result_taken;
   logic [PARTS-1:0]      cmd_valid;
   logic [PARTS-1:0]      cmd_ready;
-  cmd_t                  cmd_data;
+  cmd_t [PARTS-1:0]      cmd_data;
 
   pcf_dispatch u_dispatch (
     .clk                (tex_clk),
@@ -226,7 +226,7 @@ module pcf_top
     .tex_rst_n   (part_rst_n[0]),
     .cmd_valid   (cmd_valid[0]),
     .cmd_ready   (cmd_ready[0]),
-    .cmd_data    (cmd_data),
+    .cmd_data    (cmd_data[0]),
     .win_valid   (win_valid[0]),
     .win_ready   (win_ready[0]),
     .win_tile    (win_tile[0]),
@@ -254,7 +254,7 @@ module pcf_top
     .tex_rst_n   (part_rst_n[1]),
     .cmd_valid   (cmd_valid[1]),
     .cmd_ready   (cmd_ready[1]),
-    .cmd_data    (cmd_data),
+    .cmd_data    (cmd_data[1]),
     .win_valid   (win_valid[1]),
     .win_ready   (win_ready[1]),
     .win_tile    (win_tile[1]),
@@ -282,7 +282,7 @@ module pcf_top
     .tex_rst_n   (part_rst_n[2]),
     .cmd_valid   (cmd_valid[2]),
     .cmd_ready   (cmd_ready[2]),
-    .cmd_data    (cmd_data),
+    .cmd_data    (cmd_data[2]),
     .win_valid   (win_valid[2]),
     .win_ready   (win_ready[2]),
     .win_tile    (win_tile[2]),
@@ -310,7 +310,7 @@ module pcf_top
     .tex_rst_n   (part_rst_n[3]),
     .cmd_valid   (cmd_valid[3]),
     .cmd_ready   (cmd_ready[3]),
-    .cmd_data    (cmd_data),
+    .cmd_data    (cmd_data[3]),
     .win_valid   (win_valid[3]),
     .win_ready   (win_ready[3]),
     .win_tile    (win_tile[3]),
