@@ -46,8 +46,19 @@ PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc,pcf_part) THREADS=$
 TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc,pcf_top) THREADS=$(THREADS)
 
 # Synthesis
-$(PART)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl $(FILE_LIST) \
-  $(RTL_FILES) $(call sdc,pcf_part) THREADS=$(THREADS)
+#
+# The partition reads only its own sources, so that a change at the top
+# leaves it alone.
+level_file_list = $(if $(filter pcf_part,$(1)),$(PART)/files.f,$(FILE_LIST))
+PART_RTL_FILES = $(filter-out rtl/top/%,$(RTL_FILES))
+
+$(PART)/files.f: $(FILE_LIST)
+	@mkdir -p $(PART)
+	grep -v '^rtl/top/' $(FILE_LIST) > $@
+
+$(PART)/stamps/synth.sha: $(PART)/files.f
+$(PART)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl \
+  $(PART_RTL_FILES) $(call sdc,pcf_part) THREADS=$(THREADS)
 $(TOP)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl $(FILE_LIST) \
   $(RTL_FILES) $(call sdc,pcf_top) $(PART_VIEWS)/pcf_part_ss.lib THREADS=$(THREADS)
 
