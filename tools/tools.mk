@@ -8,7 +8,7 @@ EQUIV_VERSION := eqcheck 0.14.0
 
 # Synthesis of level $(1) into build/$(1)/synth.v
 synthesize = LEVEL=$(1) LEVEL_DIR=build/$(1) THREADS=$(THREADS) \
-  FILE_LIST=$(FILE_LIST) SDC=$(call sdc,$(1)) BOX_LIB=$(PART_VIEWS)/pcf_part_ss.lib \
+  FILE_LIST=$(call level_file_list,$(1)) SDC=$(call sdc,$(1)) BOX_LIB=$(PART_VIEWS)/pcf_part_ss.lib \
   TMPDIR=/tmp gatesyn tools/synth.tcl > build/$(1)/logs/synth.log 2>&1
 
 # One layout step: flow/$(1)/$(2).tcl, with further environment in $(3)
