@@ -442,7 +442,7 @@ proc write_views {source view_dir} {
     set_propagated_clock [all_clocks]
   }
   if {$source eq "6_final"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_spef $::level_dir/6_final.spef
   } else {
     estimate_parasitics -placement
   }

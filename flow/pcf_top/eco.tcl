@@ -9,6 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Timing as routed, before the repair
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/5_route.spef
+read_spef $level_dir/5_route.spef
 report_stage 5_route_extracted
 
 # The hook reroutes what it changes, at the slow and fast corners together
@@ -29,5 +31,6 @@ write_verilog $level_dir/6_final.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/6_final.spef
+read_spef $level_dir/6_final.spef
 report_stage 6_final
 write_gate 6_final {unconstrained macros supplies routes setup hold}
