@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set srams [detach_macro_clocks fakeram7_256x32 clk]
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 attach_macro_clocks $srams
-repair_clock_tree -max_skew $cts_max_skew
+flow_hook clock_balance
 
 read_constraints 1
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ set srams [concat [detach_macro_clocks fakeram* clk] \
   [detach_macro_clocks fakeregfile_64x64 wclk] [detach_macro_clocks fakeregfile_64x64 rclk]]
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 attach_macro_clocks $srams
-repair_clock_tree -max_skew $cts_max_skew
+flow_hook clock_balance
 
 read_constraints 1
 estimate_parasitics -placement
