@@ -19,7 +19,14 @@ sdc = ["constraints/pcf_part/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pcf_part/mbist.sdc"]
 
-# Port budgets: the top takes 60% of each boundary path (specification, Partition port budgets)
+# Port budgets: the top takes 60% of each boundary path, and 80% of cmd_ready's (specification,
+# Partition port budgets)
+[[timing.port]]
+name = "cmd_ready"
+output_pct = [0, 80]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]
@@ -27,10 +34,22 @@ output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Macros
+# Macros, and those of the top, whose bench tests the partition where it stands
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/lib/model/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/lib/model/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/lib/model/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/lib/model/fakeregfile_64x64.sv"]
 
 # Scan
 [[inserted]]
