@@ -165,19 +165,27 @@ pins:
 	python3 scripts/pin_order.py doc/pins
 
 # Continuous integration: both levels at full size up to CI_STAGE (place,
-# cts, grt or route), each stage held to the gate (constraints, macros,
-# supplies, routes, DRC and slack)
+# cts, grt, route or final), each stage held to the gate (constraints,
+# macros, supplies, routes, DRC and slack). Up to detailed routing the top
+# stands on the partition's early views; at final it stands on the routed
+# partition's own views, and both levels get their GDS.
 CI_ABSTRACT = $(if $(filter place,$(CI_STAGE)),3_place,4_cts)
 GATE_STAGES_place := 2_floorplan,3_place
 GATE_STAGES_cts := $(GATE_STAGES_place),4_cts
 GATE_STAGES_grt := $(GATE_STAGES_cts),5_1_grt
 GATE_STAGES_route := $(GATE_STAGES_grt),5_route
+GATE_STAGES_final := $(GATE_STAGES_route),6_final
 
 ci:
-	test -n "$(GATE_STAGES_$(CI_STAGE))" || { echo "CI_STAGE $(CI_STAGE) is none of place, cts, grt, route"; exit 1; }
+	test -n "$(GATE_STAGES_$(CI_STAGE))" || { echo "CI_STAGE $(CI_STAGE) is none of place, cts, grt, route, final"; exit 1; }
+ifeq ($(CI_STAGE),final)
+	$(MAKE) final-pcf_part
+	$(MAKE) final-pcf_top
+else
 	$(MAKE) $(CI_STAGE)-pcf_part
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) $(PART)/abstract/pcf_part.lef
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) PART_VIEWS=$(PART)/abstract $(CI_STAGE)-pcf_top
+endif
 	python3 scripts/flow_gate.py signoff/pending $(GATE_STAGES_$(CI_STAGE)) $(PART) $(TOP)
 
 model:
