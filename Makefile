@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins clean-part clean-top
+.PHONY: FORCE all ci model bench signoff pins flat-timing clean-part clean-top
 
 all: final-pcf_top
 
@@ -135,7 +135,7 @@ $(TOP)/stamps/final.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/eco.tcl
 
 build/%/6_final.odb: build/%/stamps/final.sha
 	$(call layout,$*,eco)
-build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 # GDS: the cells' and macros' layouts merged under the routed DEF
 build/%/6_final.gds: build/%/6_final.def scripts/merge_gds.py
@@ -153,6 +153,31 @@ $(PART)/views/pcf_part.lef: $(PART)/stamps/views.sha
 $(TOP)/views/pcf_top.lef: $(TOP)/stamps/views.sha
 	$(call views,pcf_top,6_final,$(TOP)/views)
 $(PART)/views/pcf_part_ss.lib: $(PART)/views/pcf_part.lef ;
+
+# Flat timing of the top with the partition's netlist and parasitics in each
+# instance, in the functional mode, one corner a session
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_PART_NETLIST ?= $(PART)/6_final.v
+FLAT_PART_SPEF ?= $(PART)/6_final.spef
+FLAT_SDC ?= constraints/pcf_top/func.sdc
+FLAT_REPORTS ?= $(TOP)/reports
+FLAT_LOGS ?= $(TOP)/logs
+FLAT_PENDING ?= signoff/pending
+
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF) \
+  $(FLAT_SDC) $(wildcard $(dir $(FLAT_SDC))*.sdc)
+FLAT_FILES = $(FLAT_REPORTS)/flat_ss.txt $(FLAT_REPORTS)/flat_ff.txt
+
+$(FLAT_FILES): $(FLAT_REPORTS)/flat_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLOW_LIB)
+	@mkdir -p $(FLAT_REPORTS) $(FLAT_LOGS)
+	$(call layout_session,scripts/flat_timing.tcl,FLAT_CORNER=$* FLAT_REPORT=$@ \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	  FLAT_SDC=$(FLAT_SDC),$(FLAT_LOGS)/flat_timing_$*.log)
+
+flat-timing: $(FLAT_FILES)
+	python3 scripts/check_flat_timing.py --reports $(FLAT_REPORTS) --pending $(FLAT_PENDING)
 
 # Layout picture of the furthest stage reached
 picture-%:

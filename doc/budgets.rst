@@ -27,7 +27,11 @@ gain some 150 ps of hold requirement, which means hold buffers on about
 
 We allow a residual skew of 30 ps between the partition's mean arrival and
 the top's at every corner. Both budgets carry it, and flat timing across
-the two levels checks it.
+the two levels checks it. The flat timing check (``make flat-timing``)
+reads the routed top with the partition's netlist and parasitics in each
+of ``u_part0`` to ``u_part3``, one corner at a time, and fails where a
+partition's mean register clock arrival lies further than that from the
+top's at SS or FF.
 
 Top side
 ~~~~~~~~

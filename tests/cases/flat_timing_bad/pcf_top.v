@@ -1,0 +1,46 @@
+// Hand-made top that clocks the partition pins as ordinary sinks, with nine
+// buffers between its source register and the partitions
+module pcf_top (tex_clk, d_in, q_out);
+  input tex_clk;
+  input d_in;
+  output q_out;
+
+  wire source_q;
+  wire hop_0;
+  wire hop_1;
+  wire hop_2;
+  wire hop_3;
+  wire hop_4;
+  wire hop_5;
+  wire hop_6;
+  wire hop_7;
+  wire hop_8;
+  wire part_q_0;
+  wire part_q_1;
+  wire part_q_2;
+  wire part_q_3;
+  wire pair_low;
+  wire pair_high;
+  wire sink_d;
+
+  DFFHQNx1_ASAP7_75t_R source (.CLK(tex_clk), .D(d_in), .QN(source_q));
+  BUFx2_ASAP7_75t_R hop_buffer_0 (.A(source_q), .Y(hop_0));
+  BUFx2_ASAP7_75t_R hop_buffer_1 (.A(hop_0), .Y(hop_1));
+  BUFx2_ASAP7_75t_R hop_buffer_2 (.A(hop_1), .Y(hop_2));
+  BUFx2_ASAP7_75t_R hop_buffer_3 (.A(hop_2), .Y(hop_3));
+  BUFx2_ASAP7_75t_R hop_buffer_4 (.A(hop_3), .Y(hop_4));
+  BUFx2_ASAP7_75t_R hop_buffer_5 (.A(hop_4), .Y(hop_5));
+  BUFx2_ASAP7_75t_R hop_buffer_6 (.A(hop_5), .Y(hop_6));
+  BUFx2_ASAP7_75t_R hop_buffer_7 (.A(hop_6), .Y(hop_7));
+  BUFx2_ASAP7_75t_R hop_buffer_8 (.A(hop_7), .Y(hop_8));
+
+  pcf_part u_part0 (.tex_clk(tex_clk), .d_in(hop_8), .q_out(part_q_0));
+  pcf_part u_part1 (.tex_clk(tex_clk), .d_in(hop_8), .q_out(part_q_1));
+  pcf_part u_part2 (.tex_clk(tex_clk), .d_in(hop_8), .q_out(part_q_2));
+  pcf_part u_part3 (.tex_clk(tex_clk), .d_in(hop_8), .q_out(part_q_3));
+
+  AND2x2_ASAP7_75t_R pair_0 (.A(part_q_0), .B(part_q_1), .Y(pair_low));
+  AND2x2_ASAP7_75t_R pair_1 (.A(part_q_2), .B(part_q_3), .Y(pair_high));
+  AND2x2_ASAP7_75t_R pair_2 (.A(pair_low), .B(pair_high), .Y(sink_d));
+  DFFHQNx1_ASAP7_75t_R sink (.CLK(tex_clk), .D(sink_d), .QN(q_out));
+endmodule
