@@ -16,6 +16,11 @@ layout = THREADS=$(THREADS) SDC=$(call sdc,$(1)) FLOW_HOOKS=tools/hooks \
   PART_VIEWS=$(PART_VIEWS) $(3) \
   laypnr -threads $(THREADS) -no_splash -exit flow/$(1)/$(2).tcl > build/$(1)/logs/$(2)$(4).log 2>&1
 
+# A session of the layout tool outside the flow: script $(1), environment
+# $(2), log $(3)
+layout_session = THREADS=$(THREADS) $(2) \
+  laypnr -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1
+
 # Files the layout tool reads besides the flow's own
 LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
