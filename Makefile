@@ -179,6 +179,16 @@ $(FLAT_FILES): $(FLAT_REPORTS)/flat_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tc
 flat-timing: $(FLAT_FILES)
 	python3 scripts/check_flat_timing.py --reports $(FLAT_REPORTS) --pending $(FLAT_PENDING)
 
+# Equivalence of the last netlist of a level with the RTL, with the
+# partitions as boxes at the top
+EQUIV_CLOCKS_pcf_part := tex_clk
+EQUIV_CLOCKS_pcf_top := tex_clk fab_clk tck
+EQUIV_BOXES_pcf_top := pcf_part
+EQUIV_BUDGET ?= 1200
+
+equiv-%:
+	$(call equivalence,$*)
+
 # Layout picture of the furthest stage reached
 picture-%:
 	@def=$$(ls -t $(foreach stage,6_final 5_1_grt 4_cts 3_place 2_floorplan,build/$*/$(stage).def) 2>/dev/null | head -1); \

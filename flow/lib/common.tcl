@@ -46,6 +46,10 @@ proc save_stage {name {def 0}} {
   if {$def} {
     write_def $level_dir/$name.def
   }
+  # CI may end at either route stage, and proves the netlist it ends with
+  if {$name in {5_1_grt 5_route}} {
+    write_verilog $level_dir/$name.v
+  }
 }
 
 proc snap {value grid {direction nearest}} {

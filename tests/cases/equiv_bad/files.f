@@ -1,0 +1,1 @@
+tests/cases/equiv_bad/accumulator.sv
