@@ -21,6 +21,11 @@ layout = THREADS=$(THREADS) SDC=$(call sdc,$(1)) FLOW_HOOKS=tools/hooks \
 layout_session = THREADS=$(THREADS) $(2) \
   laypnr -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1
 
+# Equivalence of level $(1)'s last netlist with the RTL, in build/$(1)/equiv
+equivalence = LEVEL=$(1) LEVEL_DIR=build/$(1) FILE_LIST=$(FILE_LIST) THREADS=$(THREADS) \
+  CLOCKS="$(EQUIV_CLOCKS_$(1))" BOXES="$(EQUIV_BOXES_$(1))" BUDGET=$(EQUIV_BUDGET) \
+  TMPDIR=/tmp tools/equiv.sh
+
 # Files the layout tool reads besides the flow's own
 LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
