@@ -440,11 +440,15 @@ old word.
 
 Footprint setup takes one quad every two cycles: it accepts a quad when
 its pipeline advances and it did not accept one at the last advance, so
-``quad_ready`` is low in the cycle after every handshake. Each multiplier
-serves two products of the same quad in successive cycles, which halves
-the multipliers and the pipeline registers. Only 1-probe quads
-are slowed by this, to one quad every two cycles in each partition,
-because a quad of two or more probes holds the stepper at least as long.
+``quad_ready`` is low in the cycle after every handshake. The determinant,
+square, numerator and slope multipliers each serve two products of the
+same quad in successive cycles, which halves them and their pipeline
+registers. The two half-step products (majU and majV times H[N]) have a
+multiplier each, so that both probe offsets are ready a cycle before the
+output register, which then only adds them to the pixel positions. Only
+1-probe quads are slowed by the two-cycle rate, to one quad every two
+cycles in each partition, because a quad of two or more probes holds the
+stepper at least as long.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -476,8 +480,11 @@ Internal interfaces
        slots of two quads
    * - crossbar to compare
      - ``rd_valid``, ``rd_live[LANES]``, ``rd_texel[LANES][4]`` (32 bits),
-       ``rd_meta``
-     - groups return in issue order, no backpressure
+       ``rd_meta``, ``rd_dzdu[LANES-1:1]``, ``rd_dzdv[LANES-1:1]``
+     - groups return in issue order, no backpressure; ``rd_dzdu[l]`` and
+       ``rd_dzdv[l]`` are copies of ``rd_meta.dzdu`` and ``rd_meta.dzdv``
+       for lane l, registered with ``rd_meta``, because every slope bit
+       feeds sixteen products
    * - crossbar to command queue
      - ``quad_read_done``
      - one pulse per quad when its last group has read the banks

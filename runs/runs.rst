@@ -119,3 +119,13 @@ did not produce the figure.
      - -
      - -
      - mutants_first.rst
+   * - 7
+     - pcf_part
+     - synthesis
+     - -291 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 24,115
+     - partition_rtl_timing.rst

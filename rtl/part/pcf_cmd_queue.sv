@@ -113,14 +113,19 @@ module pcf_cmd_queue
     end
   end
 
-  // Quads issued and not yet read from the banks, and not yet taken from the output queue
+  // Quads issued and not yet read from the banks, and not yet taken from the output queue.
+  // result_taken carries the late cov_ready, so it only selects between two finished counts.
+  logic [QUADS_W-1:0] quad_count_issued;
+
+  assign quad_count_issued = quad_count + QUADS_W'(issue);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unread_count <= '0;
       quad_count <= '0;
     end else begin
       unread_count <= unread_count + QUADS_W'(issue) - QUADS_W'(quad_read_done);
-      quad_count <= quad_count + QUADS_W'(issue) - QUADS_W'(result_taken);
+      quad_count <= result_taken ? quad_count_issued - 1'b1 : quad_count_issued;
     end
   end
 

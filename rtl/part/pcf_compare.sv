@@ -13,6 +13,8 @@ module pcf_compare
   input  logic [LANES-1:0]            rd_live,
   input  logic [LANES-1:0][3:0][31:0] rd_texel,
   input  meta_t                       rd_meta,
+  input  logic [LANES-1:1][39:0]      rd_dzdu,
+  input  logic [LANES-1:1][39:0]      rd_dzdv,
 
   output logic                        pass_valid,
   output pass_group_t                 pass_group
@@ -50,6 +52,12 @@ module pcf_compare
     end
   end
 
+  // Lane 0 takes the slopes from rd_meta, the others from their own copies
+  logic [LANES-1:0][39:0] lane_dzdu, lane_dzdv;
+
+  assign lane_dzdu = {rd_dzdu, rd_meta.dzdu};
+  assign lane_dzdv = {rd_dzdv, rd_meta.dzdv};
+
   // Stage 1: slope products per offset piece
   control_t                                           control1;
   logic [2:0]                                         func1;
@@ -71,14 +79,17 @@ module pcf_compare
     texel1 <= rd_texel;
     for (int l = 0; l < LANES; l++) begin
       logic signed [OFFSET_W-1:0] du, dv;
+      logic signed [39:0]         dzdu, dzdv;
       du = OFFSET_W'($signed(rd_meta.lane[l].du));
       dv = OFFSET_W'($signed(rd_meta.lane[l].dv));
+      dzdu = lane_dzdu[l];
+      dzdv = lane_dzdv[l];
       for (int k = 0; k < PIECES - 1; k++) begin
-        du_part1[l][k] <= rd_meta.dzdu * $signed({1'b0, du[k*CHUNK +: CHUNK]});
-        dv_part1[l][k] <= rd_meta.dzdv * $signed({1'b0, dv[k*CHUNK +: CHUNK]});
+        du_part1[l][k] <= dzdu * $signed({1'b0, du[k*CHUNK +: CHUNK]});
+        dv_part1[l][k] <= dzdv * $signed({1'b0, dv[k*CHUNK +: CHUNK]});
       end
-      du_part1[l][PIECES-1] <= rd_meta.dzdu * $signed(du[OFFSET_W-1 -: CHUNK]);
-      dv_part1[l][PIECES-1] <= rd_meta.dzdv * $signed(dv[OFFSET_W-1 -: CHUNK]);
+      du_part1[l][PIECES-1] <= dzdu * $signed(du[OFFSET_W-1 -: CHUNK]);
+      dv_part1[l][PIECES-1] <= dzdv * $signed(dv[OFFSET_W-1 -: CHUNK]);
       zref1[l] <= rd_meta.lane[l].zref;
       fu1[l] <= rd_meta.lane[l].fu;
       fv1[l] <= rd_meta.lane[l].fv;

@@ -2,7 +2,8 @@
 // A group sits in the conflict stage until each bank has served every distinct word that its
 // taps ask for, one word per bank and cycle with the lowest-numbered pending tap first, and
 // grp_ready falls while it waits. Each tap's word is caught as its read returns, and the group
-// leaves on rd_ when its last read is back.
+// leaves on rd_ when its last read is back. The slopes leave in a copy for each lane past the
+// first as well, because each bit of them feeds sixteen products in the compare array.
 module pcf_crossbar
   import pcf_pkg::*;
   import pcf_probe_pkg::*;
@@ -26,6 +27,8 @@ module pcf_crossbar
   output logic [LANES-1:0]             rd_live,
   output logic [LANES-1:0][3:0][31:0]  rd_texel,
   output meta_t                        rd_meta,
+  output logic [LANES-1:1][39:0]       rd_dzdu,
+  output logic [LANES-1:1][39:0]       rd_dzdv,
 
   output logic                         quad_read_done,
   output logic                         replay
@@ -252,6 +255,10 @@ module pcf_crossbar
   always_ff @(posedge clk) begin
     rd_live <= issue[3].live;
     rd_meta <= issue[3].meta;
+    for (int l = 1; l < LANES; l++) begin
+      rd_dzdu[l] <= issue[3].meta.dzdu;
+      rd_dzdv[l] <= issue[3].meta.dzdv;
+    end
     for (int i = 0; i < TAPS; i++) begin
       if (issue[3].served[i]) begin
         rd_texel[i / 4][i % 4] <= bank_rdata[issue[3].bank[i]];

@@ -1,4 +1,6 @@
-// Result queue in front of the cov_ output register
+// Result queue in front of the cov_ output register. cov_ready arrives late in the cycle, so
+// every register it steers takes both of its next values from the start of the cycle and
+// cov_ready picks one of them in the last gate.
 module pcf_out_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +20,8 @@ module pcf_out_queue (
 );
 
   localparam int DEPTH = 16;
-  localparam int COUNT_W = $clog2(DEPTH) + 1;
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int COUNT_W = INDEX_W + 1;
 
   typedef struct packed {
     logic [5:0]  slot;
@@ -26,22 +29,35 @@ module pcf_out_queue (
     logic [2:0]  status;
   } entry_t;
 
-  entry_t                  fifo [DEPTH];
-  logic [$clog2(DEPTH)-1:0] write_index;
-  logic [$clog2(DEPTH)-1:0] read_index;
-  logic [COUNT_W-1:0]       count;
-  entry_t                  incoming;
-  logic                     fifo_empty;
-  logic                     out_free;
-  logic                     fifo_push;
-  logic                     fifo_pop;
+  entry_t               fifo [DEPTH];
+  logic [INDEX_W-1:0]   write_index;
+  logic [INDEX_W-1:0]   read_index;
+  logic [COUNT_W-1:0]   count;
+  entry_t               incoming;
+  entry_t               next_entry;
+  entry_t               held_entry;
+  logic                 fifo_empty;
+  logic                 available;
 
   assign incoming = '{slot: res_slot, cov: res_cov, status: res_status};
   assign fifo_empty = count == '0;
+  assign available = !fifo_empty || res_valid;
   assign result_taken = cov_valid && cov_ready;
-  assign out_free = !cov_valid || cov_ready;
-  assign fifo_pop = out_free && !fifo_empty;
-  assign fifo_push = res_valid && !(out_free && fifo_empty);
+
+  // Next state when the output register is free (taken or empty) and when it holds
+  logic                 free_push, held_push, held_pop;
+  logic [COUNT_W-1:0]   free_count, held_count;
+  logic [INDEX_W-1:0]   free_write, held_write, free_read, held_read;
+
+  assign free_push = res_valid && !fifo_empty;
+  assign held_push = cov_valid ? res_valid : free_push;
+  assign held_pop = !cov_valid && !fifo_empty;
+  assign free_count = fifo_empty ? '0 : count + COUNT_W'(res_valid) - 1'b1;
+  assign held_count = cov_valid ? count + COUNT_W'(res_valid) : free_count;
+  assign free_write = write_index + INDEX_W'(free_push);
+  assign held_write = write_index + INDEX_W'(held_push);
+  assign free_read = read_index + INDEX_W'(!fifo_empty);
+  assign held_read = read_index + INDEX_W'(held_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,26 +66,22 @@ module pcf_out_queue (
       read_index <= '0;
       cov_valid <= 1'b0;
     end else begin
-      count <= count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
-      if (fifo_push) begin
-        write_index <= write_index + 1'b1;
-      end
-      if (fifo_pop) begin
-        read_index <= read_index + 1'b1;
-      end
-      if (out_free) begin
-        cov_valid <= !fifo_empty || res_valid;
-      end
+      count <= cov_ready ? free_count : held_count;
+      write_index <= cov_ready ? free_write : held_write;
+      read_index <= cov_ready ? free_read : held_read;
+      cov_valid <= available || (cov_valid && !cov_ready);
     end
   end
+
+  // Output register
+  assign next_entry = fifo_empty ? incoming : fifo[read_index];
+  assign held_entry = cov_valid ? entry_t'({cov_slot, cov_data, cov_status}) : next_entry;
 
   always_ff @(posedge clk) begin
     if (count < COUNT_W'(DEPTH)) begin
       fifo[write_index] <= incoming;
     end
-    if (out_free) begin
-      {cov_slot, cov_data, cov_status} <= fifo_empty ? incoming : fifo[read_index];
-    end
+    {cov_slot, cov_data, cov_status} <= cov_ready ? next_entry : held_entry;
   end
 
 endmodule

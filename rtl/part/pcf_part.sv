@@ -131,6 +131,8 @@ module pcf_part
   logic [LANES-1:0]            rd_live;
   logic [LANES-1:0][3:0][31:0] rd_texel;
   meta_t                       rd_meta;
+  logic [LANES-1:1][39:0]      rd_dzdu;
+  logic [LANES-1:1][39:0]      rd_dzdv;
   logic                        replay;
   mbist_cmd_t                  mbist_cmd_q;
   logic [BANKS-1:0]            bank_fail;
@@ -152,6 +154,8 @@ module pcf_part
     .rd_live        (rd_live),
     .rd_texel       (rd_texel),
     .rd_meta        (rd_meta),
+    .rd_dzdu        (rd_dzdu),
+    .rd_dzdv        (rd_dzdv),
     .quad_read_done (quad_read_done),
     .replay         (replay)
   );
@@ -190,6 +194,8 @@ module pcf_part
     .rd_live    (rd_live),
     .rd_texel   (rd_texel),
     .rd_meta    (rd_meta),
+    .rd_dzdu    (rd_dzdu),
+    .rd_dzdv    (rd_dzdv),
     .pass_valid (pass_valid),
     .pass_group (pass_group)
   );

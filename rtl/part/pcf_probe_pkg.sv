@@ -105,6 +105,29 @@ package pcf_probe_pkg;
 
   localparam logic [31:0][15:0] HALF_STEP = half_step_table();
 
+  // H[N] in eight radix-4 digits from -2 to 2, each as {negative, two, one}, so that setup can
+  // register the digits instead of recoding H in front of its multiplier. H[1] = 2^15 needs the
+  // digit +2 at the top, which plain recoding of 16 bits would push into a ninth digit.
+  function automatic logic [31:0][7:0][2:0] half_digit_table();
+    logic [31:0][7:0][2:0] table_value;
+    logic [17:0]           bits;
+    int                    digit;
+    table_value = '0;
+    for (int n = 1; n <= 16; n++) begin
+      bits = {2'b00, HALF_STEP[n]};
+      for (int j = 0; j < 8; j++) begin
+        digit = -2 * int'(bits[2 * j + 1]) + int'(bits[2 * j]) + ((j == 0) ? 0 : int'(bits[2 * j - 1]));
+        if (HALF_STEP[n] == 16'h8000) begin
+          digit = (j == 7) ? 2 : 0;
+        end
+        table_value[n][j] = {digit < 0, digit == 2 || digit == -2, digit == 1 || digit == -1};
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [31:0][7:0][2:0] HALF_DIGITS = half_digit_table();
+
   // Normalization factor K[N] = floor(2^24 * 65535 / (65536 N) + 1/2), indexed by N; entries past 16 are never used
   function automatic logic [31:0][23:0] norm_table();
     logic [31:0][23:0] table_value;

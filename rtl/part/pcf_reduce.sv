@@ -118,8 +118,9 @@ module pcf_reduce
   end
 
   // Stage 3: accumulation over the probes
+  // The factor has a copy per pixel, because each of its bits steers a row of 21 bits.
   logic [3:0][20:0] total3;
-  logic [23:0]      factor3;
+  logic [3:0][23:0] factor3;
   logic [5:0]       slot3;
   logic [2:0]       status3;
 
@@ -136,8 +137,8 @@ module pcf_reduce
       logic [20:0] base;
       base = {total3[p][20:11] & {10{keep2[p][1]}}, total3[p][10:0] & {11{keep2[p][0]}}};
       total3[p] <= base + 21'(pixel2[p]);
+      factor3[p] <= NORM[control2.probes];
     end
-    factor3 <= NORM[control2.probes];
     slot3 <= control2.slot;
     status3[ST_CLIP] <= control2.clip || (!control2.first && status3[ST_CLIP]);
     status3[ST_FILL_ERROR] <= control2.fill_error;
@@ -161,10 +162,10 @@ module pcf_reduce
 
   always_ff @(posedge product_clk) begin
     for (int p = 0; p < 4; p++) begin
-      part0_4[p] <= total3[p] * factor3[5:0];
-      part1_4[p] <= total3[p] * factor3[11:6];
-      part2_4[p] <= total3[p] * factor3[17:12];
-      part3_4[p] <= 28'(total3[p] * factor3[23:18]) + 28'd32;
+      part0_4[p] <= total3[p] * factor3[p][5:0];
+      part1_4[p] <= total3[p] * factor3[p][11:6];
+      part2_4[p] <= total3[p] * factor3[p][17:12];
+      part3_4[p] <= 28'(total3[p] * factor3[p][23:18]) + 28'd32;
     end
     slot4 <= slot3;
     status4 <= status3;

@@ -1,4 +1,4 @@
-// Footprint setup: takes one quad every two cycles, which lets each multiplier serve two
+// Footprint setup: takes one quad every two cycles, which lets most multipliers serve two
 // products of the same quad in successive cycles. It forms the determinant and the
 // receiver-plane slopes through a normalized reciprocal table, picks the major axis and
 // probe count, and hands the stepper the first two probe positions of every pixel.
@@ -352,25 +352,29 @@ module pcf_setup
 
   logic signed [10:0] recip6;
   logic [8:0]         fits6;
-  logic signed [58:0] numu6, numv6;
+  logic signed [58:0] numv6;
   logic [4:0]         lim6;
   carry_t             carry6;
 
   always_ff @(posedge stage_clk[6]) begin
     recip6 <= neg5 ? -$signed({1'b0, table5}) : $signed({1'b0, table5});
     fits6 <= fits5;
-    numu6 <= numu4;
     numv6 <= numv4;
     lim6 <= lim4;
     carry6 <= carry4;
   end
 
-  // Shared slope multiplier: numu*R, then numv*R, split at bit 6 of the reciprocal
+  // Shared slope multiplier: numu*R, then numv*R, split at bit 6 of the reciprocal. Its
+  // operand is a register of its own, loaded with numu as the quad enters stage 6 and with
+  // numv one cycle later, so that no select sits in front of the multiplier.
   logic signed [58:0] slope_x;
   logic signed [64:0] slope_low;
   logic signed [63:0] slope_high;
 
-  assign slope_x = valid[6] ? numu6 : numv6;
+  always_ff @(posedge operand_clk) begin
+    slope_x <= valid[6] ? numv6 : numu4;
+  end
+
   assign slope_low = slope_x * $signed({1'b0, recip6[5:0]});
   assign slope_high = slope_x * $signed(recip6[10:6]);
 
@@ -396,24 +400,24 @@ module pcf_setup
     end
   end
 
-  logic signed [64:0] pu_low7;
-  logic signed [63:0] pu_high7;
-  logic [4:0]         probes7;
-  logic [15:0]        half7;
-  logic signed [24:0] major_u7, major_v7;
-  logic [5:0]         lead7;
-  logic               degenerate7, xmajor7;
-  logic [3:0][34:0]   zref7;
-  logic [3:0][23:0]   u7, v7;
+  logic signed [64:0]   pu_low7;
+  logic signed [63:0]   pu_high7;
+  logic [4:0]           probes7;
+  logic [1:0][7:0][2:0] half_digits7;
+  logic signed [24:0]   major_u7, major_v7;
+  logic [5:0]           shift7;
+  logic                 degenerate7, xmajor7;
+  logic [3:0][34:0]     zref7;
+  logic [3:0][23:0]     u7, v7;
 
   always_ff @(posedge stage_clk[7]) begin
     pu_low7 <= slope_low;
     pu_high7 <= slope_high;
     probes7 <= probes6;
-    half7 <= HALF_STEP[probes6];
+    half_digits7 <= {2{HALF_DIGITS[probes6]}};
     major_u7 <= xmajor5 ? a5 : b5;
     major_v7 <= xmajor5 ? c5 : d5;
-    lead7 <= lead5;
+    shift7 <= 6'd49 - lead5;
     degenerate7 <= degenerate5;
     xmajor7 <= xmajor5;
     zref7 <= zref5;
@@ -421,17 +425,33 @@ module pcf_setup
     v7 <= v5;
   end
 
-  // Shared half-step multiplier: majU*H, then majV*H
-  logic signed [24:0] half_x;
-  logic signed [40:0] half_product;
+  // Half-step products majU*H and majV*H, side by side so that the probe offsets of both
+  // axes are ready a cycle before the output. H arrives as registered radix-4 digits, one copy
+  // per multiplier, so each row is a plain select of the operand, inverted for a negative
+  // digit, whose +1 joins the sum as one more term.
+  function automatic logic signed [40:0] half_multiply(logic signed [24:0] x, logic [7:0][2:0] digits);
+    logic signed [40:0] product;
+    logic signed [40:0] row;
+    logic [40:0]        negative;
+    product = '0;
+    negative = '0;
+    for (int j = 0; j < 8; j++) begin
+      row = digits[j][1] ? (41'(x) <<< 1) : digits[j][0] ? 41'(x) : '0;
+      product = product + ((row ^ {41{digits[j][2]}}) <<< (2 * j));
+      negative[2 * j] = digits[j][2];
+    end
+    return product + negative;
+  endfunction
 
-  assign half_x = valid[7] ? major_u7 : major_v7;
-  assign half_product = half_x * $signed({1'b0, half7});
+  logic signed [40:0] half_u_product, half_v_product;
 
-  // Slope shift by the determinant's exponent, then saturation
-  function automatic logic signed [39:0] scale(logic signed [69:0] product, logic [5:0] lead);
+  assign half_u_product = half_multiply(major_u7, half_digits7[0]);
+  assign half_v_product = half_multiply(major_v7, half_digits7[1]);
+
+  // Slope shift by the determinant's exponent (49 less its leading zeros), then saturation
+  function automatic logic signed [39:0] scale(logic signed [69:0] product, logic [5:0] shift);
     logic signed [71:0] value;
-    value = (72'(product) <<< 2) >>> (6'd49 - lead);
+    value = (72'(product) <<< 2) >>> shift;
     if (value > 72'sh7F_FFFF_FFFF) begin
       return 40'sh7F_FFFF_FFFF;
     end
@@ -441,80 +461,80 @@ module pcf_setup
     return value[39:0];
   endfunction
 
-  // Stage 8: numv*R, numu*R summed, hu
+  // Stage 8: numv*R, numu*R summed, hu and hv
   logic signed [64:0] pv_low8;
   logic signed [63:0] pv_high8;
   logic signed [69:0] pu8;
-  logic signed [24:0] hu8;
+  logic signed [24:0] hu8, hv8;
   carry_t             carry8;
 
   always_ff @(posedge stage_clk[8]) begin
     pv_low8 <= slope_low;
     pv_high8 <= slope_high;
     pu8 <= (70'(pu_high7) <<< 6) + 70'(pu_low7);
-    hu8 <= half_product[40:16];
+    hu8 <= half_u_product[40:16];
+    hv8 <= half_v_product[40:16];
     carry8 <= carry6;
   end
 
-  // Stage 9: dzdu, numv*R summed, hv, first probe offsets along u
+  // Stage 9: dzdu, numv*R summed, first probe offsets, pixels put in the order A0, A1, B0, B1
   logic signed [5:0] first_factor7, second_factor7;
+  logic [3:0][1:0]   order7;
 
   assign first_factor7 = 6'sd1 - $signed({1'b0, probes7});
   assign second_factor7 = 6'sd3 - $signed({1'b0, probes7});
+  assign order7[0] = 2'd0;
+  assign order7[1] = xmajor7 ? 2'd2 : 2'd1;
+  assign order7[2] = xmajor7 ? 2'd1 : 2'd2;
+  assign order7[3] = 2'd3;
 
   logic signed [39:0] dzdu9;
   logic signed [69:0] pv9;
-  logic signed [24:0] hv9;
-  logic signed [25:0] first_u9, second_u9;
-  logic [5:0]         lead9;
+  logic signed [25:0] first_u9, second_u9, first_v9, second_v9;
+  logic [5:0]         shift9;
   logic [4:0]         probes9;
-  logic               degenerate9, xmajor9;
+  logic               degenerate9;
   logic [3:0][34:0]   zref9;
   logic [3:0][23:0]   u9, v9;
+  logic [3:0][1:0]    pixel9;
+  logic [3:0]         live9;
 
   always_ff @(posedge stage_clk[9]) begin
-    dzdu9 <= degenerate7 ? '0 : scale(pu8, lead7);
+    dzdu9 <= degenerate7 ? '0 : scale(pu8, shift7);
     pv9 <= (70'(pv_high8) <<< 6) + 70'(pv_low8);
-    hv9 <= half_product[40:16];
     first_u9 <= 26'(hu8) * 26'(first_factor7);
     second_u9 <= 26'(hu8) * 26'(second_factor7);
-    lead9 <= lead7;
+    first_v9 <= 26'(hv8) * 26'(first_factor7);
+    second_v9 <= 26'(hv8) * 26'(second_factor7);
+    shift9 <= shift7;
     probes9 <= probes7;
     degenerate9 <= degenerate7;
-    xmajor9 <= xmajor7;
-    zref9 <= zref7;
-    u9 <= u7;
-    v9 <= v7;
+    for (int r = 0; r < 4; r++) begin
+      zref9[r] <= zref7[order7[r]];
+      u9[r] <= u7[order7[r]];
+      v9[r] <= v7[order7[r]];
+      pixel9[r] <= order7[r];
+      live9[r] <= carry8.mask[order7[r]];
+    end
   end
 
-  // Stage 10: dzdv, probe positions, pixel order A0, A1, B0, B1
-  logic signed [5:0]  first_factor9, second_factor9;
-  logic signed [25:0] first_v9, second_v9;
-  logic [3:0][1:0]    order9;
-  probe_quad_t        quad9;
+  // Stage 10: dzdv, probe positions
+  probe_quad_t quad9;
 
   always_comb begin
-    first_factor9 = 6'sd1 - $signed({1'b0, probes9});
-    second_factor9 = 6'sd3 - $signed({1'b0, probes9});
-    first_v9 = 26'(hv9) * 26'(first_factor9);
-    second_v9 = 26'(hv9) * 26'(second_factor9);
-    order9[0] = 2'd0;
-    order9[1] = xmajor9 ? 2'd2 : 2'd1;
-    order9[2] = xmajor9 ? 2'd1 : 2'd2;
-    order9[3] = 2'd3;
     for (int r = 0; r < 4; r++) begin
-      quad9.pix[r].qu_even = $signed({2'b00, u9[order9[r]]}) - 26'sd2048 + first_u9;
-      quad9.pix[r].qv_even = $signed({2'b00, v9[order9[r]]}) - 26'sd2048 + first_v9;
-      quad9.pix[r].qu_odd = $signed({2'b00, u9[order9[r]]}) - 26'sd2048 + second_u9;
-      quad9.pix[r].qv_odd = $signed({2'b00, v9[order9[r]]}) - 26'sd2048 + second_v9;
-      quad9.pix[r].u = u9[order9[r]];
-      quad9.pix[r].v = v9[order9[r]];
-      quad9.pix[r].zref = zref9[order9[r]];
-      quad9.pix[r].pixel = order9[r];
-      quad9.pix[r].live = carry8.mask[order9[r]];
+      quad9.pix[r].qu_even = $signed({2'b00, u9[r]}) - 26'sd2048 + first_u9;
+      quad9.pix[r].qv_even = $signed({2'b00, v9[r]}) - 26'sd2048 + first_v9;
+      quad9.pix[r].qu_odd = $signed({2'b00, u9[r]}) - 26'sd2048 + second_u9;
+      quad9.pix[r].qv_odd = $signed({2'b00, v9[r]}) - 26'sd2048 + second_v9;
+      quad9.pix[r].u = u9[r];
+      quad9.pix[r].v = v9[r];
+      quad9.pix[r].zref = zref9[r];
+      quad9.pix[r].pixel = pixel9[r];
+      quad9.pix[r].live = live9[r];
     end
     quad9.step_u = 28'(hu8) <<< 2;
-    quad9.step_v = 28'(hv9) <<< 2;
+    quad9.step_v = 28'(hv8) <<< 2;
     quad9.x_lo = carry8.x_lo;
     quad9.x_hi = carry8.x_hi;
     quad9.y_lo = carry8.y_lo;
@@ -524,7 +544,7 @@ module pcf_setup
     quad9.clip_y_lo = carry8.clip_y_lo;
     quad9.clip_y_hi = carry8.clip_y_hi;
     quad9.dzdu = dzdu9;
-    quad9.dzdv = degenerate9 ? '0 : scale(pv9, lead9);
+    quad9.dzdv = degenerate9 ? '0 : scale(pv9, shift9);
     quad9.func = carry8.func;
     quad9.slot = carry8.slot;
     quad9.probes = probes9;

@@ -28,39 +28,55 @@ module pcf_stepper
   logic        active;
   probe_quad_t current;
   logic [6:0]  slot_base;
-  logic [6:0]  slot_count;
-  logic        last_group;
   logic        advance;
+  logic        step;
 
-  assign slot_count = (current.probes == 5'd1) ? 7'd4 : {current.probes, 2'b00};
-  assign last_group = (slot_base + 7'(LANES)) >= slot_count;
-  assign advance = !grp_valid || grp_ready;
-  assign fp_ready = advance && (!active || last_group);
+  // Slot decode per lane. It is decoded a cycle ahead from the next slot base and held in
+  // registers, so that the pixel selects, which fan out to some 200 bits each, start at a
+  // register. Each lane's pixel is a one-hot choice of four pixels and of the even or odd
+  // probe, and role_meta is a second copy of role for the metadata fields.
+  typedef struct packed {
+    logic [LANES-1:0]         live;
+    logic [LANES-1:0][3:0]    role;
+    logic [LANES-1:0][3:0]    role_meta;
+    logic [LANES-1:0]         odd;
+    logic [1:0]               block_end;
+    logic                     first;
+    logic                     last;
+  } decode_t;
 
-  // Slot decode per lane
-  logic [LANES-1:0]        lane_live;
-  logic [LANES-1:0][1:0]   lane_role;
-  logic [LANES-1:0]        lane_odd;
-  logic [1:0]              block_end;
-
-  always_comb begin
-    block_end = '0;
+  function automatic decode_t decode(logic [6:0] base, logic [4:0] probes);
+    decode_t    value;
+    logic [6:0] slot_count;
+    slot_count = (probes == 5'd1) ? 7'd4 : {probes, 2'b00};
+    value = '0;
+    value.first = base == '0;
+    value.last = (base + 7'(LANES)) >= slot_count;
     for (int l = 0; l < LANES; l++) begin
       logic [6:0] slot_index;
-      slot_index = slot_base + 7'(l);
-      lane_live[l] = slot_index < slot_count;
-      if (current.probes == 5'd1) begin
-        lane_role[l] = slot_index[1:0];
-        lane_odd[l] = 1'b0;
+      logic [1:0] role;
+      slot_index = base + 7'(l);
+      value.live[l] = slot_index < slot_count;
+      if (probes == 5'd1) begin
+        role = slot_index[1:0];
       end else begin
-        lane_role[l] = {slot_index[2], slot_index[0]};
-        lane_odd[l] = slot_index[1];
-        if (lane_live[l] && slot_index[1:0] == 2'd3) begin
-          block_end[slot_index[2]] = 1'b1;
+        role = {slot_index[2], slot_index[0]};
+        value.odd[l] = slot_index[1];
+        if (value.live[l] && slot_index[1:0] == 2'd3) begin
+          value.block_end[slot_index[2]] = 1'b1;
         end
       end
+      value.role[l] = 4'b0001 << role;
+      value.role_meta[l] = 4'b0001 << role;
     end
-  end
+    return value;
+  endfunction
+
+  decode_t slot;
+
+  assign advance = !grp_valid || grp_ready;
+  assign fp_ready = advance && (!active || slot.last);
+  assign step = active && advance;
 
   // Taps, clamps and offsets
   function automatic logic [11:0] clamp(logic signed [14:0] value, logic [11:0] low, logic [11:0] high);
@@ -86,9 +102,18 @@ module pcf_stepper
       logic               clip_x, clip_y;
       logic signed [25:0] du, dv;
 
-      pix = current.pix[lane_role[l]];
-      qu = lane_odd[l] ? pix.qu_odd : pix.qu_even;
-      qv = lane_odd[l] ? pix.qv_odd : pix.qv_even;
+      pix = '0;
+      qu = '0;
+      qv = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (slot.role_meta[l][r]) begin
+          pix = pix | current.pix[r];
+        end
+        if (slot.role[l][r]) begin
+          qu = qu | (slot.odd[l] ? current.pix[r].qu_odd : current.pix[r].qu_even);
+          qv = qv | (slot.odd[l] ? current.pix[r].qv_odd : current.pix[r].qv_even);
+        end
+      end
       x0 = 15'($signed(qu[25:12]));
       y0 = 15'($signed(qv[25:12]));
       x1 = x0 + 15'sd1;
@@ -101,7 +126,7 @@ module pcf_stepper
             || (current.clip_x_hi && x1 > $signed({3'b000, current.x_hi}));
       clip_y = (current.clip_y_lo && y0 < $signed({3'b000, current.y_lo}))
             || (current.clip_y_hi && y1 > $signed({3'b000, current.y_hi}));
-      lane_clip[l] = lane_live[l] && pix.live && (clip_x || clip_y);
+      lane_clip[l] = slot.live[l] && pix.live && (clip_x || clip_y);
 
       tap_x[l][0] = xc0[5:0];
       tap_x[l][1] = xc1[5:0];
@@ -120,15 +145,15 @@ module pcf_stepper
       meta.lane[l].fu = qu[11:4];
       meta.lane[l].fv = qv[11:4];
       meta.lane[l].pixel = pix.pixel;
-      meta.lane[l].live = lane_live[l] && pix.live;
+      meta.lane[l].live = slot.live[l] && pix.live;
     end
     meta.dzdu = current.dzdu;
     meta.dzdv = current.dzdv;
     meta.func = current.func;
     meta.slot = current.slot;
     meta.probes = current.probes;
-    meta.first = slot_base == '0;
-    meta.last = last_group;
+    meta.first = slot.first;
+    meta.last = slot.last;
     meta.clip = |lane_clip;
     meta.fill_error = current.fill_error;
     meta.degenerate = current.degenerate;
@@ -147,10 +172,12 @@ module pcf_stepper
     if (fp_ready) begin
       current <= fp_quad;
       slot_base <= '0;
-    end else if (active && advance) begin
+      slot <= decode('0, fp_quad.probes);
+    end else if (step) begin
       slot_base <= slot_base + 7'(LANES);
+      slot <= decode(slot_base + 7'(LANES), current.probes);
       for (int r = 0; r < 4; r++) begin
-        if (block_end[r / 2]) begin
+        if (slot.block_end[r / 2]) begin
           current.pix[r].qu_even <= current.pix[r].qu_even + 26'(current.step_u);
           current.pix[r].qv_even <= current.pix[r].qv_even + 26'(current.step_v);
           current.pix[r].qu_odd <= current.pix[r].qu_odd + 26'(current.step_u);
@@ -171,10 +198,10 @@ module pcf_stepper
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      grp_live <= lane_live;
+      grp_live <= slot.live;
       grp_x <= tap_x;
       grp_y <= tap_y;
-      grp_last <= last_group;
+      grp_last <= slot.last;
       grp_meta <= meta;
     end
   end
