@@ -83,14 +83,6 @@ The partition keeps 277.8 ps, of which the setup uncertainty takes 20.8 ps.
      - 118
      - 139
 
-One output takes a different share. The dispatcher reads ``cmd_ready``
-in the same cycle as it chooses a partition, and at the top that choice
-passes about 13 gates before it reaches the queue counters. The top
-therefore takes 80% of the period for ``cmd_ready`` (555.5 ps) and the
-partition keeps 20% (138.9 ps, of which the setup uncertainty takes
-20.8 ps), which leaves exactly the clock to output and buffer of the pin
-register (118 ps).
-
 Hold
 ~~~~
 

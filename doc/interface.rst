@@ -219,7 +219,11 @@ Partition ports (pcf_part)
 --------------------------
 
 The partition sees only tex_clk. Its reset input is synchronous: the top
-synchronises tex_rst_n and pipelines it to each partition.
+synchronises tex_rst_n and pipelines it to each partition. The command
+port is the one exception to the valid and ready rule above. A command
+moves at every edge where ``cmd_valid`` is high, and ``cmd_ready`` is a
+credit: high means at least three entries will be free after this edge,
+and the top sends only while it saw it high a cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +247,7 @@ synchronises tex_rst_n and pipelines it to each partition.
    * - cmd_ready
      - out
      - 1
-     - Command ready
+     - At least three command entries free after this edge
    * - cmd_data
      - in
      - CMD_W (608)

@@ -495,8 +495,13 @@ Internal interfaces
      - ``res_valid``, ``res_slot``, ``res_cov`` (64 bits), ``res_status``
      - no backpressure
 
-The command queue holds the head command and four more, and ``cmd_ready``
-falls when it is full, which the top must respect. It keeps at most 16
+The command queue holds the head command and five more. It takes every
+command that arrives with ``cmd_valid``, and ``cmd_ready`` tells the top
+whether at least three entries will be free after this edge. The top
+registers ``cmd_ready`` before its dispatcher reads it, so when it chooses
+a partition it has not yet seen the commands it chose in the two cycles
+before, and three free entries cover those two and the new one. An
+assertion in the queue checks that no command arrives without room. It keeps at most 16
 quads between the quad handshake at setup and the ``cov_`` handshake, and
 the output queue holds 16 results, so the output queue can never overflow
 when ``cov_ready`` is low. Tap i of a group is tap ``i mod 4`` of lane
@@ -527,11 +532,12 @@ one for each partition and placed beside it, because a single register in
 the hub strip had to reach the far partition's pins, about 600 um away,
 within one cycle. With the copies the head-of-queue registers reach a copy
 in one cycle and the copy reaches its partition's pins in the next, which
-is the same cycle count as before. A copy holds its word only while its own
-partition refuses a command (``cmd_valid`` high, ``cmd_ready`` low). Only
-one partition is sent a command at a time, so the other copies may take
-the next word meanwhile, and their partitions ignore it because their
-``cmd_valid`` is low.
+is the same cycle count as before. The copies load every cycle. Only one
+partition is sent a command at a time, and the others ignore their copies
+because their ``cmd_valid`` is low. The dispatcher reads each partition's
+``cmd_ready`` from a register of its own, so that its choice does not wait
+for a wire from the far partition. A partition never refuses a command, so
+no command is held in the registers.
 
 The dispatcher keeps one entry per partition: the tile key, a state
 (empty, loading or held), an error flag, the count of commands queued or
@@ -542,8 +548,8 @@ partition's queue is full at 16 commands.
    key and no error flag. If a holder has queue space, the quad goes to a
    held one with the shortest queue, else to a loading one with the
    shortest queue (lowest partition number on a tie).
-2. A holder counts as full when its count is 16 or its command port
-   cannot take a command (``cmd_ready`` low). A loading partition takes no
+2. A holder counts as full when its count is 16 or its registered
+   ``cmd_ready`` is low. A loading partition takes no
    quad directly behind another quad, so that a quad never sits in the
    command register of a partition that cannot take it; the quad right
    after a tile load still goes in the next cycle. If holders exist and

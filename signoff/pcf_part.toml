@@ -19,14 +19,7 @@ sdc = ["constraints/pcf_part/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pcf_part/mbist.sdc"]
 
-# Port budgets: the top takes 60% of each boundary path, and 80% of cmd_ready's (specification,
-# Partition port budgets)
-[[timing.port]]
-name = "cmd_ready"
-output_pct = [0, 80]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
+# Port budgets: the top takes 60% of each boundary path (specification, Partition port budgets)
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]

@@ -26,10 +26,7 @@ set output_hold -45
 # Commands
 set_input_delay {*}$tex -max $outside [get_ports {tex_rst_n cmd_valid cmd_data[*]}]
 set_input_delay {*}$tex -min $input_hold [get_ports {tex_rst_n cmd_valid cmd_data[*]}]
-# The dispatcher reads cmd_ready in the cycle of its queue choice, so the top keeps 80% of the period for it.
-# Our 20% holds a register at the pin and its output buffer.
-set ready_outside [expr {0.80 * $tex_period}]
-set_output_delay {*}$tex -max $ready_outside [get_ports cmd_ready]
+set_output_delay {*}$tex -max $outside [get_ports cmd_ready]
 set_output_delay {*}$tex -min $output_hold [get_ports cmd_ready]
 
 # Tile window requests

@@ -30,16 +30,18 @@ module pcf_cmd_queue
   output logic              fill_open
 );
 
-  // Queue behind the head register
-  localparam int FIFO_DEPTH = 4;
+  // Queue behind the head register, deep enough for the two commands that the top sends before it
+  // sees cmd_ready fall
+  localparam int FIFO_DEPTH = 5;
   // Quads between setup and the output queue, which has room for as many results
   localparam int MAX_QUADS = 16;
   localparam int COUNT_W = $clog2(FIFO_DEPTH) + 1;
+  localparam int INDEX_W = $clog2(FIFO_DEPTH);
   localparam int QUADS_W = $clog2(MAX_QUADS) + 1;
 
   cmd_t                          fifo [FIFO_DEPTH];
-  logic [$clog2(FIFO_DEPTH)-1:0] write_index;
-  logic [$clog2(FIFO_DEPTH)-1:0] read_index;
+  logic [INDEX_W-1:0]            write_index;
+  logic [INDEX_W-1:0]            read_index;
   logic [COUNT_W-1:0]            fifo_count;
   logic                          head_valid;
   cmd_t                          head;
@@ -66,13 +68,20 @@ module pcf_cmd_queue
   logic [QUADS_W-1:0]            unread_count;
   logic [QUADS_W-1:0]            quad_count;
 
-  assign accept = cmd_valid && cmd_ready;
+  // The top sends a command only while cmd_ready, as it saw it a cycle late, showed room for
+  // three, so every command is taken.
+  assign accept = cmd_valid;
   assign fifo_empty = fifo_count == '0;
   assign head_free = !head_valid || pop;
   assign fifo_pop = head_free && !fifo_empty;
   assign fifo_push = accept && !(head_free && fifo_empty);
   assign fifo_count_next = fifo_count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
   assign head_valid_next = head_free ? (!fifo_empty || accept) : 1'b1;
+
+  // Free entries after this edge, the head register's included
+  logic [2:0] free_next;
+
+  assign free_next = 3'(!head_valid_next) + 3'(FIFO_DEPTH) - 3'(fifo_count_next);
 
   // Issue to setup and tile-load start
   assign quad = head;
@@ -93,12 +102,19 @@ module pcf_cmd_queue
       head_valid <= head_valid_next;
       fifo_count <= fifo_count_next;
       if (fifo_push) begin
-        write_index <= write_index + 1'b1;
+        write_index <= (write_index == INDEX_W'(FIFO_DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (fifo_pop) begin
-        read_index <= read_index + 1'b1;
+        read_index <= (read_index == INDEX_W'(FIFO_DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
-      cmd_ready <= !head_valid_next || fifo_count_next < COUNT_W'(FIFO_DEPTH);
+      cmd_ready <= free_next >= 3'd3;
+    end
+  end
+
+  // A command never arrives without room
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && !head_free && fifo_count == COUNT_W'(FIFO_DEPTH)));
     end
   end
 

@@ -84,19 +84,24 @@ module pcf_dispatch
 
   inv_state_e inv_state;
 
-  // Command register stall
-  // A refused command holds the shared command word for every partition, and
-  // no quad waits while it does. The decision below keeps this rare and short.
-  logic             stall;
+  // Command path
+  // cmd_ready is registered here, a cycle after the partition wrote it, so
+  // that the choice below starts from a register and not from a wire across
+  // the die. The partition raises it only with room for three commands: those
+  // chosen in the two cycles it does not yet show, and this cycle's.
+  logic [PARTS-1:0] ready_q;
   logic [PARTS-1:0] cmd_valid_q;
   logic             cmd_load_q;
 
-  always_comb begin
-    stall = |(cmd_valid_q & ~cmd_ready);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= cmd_ready;
+    end
   end
 
   // Command path free this cycle
-  // cmd_ready shows room for the command now at the pins, not for the next one.
   // A loading partition does not drain, so it takes no quad right behind
   // another; the quad that follows a tile load is let through, and a held
   // partition drains soon enough for back-to-back dispatch.
@@ -104,7 +109,7 @@ module pcf_dispatch
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      path_free[p] = cmd_ready[p]
+      path_free[p] = ready_q[p]
                      && !(cmd_valid_q[p] && !cmd_load_q && state[p] == ST_LOADING);
     end
   end
@@ -177,7 +182,7 @@ module pcf_dispatch
   logic [PARTS-1:0] target;
 
   always_comb begin
-    go = head_valid && enable && inv_state != INV_CLEAR && !stall;
+    go = head_valid && enable && inv_state != INV_CLEAR;
     send_quad = go && (|candidates) && !rob_full;
     send_copy = go && (|holder) && !(|candidates) && (waited == 7'(COPY_DEMAND)) && (|copy_ok);
     send_load = go && !(|holder) && (|(oldest & space));
@@ -214,7 +219,7 @@ module pcf_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid_q <= '0;
-    end else if (!stall) begin
+    end else begin
       cmd_valid_q <= target;
     end
   end
@@ -223,20 +228,11 @@ module pcf_dispatch
 
   // Command copies
   // Each partition has its own copy of the command word, placed beside it, so
-  // that the broadcast crosses the die in two register stages and not one. A
-  // copy holds only while its own partition refuses a command. Commands go to
-  // one partition at a time, so the other copies may load the next word meanwhile.
+  // that the broadcast crosses the die in two register stages and not one.
+  // The copies load every cycle; a partition reads its copy only under its
+  // own cmd_valid.
   for (genvar p = 0; p < PARTS; p++) begin : g_cmd
-    logic cmd_clk;
-
-    pcf_clock_gate u_cmd_gate (
-      .clk         (clk),
-      .enable      (!(cmd_valid_q[p] && !cmd_ready[p])),
-      .test_enable (scan_en),
-      .gated_clk   (cmd_clk)
-    );
-
-    always_ff @(posedge cmd_clk) begin
+    always_ff @(posedge clk) begin
       cmd_data[p].tile <= head_tile;
       cmd_data[p].limit <= head_quad.limit;
       cmd_data[p].func <= head_quad.func;
@@ -257,7 +253,7 @@ module pcf_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_load_q <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       cmd_load_q <= !send_quad;
     end
   end
@@ -294,8 +290,8 @@ module pcf_dispatch
   end
 
   // Queue counts
-  // The choice comes late in the cycle, behind cmd_ready from the partitions,
-  // so both next values are formed first and the choice only selects one.
+  // The choice comes late in the cycle, so both next values are formed first
+  // and the choice only selects one.
   logic [PARTS-1:0][4:0] count_base;
   logic [PARTS-1:0][4:0] count_up;
   logic [PARTS-1:0][4:0] loads_base;
