@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins flat-timing clean-part clean-top
+.PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top
 
 all: final-pcf_top
 
@@ -189,6 +189,15 @@ EQUIV_BUDGET ?= 1200
 equiv-%:
 	$(call equivalence,$*)
 
+# Supply bumps for the IR-drop analysis, written by the top's floorplan
+# from its M9 straps and committed for sign-off; CI holds the two equal
+bumps: $(TOP)/2_floorplan.odb
+	cp $(TOP)/bumps.toml signoff/pcf_top_bumps.toml
+
+check-bumps: $(TOP)/2_floorplan.odb
+	cmp $(TOP)/bumps.toml signoff/pcf_top_bumps.toml || \
+	  { echo "signoff/pcf_top_bumps.toml is not the floorplan's: run make bumps"; exit 1; }
+
 # Layout picture of the furthest stage reached
 picture-%:
 	@def=$$(ls -t $(foreach stage,6_final 5_1_grt 4_cts 3_place 2_floorplan,build/$*/$(stage).def) 2>/dev/null | head -1); \
@@ -222,6 +231,7 @@ else
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) PART_VIEWS=$(PART)/abstract $(CI_STAGE)-pcf_top
 endif
 	python3 scripts/flow_gate.py signoff/pending $(GATE_STAGES_$(CI_STAGE)) $(PART) $(TOP)
+	$(MAKE) check-bumps
 
 model:
 	$(MAKE) -C model
