@@ -18,7 +18,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top
+.PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top \
+  gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist
 
 all: final-pcf_top
 
@@ -208,6 +209,87 @@ picture-%:
 pins:
 	python3 scripts/pin_order.py doc/pins
 
+# Gate-level simulation of the final netlists, both levels together
+#
+# The partition's netlist supplies the module that the top's netlist places
+# four times. The kit's regular-threshold cell models are read in place, and
+# the other flavours are generated around them under build/.
+PART_NETLIST ?= $(PART)/6_final.v
+TOP_NETLIST ?= $(TOP)/6_final.v
+PART_CHAINS ?= $(PART)/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SIM := build/sim
+SIM_TIMEOUT ?= 900
+
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+
+# The netlists take the kit's clock gate model, so the project's own model of
+# ICGx1 stays out to avoid a second definition.
+MACRO_MODELS := $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(wildcard rtl/lib/model/*.sv))
+BENCH_FILES = $(shell grep -v -E '^[[:space:]]*(\#|//|$$)' tb/files.f 2>/dev/null)
+BENCH_SUPPORT = tb/pcf_ref.sv tb/pcf_l2_model.sv tb/pcf_ahb_master.sv tb/pcf_tap_driver.sv
+NETLIST_FILES = rtl/pcf_pkg.sv tb/pcf_fault_pkg.sv $(MACRO_MODELS) $(CELL_MODELS) $(SIM)/cells_vt.v \
+  $(PART_NETLIST) $(TOP_NETLIST)
+RTL_SIM_FILES = rtl/pcf_pkg.sv tb/pcf_fault_pkg.sv $(wildcard rtl/lib/model/*.sv) \
+  $(filter-out rtl/pcf_pkg.sv,$(RTL_FILES))
+
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# Run a simulation into build/sim/NAME.log; it passes only on exit 0 with the
+# pass line last
+define run_sim
+	@mkdir -p $(SIM)
+	@start=$$(date +%s); timeout $(SIM_TIMEOUT) $(2) > $(SIM)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM)/$(1).log)" = "$(3)" ]; then \
+	  echo "$(1): $(3) in $$seconds s"; \
+	else \
+	  tail -n 25 $(SIM)/$(1).log; \
+	  echo "$(1): FAILED with exit $$status after $$seconds s, log $(SIM)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(SIM)/cells_vt.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --out $@ $(CELL_MODELS)
+
+gate-sims: mbist-netlist scan-netlist xcheck
+
+# MBIST through the TAP: March C- on all 77 macros, clean and with one bit flipped
+mbist-netlist: mbist-clean-netlist mbist-flip-netlist
+
+$(SIM)/mbist.f: $(SIM)/cells_vt.v $(PART_NETLIST) $(TOP_NETLIST) FORCE
+	@$(call file_list,$@,$(NETLIST_FILES) $(filter-out tb/pcf_fault_pkg.sv,$(BENCH_FILES)))
+
+mbist-clean-netlist: $(SIM)/mbist.f
+	$(call run_sim,mbist_netlist,$(call simulate_netlist,$<,pcf_tb,+test=mbist +period_ns=0.6944),BENCH PASS)
+
+mbist-flip-netlist: $(SIM)/mbist.f
+	$(call run_sim,mbist_flip_netlist,$(call simulate_netlist,$<,pcf_tb,+test=mbist_flip +period_ns=0.6944),BENCH PASS)
+
+# Scan shift through all 56 chains, and the chain description for the test team
+SCAN_DATA ?= $(SIM)/pcf_scan_chains.sv
+
+$(TOP)/chains.txt $(SIM)/pcf_scan_chains.sv &: scripts/scan_chains.py $(PART_NETLIST) $(TOP_NETLIST) $(PART_CHAINS) $(TOP_CHAINS)
+	python3 scripts/scan_chains.py --part-netlist $(PART_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --part-chains $(PART_CHAINS) --top-chains $(TOP_CHAINS) \
+	  --description $(TOP)/chains.txt --bench-data $(SIM)/pcf_scan_chains.sv
+
+scan-netlist: $(SIM)/cells_vt.v $(TOP)/chains.txt $(SCAN_DATA)
+	@$(call file_list,$(SIM)/scan.f,$(NETLIST_FILES) $(SCAN_DATA) tb/pcf_scan_tb.sv)
+	$(call run_sim,scan_netlist,$(call simulate_netlist,$(SIM)/scan.f,pcf_scan_tb,),SCAN PASS)
+
+# No unknown control output after reset, on the RTL and on the netlists
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@$(call file_list,$(SIM)/xcheck_rtl.f,$(RTL_SIM_FILES) $(BENCH_SUPPORT) tb/pcf_xcheck_tb.sv)
+	$(call run_sim,xcheck_rtl,$(call simulate_four_state,$(SIM)/xcheck_rtl.f,pcf_xcheck_tb,+period_ns=0.6944),XCHECK PASS)
+
+xcheck-netlist: $(SIM)/cells_vt.v $(PART_NETLIST) $(TOP_NETLIST)
+	@$(call file_list,$(SIM)/xcheck_netlist.f,$(NETLIST_FILES) $(BENCH_SUPPORT) tb/pcf_xcheck_tb.sv)
+	$(call run_sim,xcheck_netlist,$(call simulate_netlist,$(SIM)/xcheck_netlist.f,pcf_xcheck_tb,+period_ns=0.6944),XCHECK PASS)
+
 # Continuous integration: both levels at full size up to CI_STAGE (place,
 # cts, grt, route or final), each stage held to the gate (constraints,
 # macros, supplies, routes, DRC and slack). Up to detailed routing the top
@@ -243,6 +325,7 @@ signoff: final-pcf_part
 	$(MAKE) final-pcf_top
 	signoff run signoff/pcf_part.toml
 	signoff run signoff/pcf_top.toml
+	$(MAKE) gate-sims
 
 clean-part:
 	rm -rf $(PART)
