@@ -26,6 +26,16 @@ equivalence = LEVEL=$(1) LEVEL_DIR=build/$(1) FILE_LIST=$(FILE_LIST) THREADS=$(T
   CLOCKS="$(EQUIV_CLOCKS_$(1))" BOXES="$(EQUIV_BOXES_$(1))" BUDGET=$(EQUIV_BUDGET) \
   TMPDIR=/tmp tools/equiv.sh
 
+# Simulation of file list $(1) from top $(2), with plusargs in $(3).
+# Netlists run with zero delay from X; the kit's cell files set their own time
+# unit, the netlists none.
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps $(3)
+simulate_four_state = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) $(3)
+
 # Files the layout tool reads besides the flow's own
 LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
