@@ -37,11 +37,22 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# Port budgets count from the registers' mean clock arrival, with which the
+# tree at the level above lines up the ports. A zero latency keeps the
+# estimate from charging its own tree to every port path.
+foreach clock [all_clocks] {
+  set_clock_latency 0 $clock
+}
+
 # SLVT is held to 28% of instances: at the default leakage price of 0.04 half
 # of the cells came out SLVT, at 0.15 about one in seven.
 set_layout_estimate -figures {leak_price 0.15}
 
-synthesize -stages $out/synth_stages
+# At the fixed period the partition counted as out of reach, and the clock was
+# relaxed for every path (-226 ps by the estimate, 127,000 cells). With the
+# period free at a trade-off of 3 the estimate reaches 660 ps for 136,600
+# cells, which leaves layout about 5% of the period.
+synthesize -stages $out/synth_stages -tradeoff 3
 report_results > $out/reports/synth.txt
 report_cell_usage -flat > $out/reports/synth_cells.txt
 report_checks -path_count 20 > $out/reports/synth_paths.txt
