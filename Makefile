@@ -1,7 +1,7 @@
 # NANTES-PCF: synthesis, layout and hand-off views of pcf_part and pcf_top
 
 THREADS ?= 8
-CI_STAGE ?= grt
+CI_STAGE ?= final
 FILE_LIST ?= rtl/files.f
 
 # Partition views the top is built on: the routed partition's (views) or the
