@@ -527,14 +527,17 @@ quad's centre, tile origin and tile key, and the dispatcher chooses a
 partition and allocates the next reorder-buffer slot. A quad is
 dispatched in order; while it cannot go anywhere, ``req_ready`` stays low.
 
-The command word goes out through four copies of the command register,
-one for each partition and placed beside it, because a single register in
+The command word goes out through two copies of the command register,
+one for the two partitions west of the cache column and one for the two
+east of it, each placed between its pair, because a single register in
 the hub strip had to reach the far partition's pins, about 600 um away,
-within one cycle. With the copies the head-of-queue registers reach a copy
+within one cycle. A copy for every partition would have doubled the
+wires along the strip, where global routing already found 4% of the die
+over the detailed router's capacity. With the copies the head-of-queue registers reach a copy
 in one cycle and the copy reaches its partition's pins in the next, which
 is the same cycle count as before. The copies load every cycle. Only one
-partition is sent a command at a time, and the others ignore their copies
-because their ``cmd_valid`` is low. The dispatcher reads each partition's
+partition is sent a command at a time, and the others ignore the command
+word because their ``cmd_valid`` is low. The dispatcher reads each partition's
 ``cmd_ready`` from a register of its own, so that its choice does not wait
 for a wire from the far partition. A partition never refuses a command, so
 no command is held in the registers.

@@ -227,26 +227,38 @@ module pcf_dispatch
   assign cmd_valid = cmd_valid_q & {PARTS{port_rst_n}};
 
   // Command copies
-  // Each partition has its own copy of the command word, placed beside it, so
-  // that the broadcast crosses the die in two register stages and not one.
-  // The copies load every cycle; a partition reads its copy only under its
-  // own cmd_valid.
-  for (genvar p = 0; p < PARTS; p++) begin : g_cmd
+  // Each pair of partitions, the two west of the cache column and the two
+  // east of it, has its own copy of the command word, placed between them, so
+  // that the broadcast crosses the die in two register stages and not one. A
+  // copy for every partition would double the wires along the hub strip. The
+  // copies load every cycle; a partition reads its copy only under its own
+  // cmd_valid.
+  localparam int COPIES = PARTS / 2;
+
+  cmd_t [COPIES-1:0] cmd_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_cmd
     always_ff @(posedge clk) begin
-      cmd_data[p].tile <= head_tile;
-      cmd_data[p].limit <= head_quad.limit;
-      cmd_data[p].func <= head_quad.func;
-      cmd_data[p].bias <= head_quad.bias;
-      cmd_data[p].dzdy <= head_quad.dzdy;
-      cmd_data[p].dzdx <= head_quad.dzdx;
-      cmd_data[p].dvdy <= head_quad.dvdy;
-      cmd_data[p].dudy <= head_quad.dudy;
-      cmd_data[p].dvdx <= head_quad.dvdx;
-      cmd_data[p].dudx <= head_quad.dudx;
-      cmd_data[p].pix <= head_quad.pix;
-      cmd_data[p].mask <= head_quad.mask;
-      cmd_data[p].slot <= rob_slot;
-      cmd_data[p].load <= !send_quad;
+      cmd_copy[c].tile <= head_tile;
+      cmd_copy[c].limit <= head_quad.limit;
+      cmd_copy[c].func <= head_quad.func;
+      cmd_copy[c].bias <= head_quad.bias;
+      cmd_copy[c].dzdy <= head_quad.dzdy;
+      cmd_copy[c].dzdx <= head_quad.dzdx;
+      cmd_copy[c].dvdy <= head_quad.dvdy;
+      cmd_copy[c].dudy <= head_quad.dudy;
+      cmd_copy[c].dvdx <= head_quad.dvdx;
+      cmd_copy[c].dudx <= head_quad.dudx;
+      cmd_copy[c].pix <= head_quad.pix;
+      cmd_copy[c].mask <= head_quad.mask;
+      cmd_copy[c].slot <= rob_slot;
+      cmd_copy[c].load <= !send_quad;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      cmd_data[p] = cmd_copy[p / 2];
     end
   end
 
