@@ -4,8 +4,8 @@ Partition port budgets
 Every partition port is registered at the pin, and so is the top's end of
 every boundary path. A boundary path therefore runs from one register to
 another through the top's wiring, and we split its period between the two
-levels: the top takes 60% of the ``tex_clk`` period and the partition the
-remaining 40%. The partition's constraints express the top's share as input
+levels: the top takes 55% of the ``tex_clk`` period and the partition the
+remaining 45%. The partition's constraints express the top's share as input
 and output delays, counted from the partition's mean clock arrival.
 
 Clock insertion delay
@@ -58,17 +58,21 @@ partition, within about 120 um. The figures are at SS with the 5% derate.
      - see above
    * - Total
      - 281
-     - 40% of 694.4 ps
+     - 40% of 694.4 ps, within the 55% share
 
-The top's share is 60% (416.6 ps), which leaves 136 ps for detours in the
-hub strip and for the fill bus's fanout to four partitions. An output path
+The top's share is 55% (381.9 ps), which leaves 101 ps for detours in the
+hub strip and for the fill bus's fanout to four partitions. It was 60% in
+the first plan. The routed partition then missed by 15 ps on command
+inputs, whose pin registers need hold buffers at FF that cost about
+150 ps at SS, while the top's side of those paths is a short wire from the
+command register beside the partition. An output path
 needs the same wire and skew plus the top register's setup time (30 ps),
 223 ps in all.
 
 Partition side
 ~~~~~~~~~~~~~~
 
-The partition keeps 277.8 ps, of which the setup uncertainty takes 20.8 ps.
+The partition keeps 312.5 ps, of which the setup uncertainty takes 20.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +82,10 @@ The partition keeps 277.8 ps, of which the setup uncertainty takes 20.8 ps.
      - Margin (ps)
    * - Input pin to pin register: buffer and up to 20 um (30), setup (30)
      - 60
-     - 197
+     - 232
    * - Pin register to output pin: clock to output (88), buffer (30)
      - 118
-     - 139
+     - 174
 
 Hold
 ~~~~
@@ -110,9 +114,9 @@ period. Every partition port takes the same budget, the reset input
      - Output delay, max and min (ps)
    * - ``func``, ``mbist``
      - 694.4
-     - 416.6 and 0
-     - 416.6 and -45
+     - 381.9 and 0
+     - 381.9 and -45
    * - ``shift``
      - 4000
-     - 2400 and 0
-     - 2400 and -45
+     - 2200 and 0
+     - 2200 and -45

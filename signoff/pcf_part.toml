@@ -19,11 +19,11 @@ sdc = ["constraints/pcf_part/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pcf_part/mbist.sdc"]
 
-# Port budgets: the top takes 60% of each boundary path (specification, Partition port budgets)
+# Port budgets: the top takes 55% of each boundary path (specification, Partition port budgets)
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_pct = [0, 55]
+output_pct = [0, 55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -15,11 +15,11 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # Every port is registered at the pin, so a boundary path runs from register to register through the
-# top's wiring. The top takes 60% of the period, which covers 310 um of fill bus with 136 ps to spare,
-# and we keep 40%. The hold bounds allow 30 ps of residual skew between the top's registers and ours.
+# top's wiring. The top takes 55% of the period, which covers 310 um of fill bus with 101 ps to spare,
+# and we keep 45%. The hold bounds allow 30 ps of residual skew between the top's registers and ours.
 source /opt/signoff/sdc.tcl
 set tex [at_mean_arrival tex_clk]
-set outside [expr {0.60 * $tex_period}]
+set outside [expr {0.55 * $tex_period}]
 set input_hold 0
 set output_hold -45
 
