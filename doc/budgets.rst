@@ -103,7 +103,13 @@ Budgets by mode
 
 The shares hold in every mode, so only the maximum delays follow the
 period. Every partition port takes the same budget, the reset input
-(``tex_rst_n``, which the top pipelines) and the scan ports included.
+(``tex_rst_n``, which the top pipelines) and the scan ports included,
+with one exception. In the shift mode each chain leaves the partition
+through a lockup latch, which passes its bit at the falling edge, so the
+partition keeps 70% of the period for ``scan_out`` and the top's next
+chain takes the bit at the following rising edge. In the functional and
+MBIST modes ``scan_en`` is 0, no SI pin is selected, and the scan paths
+are not timed.
 
 .. list-table::
    :header-rows: 1

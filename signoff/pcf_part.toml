@@ -19,7 +19,15 @@ sdc = ["constraints/pcf_part/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pcf_part/mbist.sdc"]
 
-# Port budgets: the top takes 55% of each boundary path (specification, Partition port budgets)
+# Port budgets: the top takes 55% of each boundary path (specification, Partition port budgets), and
+# 30% of a scan output's in the shift mode, behind the chain's lockup latch
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 55]

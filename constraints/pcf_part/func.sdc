@@ -14,3 +14,10 @@ set_case_analysis 0 [get_ports {mbist_cmd[12]}]
 
 set port_driver BUFx2_ASAP7_75t_R
 source [file join [file dirname [info script]] boundary.sdc]
+
+# Scan paths
+# With scan_en at 0 every scan flop's multiplexer selects D, so nothing that enters at SI reaches a
+# register, and scan_out is read only by the tester in the shift mode, which times the chains. The
+# equivalence check holds scan_en at 0 as well and proves the netlist equal to the RTL, which has no SI.
+set_false_path -to [get_pins */SI]
+set_false_path -to [get_ports {scan_out[*]}]

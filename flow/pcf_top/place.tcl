@@ -11,6 +11,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/pcf_top/scan.tcl
 
+# A buffer on every port that switches, the scan ports included, so that no
+# port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair on placement wires; the new scan nets get their buffers here too
 estimate_parasitics -placement
 repair_design
