@@ -12,6 +12,8 @@ PART := build/pcf_part
 TOP := build/pcf_top
 
 sdc = $(or $(SDC_$(1)),constraints/$(1)/flow.sdc)
+# The flow's SDC and the files it sources, for the stamps
+sdc_inputs = $(call sdc,$(1)) $(wildcard constraints/$(1)/boundary.sdc constraints/$(1)/crossings.sdc)
 RTL_FILES = $(shell grep -v -E '^[[:space:]]*(\#|//|\+|-|$$)' $(FILE_LIST) 2>/dev/null)
 
 include tools/tools.mk
@@ -43,8 +45,8 @@ build/%.sha: FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) $(INPUTS)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(LAYOUT_TOOL_INPUTS)
-PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc,pcf_part) THREADS=$(THREADS)
-TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc,pcf_top) THREADS=$(THREADS)
+PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc_inputs,pcf_part) THREADS=$(THREADS)
+TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc_inputs,pcf_top) THREADS=$(THREADS)
 
 # Synthesis
 #
@@ -59,9 +61,9 @@ $(PART)/files.f: $(FILE_LIST)
 
 $(PART)/stamps/synth.sha: $(PART)/files.f
 $(PART)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl \
-  $(PART_RTL_FILES) $(call sdc,pcf_part) THREADS=$(THREADS)
+  $(PART_RTL_FILES) $(call sdc_inputs,pcf_part) THREADS=$(THREADS)
 $(TOP)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl $(FILE_LIST) \
-  $(RTL_FILES) $(call sdc,pcf_top) $(PART_VIEWS)/pcf_part_ss.lib THREADS=$(THREADS)
+  $(RTL_FILES) $(call sdc_inputs,pcf_top) $(PART_VIEWS)/pcf_part_ss.lib THREADS=$(THREADS)
 
 build/%/synth.v: build/%/stamps/synth.sha
 	@mkdir -p build/$*/logs build/$*/reports
