@@ -303,7 +303,19 @@ module pcf_dispatch
 
   // Queue counts
   // The choice comes late in the cycle, so both next values are formed first
-  // and the choice only selects one.
+  // and the choice only selects one. A result taken from a partition counts a
+  // cycle later, from a register, because it arrives late from the far
+  // partitions; the count is then one too high for a cycle, which is safe.
+  logic [PARTS-1:0] taken_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= result_taken;
+    end
+  end
+
   logic [PARTS-1:0][4:0] count_base;
   logic [PARTS-1:0][4:0] count_up;
   logic [PARTS-1:0][4:0] loads_base;
@@ -311,7 +323,7 @@ module pcf_dispatch
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      count_base[p] = count[p] - 5'(result_taken[p]) - 5'(fill_last[p]);
+      count_base[p] = count[p] - 5'(taken_q[p]) - 5'(fill_last[p]);
       count_up[p] = count_base[p] + 5'd1;
       loads_base[p] = loads[p] - 5'(fill_last[p]);
       loads_up[p] = loads_base[p] + 5'd1;
@@ -429,7 +441,7 @@ module pcf_dispatch
       for (int p = 0; p < PARTS; p++) begin
         assert (!(target[p] && count[p] >= 5'(QUEUE_FULL)));
         assert (!(fill_last[p] && loads[p] == 5'd0));
-        assert (!(result_taken[p] && count[p] == 5'd0));
+        assert (!(taken_q[p] && count[p] == 5'd0));
       end
     end
   end

@@ -40,12 +40,15 @@ module pcf_result_queue (
     count_next = count + 3'(taken) - 3'(pop);
   end
 
+  // The free entry at the write pointer takes the pins in every cycle that
+  // the queue has room, so that the late cov_valid only moves the pointer and
+  // opens no clock gate.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     pcf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (taken && write_ptr == 2'(e)),
+      .enable      (ready_q && write_ptr == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
