@@ -320,8 +320,24 @@ endif
 model:
 	$(MAKE) -C model
 
+# Every run of the testbench in the simulator, as designs/pcf_top.json lists them, at
+# the first clock's period; each run's last line is printed and any other than BENCH PASS fails
+BENCH_DESIGN := designs/pcf_top.json
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+
 bench:
-	$(MAKE) -C tb
+	@mkdir -p build/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=build/bench/$$(echo $$run | tr -d '+').log; \
+	  $(call simulate,tb/sim.f,$$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD)) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  echo "$$run: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	exit $$failed
 
 signoff: final-pcf_part
 	$(MAKE) final-pcf_top

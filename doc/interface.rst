@@ -474,7 +474,10 @@ macros fail first in the same cycle, the lowest number is reported.
 MBIST runs March C- on all 77 macros in parallel at ``tex_clk``:
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
 over addresses 0 to 255. A 64-word macro acts only on addresses 0 to 63.
-Data backgrounds are all zeros and all ones.
+Data backgrounds are all zeros and all ones. Every macro is single-port
+and takes one operation per cycle, so done cannot rise earlier than 2,560
+``tex_clk`` cycles (ten operations at each of 256 addresses) after the
+start reaches ``tex_clk``.
 
 Resets
 ------

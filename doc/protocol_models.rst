@@ -391,6 +391,18 @@ is a testbench case. Sizes in the stimulus are those of the real block.
        ``fill_data`` match memory, and the miss waits until L's last
        sector is read
 
+M2 and C2 are not reached through the block's ports. Each needs five
+lines of one set at once (four in flight and a fifth miss, or three in
+flight, a hit and a miss). A tile holds two lines of each set, 60 to 68
+lookups apart in its walk, and a small map one, so the five lines come
+from at least three walks. By our count they span at least 140 lookups,
+and every line costs four cycles of the fill bus, less the twelve misses
+that the walk can run ahead with the free identifiers. That is about 512
+cycles before any pipeline delay, the L2's maximum latency, so the first
+line has returned before the fifth is looked up. The testbench counts the
+case and prints the most lines of one set seen in flight (two so far);
+so only the models check these two rules.
+
 The liveness property gives one more case: random traffic over a few tiles
 with L2 errors, reordered L2 returns, invalidates and ``tex_rst_n`` pulses,
 where every request accepted after the last reset must return.

@@ -129,3 +129,13 @@ did not produce the figure.
      - -
      - 24,115
      - partition_rtl_timing.rst
+   * - 8
+     - pcf_top
+     - mutants and coverage (RTL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants_second.rst

@@ -107,31 +107,60 @@ module pcf_tap_driver (
       clock(1'b0, 1'b0, unused);
   endtask
 
-  // From Run-Test/Idle through Shift-IR and back to Run-Test/Idle
-  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+  // From Exit1 through Pause for some cycles and Exit2 back to Shift, in either column
+  task automatic pause_shift(input int cycles);
+    logic unused;
+    for (int i = 0; i < cycles; i++)
+      clock(1'b0, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through Capture-DR or Capture-IR straight to Exit1 and Update, with
+  // no shift, and back to Run-Test/Idle
+  task automatic capture_update(input bit instruction);
+    logic unused;
+    clock(1'b1, 1'b0, unused);
+    if (instruction)
+      clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through Shift-IR and back to Run-Test/Idle. With pause_after
+  // between 1 and 3 the shift stops in Pause-IR after that many bits.
+  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured, input int pause_after = 0);
     logic bit_out;
     clock(1'b1, 1'b0, bit_out);
     clock(1'b1, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);
     for (int i = 0; i < 4; i++) begin
-      clock(i == 3, instruction[i], bit_out);
+      clock(i == 3 || i == pause_after - 1, instruction[i], bit_out);
       captured[i] = bit_out;
+      if (i == pause_after - 1 && i < 3)
+        pause_shift(3);
     end
     clock(1'b1, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);
   endtask
 
-  // From Run-Test/Idle through Shift-DR and back, bit 0 first
-  task automatic shift_dr(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
+  // From Run-Test/Idle through Shift-DR and back, bit 0 first. With pause_after between
+  // 1 and length - 1 the shift stops in Pause-DR after that many bits.
+  task automatic shift_dr(input int length, input logic [127:0] data_in, output logic [127:0] data_out,
+                          input int pause_after = 0);
     logic bit_out;
     data_out = '0;
     clock(1'b1, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);
     for (int i = 0; i < length; i++) begin
-      clock(i == length - 1, data_in[i], bit_out);
+      clock(i == length - 1 || i == pause_after - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+      if (i == pause_after - 1 && i < length - 1)
+        pause_shift(4);
     end
     clock(1'b1, 1'b0, bit_out);
     clock(1'b0, 1'b0, bit_out);

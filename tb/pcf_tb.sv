@@ -45,6 +45,7 @@ module pcf_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE = 32'h0001_0001;
   localparam int MBIST_STATUS_BITS = 94;
+  localparam int MARCH_CYCLES = 10 * 256;
 
   // Ports
   logic                   tex_clk = 1'b0;
@@ -459,6 +460,13 @@ module pcf_tb;
   logic [LINE_ADDR_W-1:0] id_line[L2_IDS];
   int                     set_peak = 0;
 
+  // Protocol case M2: a set with four lines in flight, then a fifth line of it requested
+  // once one of them has returned. C2 needs three lines of a set in flight, so the peak
+  // in flight is printed for it.
+  bit                     set_was_full[64];
+  int                     fifth_line_requests = 0;
+  int                     run_set_peak = 0;
+
   // Request port opened by the monitor in the first cycle after the reset drain
   bit     open_after_drain = 1'b0;
   longint first_taken_after_drain = -1;
@@ -548,6 +556,8 @@ module pcf_tb;
     expected.delete();
     foreach (id_busy[i])
       id_busy[i] = 1'b0;
+    foreach (set_was_full[s])
+      set_was_full[s] = 1'b0;
     results_seen = 0;
     probes_sum = 0;
     replays_sum = 0;
@@ -680,6 +690,11 @@ module pcf_tb;
         fail($sformatf("L2 request for line 0x%09h with four lines of its set in flight", l2_req_addr));
       if (in_set + 1 > set_peak)
         set_peak = in_set + 1;
+      if (in_set + 1 > run_set_peak)
+        run_set_peak = in_set + 1;
+      if (set_was_full[l2_req_addr[5:0]] && in_set == 3)
+        fifth_line_requests++;
+      set_was_full[l2_req_addr[5:0]] = (in_set + 1 == 4);
       id_busy[l2_req_id] = 1'b1;
       id_line[l2_req_id] = l2_req_addr;
       misses_seen++;
@@ -1054,6 +1069,26 @@ module pcf_tb;
     u_tap.shift_dr(32, '0, data_out);
     if (data_out[31:0] !== IDCODE)
       fail($sformatf("IDCODE reads 0x%08h", data_out[31:0]));
+
+    // The same through Pause-IR and Pause-DR
+    u_tap.shift_ir(IR_BYPASS, captured);
+    u_tap.shift_ir(IR_IDCODE, captured, 2);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %b through Pause-IR", captured));
+    u_tap.shift_dr(32, '0, data_out, 13);
+    if (data_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE reads 0x%08h through Pause-DR", data_out[31:0]));
+
+    // Capture and update with no shift: the data register keeps IDCODE, and the
+    // instruction register takes its captured 0001, which selects BYPASS
+    u_tap.capture_update(1'b0);
+    u_tap.shift_dr(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE)
+      fail($sformatf("IDCODE reads 0x%08h after a capture without shift", data_out[31:0]));
+    u_tap.capture_update(1'b1);
+    u_tap.shift_dr(9, 128'h1A5, data_out);
+    if (data_out[8:0] !== 9'h14A)
+      fail($sformatf("bypass path gave %b after an instruction capture without shift", data_out[8:0]));
   endtask
 
   // Throughput runs: a sustained stream over four resident tiles
@@ -1102,7 +1137,52 @@ module pcf_tb;
     rate = window_rate(8, 8, 4, first, last);
     $display("FIGURE quad_probes_per_cycle_minified %0.3f", rate);
     $display("minified stream: %0d replay cycles in the model", replays_sum);
+    replay_counter_reads(QUADS_UNDER_READS);
     check_counters(test_name, 4, 4);
+  endtask
+
+  // Pixels four texels apart in both axes put the four lanes' taps in the same banks at
+  // different words, so each quad takes three replay cycles
+  function automatic quad_t conflict_quad(int tile);
+    quad_t q;
+    longint u0;
+    longint v0;
+    q = ordinary_quad(tile, 1);
+    q.dudx = 25'(4 * 4096);
+    q.dudy = '0;
+    q.dvdx = '0;
+    q.dvdy = 25'(4 * 4096);
+    u0 = longint'(32 * tile_bx[tile] + $urandom_range(24, 4)) * 4096 + $urandom_range(4095, 0);
+    v0 = longint'(32 * tile_by[tile] + $urandom_range(24, 4)) * 4096 + $urandom_range(4095, 0);
+    for (int i = 0; i < 4; i++) begin
+      q.pix[i].u = 24'(u0 + (i & 1) * 4 * 4096);
+      q.pix[i].v = 24'(v0 + (i >> 1) * 4 * 4096);
+    end
+    return q;
+  endfunction
+
+  // PERF_REPLAYS read back to back while it counts about three a cycle. A carry out of a
+  // byte waits one cycle before it reaches the next byte, and a read must add it, so no
+  // read may come back lower than the one before.
+  localparam int QUADS_UNDER_READS = 6000;
+
+  task automatic replay_counter_reads(int count);
+    logic [31:0] value;
+    logic [31:0] previous;
+    int reads;
+    for (int n = 0; n < count; n++)
+      send_queue.push_back(conflict_quad(n % 4));
+    reg_read(REG_PERF_REPLAYS, previous);
+    reads = 0;
+    while (send_queue.size() > 0 || expected.size() > 0) begin
+      reg_read(REG_PERF_REPLAYS, value);
+      reads++;
+      if (value < previous || value > 32'(replays_sum))
+        fail($sformatf("PERF_REPLAYS read 0x%08h after 0x%08h, with %0d replays sent", value, previous, replays_sum));
+      previous = value;
+    end
+    drain("conflicting quads");
+    $display("PERF_REPLAYS read %0d times under load, %0d replays in the model", reads, replays_sum);
   endtask
 
   // Isolated quads on a resident tile. Latency counts from the edge that takes the request
@@ -1136,7 +1216,7 @@ module pcf_tb;
     logic [3:0] captured;
     logic [127:0] data_out;
     u_tap.shift_ir(IR_MBIST_STATUS, captured);
-    u_tap.shift_dr(MBIST_STATUS_BITS, '0, data_out);
+    u_tap.shift_dr(MBIST_STATUS_BITS, '0, data_out, 40);
     status = data_out[MBIST_STATUS_BITS-1:0];
   endtask
 
@@ -1147,22 +1227,34 @@ module pcf_tb;
     logic [MBIST_STATUS_BITS-1:0] status;
     logic [MBIST_MACROS-1:0] want_vector;
     int polls;
+    realtime started;
+    realtime done_seen;
+    int earliest;
     u_tap.shift_ir(IR_MBIST_CTRL, captured);
     u_tap.shift_dr(2, 128'b01, data_out);
     u_tap.shift_dr(2, 128'b11, data_out);
+    started = $realtime;
     $display("MBIST started at %0t", $time);
 
-    // Nowhere near done one status shift later
-    mbist_status(status);
-    if (status[0] !== 1'b0)
-      fail("MBIST reports done right after its start");
-
+    // Done alone, one bit per scan, captured three TCK cycles before each scan ends. March C-
+    // takes at least MARCH_CYCLES cycles of tex_clk, and done passes two TCK edges before a
+    // capture sees it, so the first capture is placed at the last TCK edge that must still
+    // read 0. The shift to the status instruction and the scan's own steps take 13 cycles.
+    earliest = int'($ceil(MARCH_CYCLES * tex_period / TCK_PERIOD + 2.0)) - 1;
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.idle(earliest - 13);
     polls = 0;
     do begin
-      u_tap.idle(40);
-      mbist_status(status);
+      u_tap.shift_dr(1, '0, data_out);
       polls++;
-    end while (status[0] !== 1'b1 && polls < 6);
+      if (polls == 1 && data_out[0] !== 1'b0)
+        fail($sformatf("MBIST done at a capture %0.1f ns after the start, before March C- can end",
+                       $realtime - 3 * TCK_PERIOD - started));
+    end while (data_out[0] !== 1'b1 && polls < 40);
+    done_seen = $realtime - 3 * TCK_PERIOD;
+    $display("MBIST done seen %0.1f ns after the start, first capture at %0.1f ns", done_seen - started,
+             earliest * TCK_PERIOD);
+    mbist_status(status);
     $display("MBIST status at %0t: done %b fail %b macro %0d address %0d", $time,
              status[0], status[1], status[8:2], status[16:9]);
     if (status[0] !== 1'b1)
@@ -1585,6 +1677,134 @@ module pcf_tb;
     drain("maps that share sets", 40000);
     $display("most lines of one set in flight: %0d", set_peak);
     check_counters(test_name, keys_seen.size(), int'(results_seen));
+    run_arithmetic_edges();
+  endtask
+
+  // Arithmetic edges
+
+  // A quad on a resident tile whose pixel 0 takes exactly the stored depth of its first tap
+  // as reference depth, plus delta. With equal as the compare, a change of one bit in the
+  // slopes or the reference then flips that tap. Flat quads have no slopes and every pixel
+  // on a texel centre, so all four pixels compare at equality.
+  function automatic quad_t exact_quad(int tile, longint a, longint d, bit flat, int delta, logic [2:0] func);
+    quad_t q;
+    setup_s s;
+    longint pu;
+    longint pv;
+    longint x;
+    longint y;
+    longint bias;
+    wide_t step;
+    int xt[4];
+    int yt[4];
+    bit clipped;
+    longint target;
+    int weight;
+    q = ordinary_quad(tile, 1);
+    q.mask = 4'hF;
+    q.func = func;
+    q.dudx = 25'(a);
+    q.dudy = '0;
+    q.dvdx = '0;
+    q.dvdy = 25'(d);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      x = 32 * tile_bx[tile] + $urandom_range(20, 4);
+      y = 32 * tile_by[tile] + $urandom_range(20, 4);
+      for (int i = 0; i < 4; i++) begin
+        q.pix[i].u = 24'((x + (i & 1)) * 4096 + 2048);
+        q.pix[i].v = 24'((y + (i >> 1)) * 4096 + 2048);
+        if (!flat) begin
+          q.pix[i].u = 24'(x * 4096 + 4096 + (i & 1) * a);
+          q.pix[i].v = 24'(y * 4096 + 4096 + (i >> 1) * d);
+        end
+        q.pix[i].z = {1'b0, 8'd126, 6'd0, 17'($urandom)};
+      end
+
+      if (flat) begin
+        q.dzdx = '0;
+        q.dzdy = '0;
+        for (int i = 0; i < 4; i++)
+          q.pix[i].z = texel(q, int'(x) + (i & 1), int'(y) + (i >> 1), map_seed);
+        q.bias = 32'(delta);
+        return q;
+      end
+
+      // Slopes of about 2^14 to 2^16 depth units per texel
+      q.dzdx = 33'((longint'($urandom_range(65536, 16384)) * a) / 4096 + signed_range(3));
+      q.dzdy = 33'((longint'($urandom_range(65536, 16384)) * d) / 4096 + signed_range(3));
+      if ($urandom_range(1, 0))
+        q.dzdx = -q.dzdx;
+      s = setup(q);
+      probe_at(q, s, 0, 0, pu, pv);
+      probe_taps(q, tile_of(q), pu, pv, xt, yt, clipped);
+      weight = (256 - int'(((pu - 2048) >> 4) & 255)) * (256 - int'(((pv - 2048) >> 4) & 255));
+      step = (wide_t'(s.dzdu) * wide_t'(((pu - 2048) >>> 12) * 4096 + 2048 - longint'(q.pix[0].u))
+            + wide_t'(s.dzdv) * wide_t'(((pv - 2048) >>> 12) * 4096 + 2048 - longint'(q.pix[0].v))) >>> 12;
+      target = fixz(texel(q, xt[0], yt[0], map_seed));
+      bias = target - fixz(q.pix[0].z) - longint'(step) + delta;
+      if (!clipped && weight >= 4096 && bias >= -(longint'(1) << 31) && bias < (longint'(1) << 31)) begin
+        q.bias = 32'(bias);
+        return q;
+      end
+    end
+    fail("no exact quad found");
+    return q;
+  endfunction
+
+  function automatic longint root_floor(longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value)
+      root--;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return (root < 1) ? 1 : root;
+  endfunction
+
+  // Derivatives a and d with a * d just above magnitude and close to each other, so that the
+  // footprint is isotropic and the determinant's top nine bits are those of magnitude
+  task automatic exact_determinant(int tile, longint magnitude);
+    longint a;
+    longint d;
+    a = root_floor(magnitude);
+    d = (magnitude + a - 1) / a;
+    if ($urandom_range(1, 0))
+      a = -a;
+    if ($urandom_range(1, 0))
+      d = -d;
+    send_queue.push_back(exact_quad(tile, a, d, 1'b0, 0, CMP_EQUAL));
+  endtask
+
+  task automatic run_arithmetic_edges();
+    load_tiles(4);
+
+    // Reference equal to the stored depth, and one unit either side
+    for (int n = 0; n < 64; n++) begin
+      if (n % 4 != 3)
+        send_queue.push_back(exact_quad(n % 4, 4096, 4096, 1'b1, 0, CMP_EQUAL));
+      else
+        send_queue.push_back(exact_quad(n % 4, 4096, 4096, 1'b1, signed_range(1), 3'($urandom_range(7, 0))));
+    end
+    drain("quads at equal depths");
+
+    // Every reciprocal table index, with the determinant's leading one at bit 24
+    for (int index = 0; index < 256; index++)
+      for (int tile = 0; tile < 4; tile++)
+        exact_determinant(tile, longint'(256 + index) << 16);
+    drain("reciprocal table indices");
+
+    // Every leading-one position from bit 0 to bit 30
+    for (int lead = 0; lead <= 30; lead++)
+      for (int n = 0; n < 8; n++) begin
+        longint magnitude;
+        if (lead >= 8)
+          magnitude = longint'(256 + $urandom_range(255, 0)) << (lead - 8);
+        else
+          magnitude = longint'($urandom_range((1 << (lead + 1)) - 1, 1 << lead));
+        exact_determinant(n % 4, magnitude);
+      end
+    drain("determinant magnitudes");
+    check_counters("arithmetic edges", keys_seen.size(), int'(results_seen));
   endtask
 
   // Invalidate in mid-traffic, then the map is redrawn
@@ -2179,6 +2399,8 @@ module pcf_tb;
       fail($sformatf("%0d results never returned", expected.size()));
     if (rsp_ready_low > 0)
       $display("l2_rsp_ready was low in %0d cycles outside reset", rsp_ready_low);
+    $display("protocol cases: M2 reached %0d times, most lines of one set in flight %0d (C2 needs 3, M2 needs 4)",
+             fifth_line_requests, run_set_peak);
     $display("pcf_tb: test %s done at %0t, %0d errors", test_name, $time, total_errors());
     if (total_errors() == 0)
       $display("BENCH PASS");
