@@ -36,6 +36,9 @@ simulate_netlist = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(S
 simulate_four_state = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS) $(3)
 
+# One run of the testbench: file list $(1), plusargs $(2)
+simulate = poppy sim -f $(1) --top pcf_tb --seed 1 --threads 1 --build-threads 1 $(2)
+
 # Files the layout tool reads besides the flow's own
 LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
