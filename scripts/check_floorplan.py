@@ -287,7 +287,8 @@ def check_level(level, args):
         width, height = masters[component["master"]]["size"]
         return width * height
 
-    cell_area = sum(map(area, cells))
+    # Fillers and decaps stand only in a routed DEF, and fill what the utilization leaves
+    cell_area = sum(area(cell) for cell in cells if not re.match(r"(FILLER|DECAP)", cell["master"]))
     macro_area = sum(map(area, macros))
     utilization = 100.0 * (cell_area + macro_area) / core_area
     if level == "pcf_part":
