@@ -7,6 +7,14 @@ wire_values
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The hub strip carries the buses between the partitions, the cache and the
+# pins. With the full capacity given, global routing filled 4.4% of the die
+# beyond what the detailed router can take, which began with 40,000
+# violations and took 30 minutes. These reserves bring that to 0.3% and the
+# detailed route to 2 minutes.
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # Overflow stops the stage here
 global_route -verbose -congestion_report_file $level_dir/reports/5_1_grt_congestion.rpt
 
