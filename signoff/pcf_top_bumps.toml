@@ -43,6 +43,9 @@ sources.VDD = [
   ["M9", 660.330, 19.000],
   ["M9", 660.330, 25.000],
   ["M9", 660.330, 31.000],
+  ["M9", 710.330, 19.000],
+  ["M9", 710.330, 25.000],
+  ["M9", 710.330, 31.000],
   ["M9", 10.330, 69.000],
   ["M9", 10.330, 75.000],
   ["M9", 10.330, 81.000],
@@ -85,6 +88,9 @@ sources.VDD = [
   ["M9", 660.330, 69.000],
   ["M9", 660.330, 75.000],
   ["M9", 660.330, 81.000],
+  ["M9", 710.330, 69.000],
+  ["M9", 710.330, 75.000],
+  ["M9", 710.330, 81.000],
   ["M9", 10.330, 119.000],
   ["M9", 10.330, 125.000],
   ["M9", 10.330, 131.000],
@@ -127,6 +133,9 @@ sources.VDD = [
   ["M9", 660.330, 119.000],
   ["M9", 660.330, 125.000],
   ["M9", 660.330, 131.000],
+  ["M9", 710.330, 119.000],
+  ["M9", 710.330, 125.000],
+  ["M9", 710.330, 131.000],
   ["M9", 10.330, 169.000],
   ["M9", 10.330, 175.000],
   ["M9", 10.330, 181.000],
@@ -169,6 +178,9 @@ sources.VDD = [
   ["M9", 660.330, 169.000],
   ["M9", 660.330, 175.000],
   ["M9", 660.330, 181.000],
+  ["M9", 710.330, 169.000],
+  ["M9", 710.330, 175.000],
+  ["M9", 710.330, 181.000],
   ["M9", 10.330, 219.000],
   ["M9", 10.330, 225.000],
   ["M9", 10.330, 231.000],
@@ -211,6 +223,9 @@ sources.VDD = [
   ["M9", 660.330, 219.000],
   ["M9", 660.330, 225.000],
   ["M9", 660.330, 231.000],
+  ["M9", 710.330, 219.000],
+  ["M9", 710.330, 225.000],
+  ["M9", 710.330, 231.000],
   ["M9", 10.330, 269.000],
   ["M9", 10.330, 275.000],
   ["M9", 10.330, 281.000],
@@ -253,6 +268,9 @@ sources.VDD = [
   ["M9", 660.330, 269.000],
   ["M9", 660.330, 275.000],
   ["M9", 660.330, 281.000],
+  ["M9", 710.330, 269.000],
+  ["M9", 710.330, 275.000],
+  ["M9", 710.330, 281.000],
   ["M9", 10.330, 319.000],
   ["M9", 10.330, 325.000],
   ["M9", 10.330, 331.000],
@@ -295,6 +313,9 @@ sources.VDD = [
   ["M9", 660.330, 319.000],
   ["M9", 660.330, 325.000],
   ["M9", 660.330, 331.000],
+  ["M9", 710.330, 319.000],
+  ["M9", 710.330, 325.000],
+  ["M9", 710.330, 331.000],
   ["M9", 10.330, 369.000],
   ["M9", 10.330, 375.000],
   ["M9", 10.330, 381.000],
@@ -337,6 +358,9 @@ sources.VDD = [
   ["M9", 660.330, 369.000],
   ["M9", 660.330, 375.000],
   ["M9", 660.330, 381.000],
+  ["M9", 710.330, 369.000],
+  ["M9", 710.330, 375.000],
+  ["M9", 710.330, 381.000],
 ]
 sources.VSS = [
   ["M9", 29.080, 44.000],
@@ -633,4 +657,46 @@ sources.VSS = [
   ["M9", 679.080, 344.000],
   ["M9", 679.080, 350.000],
   ["M9", 679.080, 356.000],
+  ["M9", 29.080, 394.000],
+  ["M9", 29.080, 400.000],
+  ["M9", 29.080, 406.000],
+  ["M9", 79.080, 394.000],
+  ["M9", 79.080, 400.000],
+  ["M9", 79.080, 406.000],
+  ["M9", 129.080, 394.000],
+  ["M9", 129.080, 400.000],
+  ["M9", 129.080, 406.000],
+  ["M9", 179.080, 394.000],
+  ["M9", 179.080, 400.000],
+  ["M9", 179.080, 406.000],
+  ["M9", 229.080, 394.000],
+  ["M9", 229.080, 400.000],
+  ["M9", 229.080, 406.000],
+  ["M9", 279.080, 394.000],
+  ["M9", 279.080, 400.000],
+  ["M9", 279.080, 406.000],
+  ["M9", 329.080, 394.000],
+  ["M9", 329.080, 400.000],
+  ["M9", 329.080, 406.000],
+  ["M9", 379.080, 394.000],
+  ["M9", 379.080, 400.000],
+  ["M9", 379.080, 406.000],
+  ["M9", 429.080, 394.000],
+  ["M9", 429.080, 400.000],
+  ["M9", 429.080, 406.000],
+  ["M9", 479.080, 394.000],
+  ["M9", 479.080, 400.000],
+  ["M9", 479.080, 406.000],
+  ["M9", 529.080, 394.000],
+  ["M9", 529.080, 400.000],
+  ["M9", 529.080, 406.000],
+  ["M9", 579.080, 394.000],
+  ["M9", 579.080, 400.000],
+  ["M9", 579.080, 406.000],
+  ["M9", 629.080, 394.000],
+  ["M9", 629.080, 400.000],
+  ["M9", 629.080, 406.000],
+  ["M9", 679.080, 394.000],
+  ["M9", 679.080, 400.000],
+  ["M9", 679.080, 406.000],
 ]
