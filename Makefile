@@ -1,5 +1,7 @@
 # NANTES-PCF: synthesis, layout and hand-off views of pcf_part and pcf_top
 
+# The stages gave the same results at 2 and 8 threads (every stage of both
+# levels, run 11), so the thread count is no input of the stamps; CI pins 8.
 THREADS ?= 8
 CI_STAGE ?= final
 FILE_LIST ?= rtl/files.f
@@ -45,8 +47,8 @@ build/%.sha: FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) $(INPUTS)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(LAYOUT_TOOL_INPUTS)
-PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc_inputs,pcf_part) THREADS=$(THREADS)
-TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc_inputs,pcf_top) THREADS=$(THREADS)
+PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc_inputs,pcf_part)
+TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc_inputs,pcf_top)
 
 # Synthesis
 #
@@ -61,9 +63,9 @@ $(PART)/files.f: $(FILE_LIST)
 
 $(PART)/stamps/synth.sha: $(PART)/files.f
 $(PART)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl \
-  $(PART_RTL_FILES) $(call sdc_inputs,pcf_part) THREADS=$(THREADS)
+  $(PART_RTL_FILES) $(call sdc_inputs,pcf_part)
 $(TOP)/stamps/synth.sha: INPUTS = $(SYNTH_TOOL_INPUTS) flow/lib/platform.tcl $(FILE_LIST) \
-  $(RTL_FILES) $(call sdc_inputs,pcf_top) $(PART_VIEWS)/pcf_part_ss.lib THREADS=$(THREADS)
+  $(RTL_FILES) $(call sdc_inputs,pcf_top) $(PART_VIEWS)/pcf_part_ss.lib
 
 build/%/synth.v: build/%/stamps/synth.sha
 	@mkdir -p build/$*/logs build/$*/reports
