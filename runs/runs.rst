@@ -139,3 +139,63 @@ did not produce the figure.
      - -
      - -
      - mutants_second.rst
+   * - 9
+     - pcf_part
+     - final round
+     - -58.2
+     - -
+     - -4.3
+     - 0
+     - 0
+     - 22,696 (placed)
+     - routed_levels.rst
+   * - 9
+     - pcf_top
+     - final round
+     - -123.8
+     - -
+     - +5.0
+     - 0
+     - 0
+     - -
+     - routed_levels.rst
+   * - 10
+     - pcf_part
+     - final round
+     - -14.6
+     - -
+     - +5.5
+     - 0
+     - 0
+     - -
+     - routed_levels.rst
+   * - 10
+     - pcf_top
+     - detailed route
+     - -110.6
+     - -
+     - -15.3
+     - 0
+     - 0
+     - -
+     - routed_levels.rst
+   * - 11
+     - pcf_part
+     - final round
+     - +2.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,872
+     - routed_levels.rst
+   * - 11
+     - pcf_top
+     - final round
+     - -37.2
+     - -0.51
+     - +0.5
+     - 0
+     - 0
+     - 10,270
+     - routed_levels.rst

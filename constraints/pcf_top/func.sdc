@@ -34,6 +34,6 @@ source [file join [file dirname [info script]] crossings.sdc]
 # partition's scan_in reaches a register, and scan_out is read only by the tester in the shift mode,
 # which times the chains. The equivalence checks hold scan_en at 0 as well and prove both levels'
 # netlists equal to the RTL, which has no SI.
-set_false_path -to [get_pins */SI]
+set_false_path -to [get_pins -hierarchical */SI]
 set_false_path -to [get_pins {u_part*/scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
