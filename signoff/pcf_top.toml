@@ -143,6 +143,11 @@ stage = "layout"
 reason = "the chains are stitched by location after placement"
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_hwdata*", "ahb_htrans[0]"]
+reason = "every sampler register keeps only bit 0 of a write, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch stands wherever a chain leaves a partition or changes clock root"

@@ -14,7 +14,7 @@ module pcf_reset
   output logic             fab_port_rst_n
 );
 
-  // Ready and valid pins are gated with the rst_port_n copies, which keep the
+  // Ready and valid pins are gated with the rst_port_n nets, which keep the
   // reset nets' large fan-out off the port paths.
   pcf_reset_sync u_tex (
     .clk        (tex_clk),
