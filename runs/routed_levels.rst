@@ -1,5 +1,5 @@
-Runs 9 to 11: both levels routed, repaired and closed at the partition
-=======================================================================
+Runs 9 to 11 and 14: both levels routed, repaired and closed at the partition
+==============================================================================
 
 These three runs took both levels from synthesis through detailed routing,
 the repair round on extracted wires, the GDS merge and the hand-off views,
@@ -59,6 +59,13 @@ on extracted wires from the routed stage on.
      - -135.8
      - -37.2 / +0.5
      - 64,506
+   * - 14, pcf_top
+     - +22.4
+     - +0.5
+     - -147.9
+     - -152.5
+     - -88.2 / +4.0
+     - 62,660
 
 Router DRC was 0 at both levels in every run, with no unrouted net and no
 wiring fault.
@@ -132,6 +139,22 @@ the functional mode but reaches the partitions' ``mbist_cmd_q[12]``
 registers in the flat view with no case analysis on them, and by up to
 about 40 ps on the same boundary paths as the top alone. Hold misses by
 2.8 ps on 28 of the cache's read-data registers at FF.
+
+Run 14
+------
+
+Run 14 is the CI run of the last commit, from a clean checkout. Its only
+change to the design is in the reset synchronizers, whose port copy is now
+the second stage's own output (runs/signoff_first.rst). The partition
+came out exactly as in run 11. The top's placement shifted, and its final
+round ended at -88.2 ps (TNS -2.6 ns), 51 ps worse than run 11. Its worst
+paths are of the same kind as before: ``win_valid`` from ``u_part3``
+through the cache's round-robin window choice into ``win_ready_q`` (an
+arc of 586 ps out of the partition, then 415 ps of wire and five gates),
+and the result queue's ``ready_q`` back to ``u_part3/cov_ready``. The
+window choice needs the same treatment as the result path got in run 11
+(a registered request), which was not made in time for this record. The
+top's SLVT share came out at 28.8% and its hold-buffer area at 3.84%.
 
 Not run in these records: the shift and MBIST modes in the flow's own
 timing (sign-off times them), and flat timing in those modes.

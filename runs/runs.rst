@@ -199,3 +199,13 @@ did not produce the figure.
      - 0
      - 10,270
      - routed_levels.rst
+   * - 14
+     - pcf_top
+     - final round (CI)
+     - -88.2
+     - -2.61
+     - +4.0
+     - 0
+     - 0
+     - 9,984
+     - routed_levels.rst

@@ -56,7 +56,8 @@ What the runs found and what followed:
        at 0 and passes
 
 The project's own checks ran on run 11's final netlists of both levels
-together (``make gate-sims``, 86 s on 2 threads): MBIST through the TAP
+together (``make gate-sims``, 86 s on 2 threads), and again on run 14's
+with the same results (100 s): MBIST through the TAP
 passes March C- on all 77 macros in 22 s, and with one bit flipped it
 names that macro and address (27 s); all 56 scan chains flush (12 s); and
 no control output of the top is unknown after reset, on the RTL and on

@@ -30,10 +30,10 @@ source [file join [file dirname [info script]] boundary.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
 # Scan paths
-# With scan_en at 0 every scan flop's multiplexer selects D, so nothing that enters at SI or at a
-# partition's scan_in reaches a register, and scan_out is read only by the tester in the shift mode,
-# which times the chains. The equivalence checks hold scan_en at 0 as well and prove both levels'
-# netlists equal to the RTL, which has no SI.
-set_false_path -to [get_pins -hierarchical */SI]
+# With scan_en at 0 every scan flop's multiplexer selects D, so nothing that enters at a partition's
+# scan_in reaches a register, and scan_out is read only by the tester in the shift mode, which times the
+# chains. The equivalence checks hold scan_en at 0 as well and prove both levels' netlists equal to the
+# RTL, which has no scan path. The top's own SI pins stay timed here, because a false path to them would
+# also lift the bound that crossings.sdc puts on the chain hops between tex_clk and fab_clk.
 set_false_path -to [get_pins {u_part*/scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
