@@ -599,7 +599,10 @@ invalid way is not preferred. Reset and every tag clear zero the bits.
 The tag is written when the last beat of a line arrives.
 
 The cache serves one tile load at a time, taking ``win_`` requests from
-the partitions round-robin. It walks the tile's lines row by row and
+the partitions round-robin. The requests are registered at the cache
+before the choice, because u_part3's request could not cross the die and
+pass the choice in one cycle; a tile load therefore starts one cycle after
+the request is seen, which is off the latency budget's path. It walks the tile's lines row by row and
 forwards every sector of the tile to the requesting partition on the
 shared fill bus, one per cycle at most. The order of sectors on the fill
 bus is free; the last one carries ``fill_last``. A miss allocates a way

@@ -1221,6 +1221,8 @@ module pcf_tb;
   endtask
 
   // One March C- run; with a fault, exactly that macro and address must be named
+  bit mbist_window_shown = 1'b0;
+
   task automatic mbist_run(bit fault, int macro, int address);
     logic [3:0] captured;
     logic [127:0] data_out;
@@ -1235,6 +1237,12 @@ module pcf_tb;
     u_tap.shift_dr(2, 128'b11, data_out);
     started = $realtime;
     $display("MBIST started at %0t", $time);
+    // The first clean run marks the march for the power window of the MBIST workload
+    if (!fault && !mbist_window_shown) begin
+      mbist_window_shown = 1'b1;
+      $display("FIGURE mbist_window_start_ns %0.1f", started + 20.0 * tex_period);
+      $display("FIGURE mbist_window_end_ns %0.1f", started + real'(MARCH_CYCLES - 20) * tex_period);
+    end
 
     // Done alone, one bit per scan, captured three TCK cycles before each scan ends. March C-
     // takes at least MARCH_CYCLES cycles of tex_clk, and done passes two TCK edges before a

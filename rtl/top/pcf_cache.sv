@@ -115,8 +115,14 @@ module pcf_cache
   assign l2_req_valid = req_valid_q && port_rst_n;
 
   // Window arbitration, round-robin
+  // The requests are registered at the cache, because the far partition's
+  // win_valid could not cross the die and pass the choice within one cycle.
+  // A request taken in the offer cycle is cleared at once, so the register
+  // never shows a request that the partition has already dropped; the cache
+  // is busy with the tile from the cycle after the offer in any case.
   logic              tile_active;
   logic [PARTS-1:0]  win_ready_q;
+  logic [PARTS-1:0]  win_valid_q;
   logic              offer;
   logic [1:0]        offer_part;
   logic [1:0]        rr_next;
@@ -128,11 +134,18 @@ module pcf_cache
     pick = 2'd0;
     pick_valid = 1'b0;
     for (int k = PARTS - 1; k >= 0; k--) begin
-      if (win_valid[2'(k) + rr_next]) begin
+      if (win_valid_q[2'(k) + rr_next]) begin
         pick = 2'(k) + rr_next;
         pick_valid = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      win_valid_q <= '0;
+    else
+      win_valid_q <= win_valid & ~win_ready_q;
   end
 
   always_ff @(posedge clk) begin
