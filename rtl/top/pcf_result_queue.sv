@@ -30,10 +30,14 @@ module pcf_result_queue (
   logic [2:0]              count;
   logic [2:0]              count_next;
   logic                    ready_q;
+  logic                    ready_pin_q;
 
   // cov_ready is gated with the port copy of the synchronised reset, which
   // asserts asynchronously, so no result is taken in the cycle a reset begins.
-  assign cov_ready = ready_q && port_rst_n;
+  // It comes from a copy of ready_q that drives only the pin, so that the copy
+  // can stand beside the partition while ready_q stays with the entries' clock
+  // gates; the wire from ready_q to the far partition's pin missed its budget.
+  assign cov_ready = ready_pin_q && port_rst_n;
 
   always_comb begin
     taken = cov_valid && cov_ready;
@@ -74,12 +78,14 @@ module pcf_result_queue (
       read_ptr <= 2'd0;
       count <= 3'd0;
       ready_q <= 1'b0;
+      ready_pin_q <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 2'(taken);
       read_ptr <= read_ptr + 2'(pop);
       count <= count_next;
       ready_q <= (count_next < 3'(DEPTH));
+      ready_pin_q <= (count_next < 3'(DEPTH));
       head_valid <= (count_next != 3'd0);
     end
   end
