@@ -7,6 +7,13 @@ import sys
 
 import pya
 
+
+def fail(message):
+    # KLayout ends a script's SystemExit with status 0, so a failure leaves at once with 1
+    print(f"merge_gds: {message}", file=sys.stderr, flush=True)
+    os._exit(1)
+
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 level = os.environ["LEVEL"]
 def_path = os.environ["KLAYOUT_DEF"]
@@ -23,15 +30,19 @@ lefs += [os.path.join(platform, "lef", name + ".lef") for name in
          ("fakeram7_256x32", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64")]
 cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 if level == "pcf_top":
-    lefs.append(os.path.join(os.environ["PART_VIEWS"], "pcf_part.lef"))
-    cell_gds.append("build/pcf_part/6_final.gds")
+    # The reader takes relative LEF paths from the DEF's folder, so every path is absolute
+    lefs.append(os.path.abspath(os.path.join(os.environ["PART_VIEWS"], "pcf_part.lef")))
+    cell_gds.append(os.path.abspath("build/pcf_part/6_final.gds"))
+for path in lefs:
+    if not os.path.isfile(path):
+        fail(f"missing LEF {path}")
 lefdef.lef_files = lefs
 
 # Cells and blocks come from their GDS; the SRAMs have none and keep their LEF
 cells = pya.Layout()
 for path in cell_gds:
     if not os.path.exists(path):
-        sys.exit(f"missing layout {path}")
+        fail(f"missing layout {path}")
     cells.read(path)
 lefdef.macro_layouts = [cells]
 
@@ -39,14 +50,14 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cells()
 if len(top) != 1:
-    sys.exit(f"expected one top cell, found {[cell.name for cell in top]}")
+    fail(f"expected one top cell, found {[cell.name for cell in top]}")
 top = top[0]
 
 # Every cell must have a layout, but for the SRAMs, whose views are abstract
 empty = [cell.name for cell in layout.each_cell()
          if cell.bbox().empty() and not cell.name.startswith(("fakeram", "fakeregfile"))]
 if empty:
-    sys.exit(f"cells without layout: {empty[:10]}")
+    fail(f"cells without layout: {empty[:10]}")
 
 layout.write(gds_path)
 print(f"wrote {gds_path}: top {top.name}, {layout.cells()} cells")
