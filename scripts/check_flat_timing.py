@@ -15,7 +15,7 @@ SKEW_PS = 30.0
 # Physical-only cells have no timing model and stand in the final netlists
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 INPUTS = ["top_netlist", "top_spef", "part_netlist", "part_spef", "sdc"]
-SECTIONS = ["inputs", "netlist", "parasitics", "slack", "clock tex_clk", "end"]
+SECTIONS = ["inputs", "netlist", "parasitics", "partition_constraints", "slack", "clock tex_clk", "end"]
 CHECKS = {"ss": "setup", "ff": "hold"}
 ITEMS = ["setup", "hold", "skew"]
 
@@ -28,6 +28,11 @@ LINES = {
         ("undriven", re.compile(r"  undriven_nets (\d+)(.*)")),
     ],
     "parasitics": [("unannotated", re.compile(r"  unannotated_loaded_drivers (\d+)(.*)"))],
+    # Exceptions taken from the partitions' own functional mode; they can only remove paths that the
+    # partitions' constraints remove too, so a partition without them is reported, not failed
+    "partition_constraints": [
+        ("partition_constraints", re.compile(r"  (\S+) mbist_mode_pins (\d+) si_pins (\d+) scan_out_pins (\d+)")),
+    ],
     "slack": [
         ("wns", re.compile(rf"  (setup|hold)_wns_ps {NUMBER}")),
         ("tns", re.compile(rf"  (setup|hold)_tns_ps {NUMBER}")),
@@ -52,7 +57,8 @@ def read_report(path, corner):
     lines = path.read_text().splitlines()
     if not lines or lines[0] != f"corner {corner}":
         raise Failed(f"{path}: first line is not 'corner {corner}'")
-    report = {"inputs": {}, "partitions": {}, "no_model": {}, "arrivals": {}, "clock_pins": {}}
+    report = {"inputs": {}, "partitions": {}, "no_model": {}, "arrivals": {}, "clock_pins": {},
+              "partition_constraints": {}}
     sections = []
     for number, line in enumerate(lines[1:], start=2):
         if not line.startswith("  "):
@@ -84,6 +90,8 @@ def read_report(path, corner):
         elif kind == "arrival":
             report["arrivals"][match.group(1)] = {"registers": int(match.group(2)), "mean": float(match.group(3)),
                                                   "min": float(match.group(4)), "max": float(match.group(5))}
+        elif kind == "partition_constraints":
+            report["partition_constraints"][match.group(1)] = tuple(int(match.group(n)) for n in (2, 3, 4))
         elif kind == "clock_pin":
             report["clock_pins"][match.group(1)] = float(match.group(2))
     if sections != SECTIONS:
@@ -164,6 +172,9 @@ def main():
                           f"{arrivals.get(partition, {}).get('mean', float('nan')):.1f}" for partition in PARTITIONS)
         print(f"note {corner.upper()} tex_clk mean arrival, ps: top registers "
               f"{arrivals.get('top', {}).get('mean', float('nan')):.1f}; {parts}")
+        taken = ", ".join(f"{partition} mode pin {mode}, SI pins {si}, scan_out pins {outs}"
+                          for partition, (mode, si, outs) in sorted(report["partition_constraints"].items()))
+        print(f"note {corner.upper()} partitions' functional-mode exceptions applied: {taken or 'none'}")
 
     # Items
     results = {}

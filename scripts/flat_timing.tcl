@@ -151,6 +151,28 @@ set_propagated_clock [all_clocks]
 # them their 10% derate, and we are not reading those.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+# The partitions' own functional-mode settings, which their timing views
+# carry at the top: the MBIST mode bit held at 0, and no scan path timed to
+# an SI pin inside a partition or out of its scan_out pins (the partition's
+# functional constraints give the reason). The report counts what each
+# partition received, so a netlist without these pins shows zeros.
+puts $report "partition_constraints"
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  set mode_pin [get_pins -quiet "$name/mbist_cmd\\\[12\\\]"]
+  if {[llength $mode_pin] == 1} {
+    set_case_analysis 0 $mode_pin
+  }
+  set si_pins [get_pins -quiet $name/*/SI]
+  if {[llength $si_pins] > 0} {
+    set_false_path -to $si_pins
+  }
+  set scan_outs [get_pins -quiet $name/scan_out*]
+  if {[llength $scan_outs] > 0} {
+    set_false_path -through $scan_outs
+  }
+  puts $report "  $name mbist_mode_pins [llength $mode_pin] si_pins [llength $si_pins] scan_out_pins [llength $scan_outs]"
+}
 
 # Slack: setup at SS, hold at FF
 set side [expr {$corner eq "ss" ? "max" : "min"}]

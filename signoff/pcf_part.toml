@@ -63,3 +63,9 @@ reason = "the chains are stitched by location after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch ahead of its scan output"
+
+# Power: the 16-probe stream's steady window, which the bench marks
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

@@ -37,3 +37,7 @@ source [file join [file dirname [info script]] crossings.sdc]
 # also lift the bound that crossings.sdc puts on the chain hops between tex_clk and fab_clk.
 set_false_path -to [get_pins {u_part*/scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+# A chain's first flop takes scan_in only through SI, which scan_en at 0 never selects, so the scan inputs
+# are read in the shift mode alone. The false path ends at tex_clk's registers: a chain that starts in
+# the fab_clk domain keeps the crossing bound of crossings.sdc, and the hops between flops keep theirs.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks tex_clk]
