@@ -137,10 +137,10 @@ reason = "the MBIST status word is held while done is high and the TAP captures 
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pcf_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location after placement"
+reason = "the chains are stitched by location after placement; they reach the partitions' scan_in pins only then, and with scan_en at 0 those pins are read by no register"
 
 [[allow]]
 what = "unread_input"
@@ -151,3 +151,10 @@ reason = "every sampler register keeps only bit 0 of a write, and htrans[1] alon
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch stands wherever a chain leaves a partition or changes clock root"
+
+# Power: the 16-probe stream's marked window, the heavier of the two workloads at this level
+# (123.3 mW against 122.5 mW for the parallel MBIST march, runs/power_workloads.rst)
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
