@@ -97,8 +97,13 @@ lib = { slow = "$part_views/pcf_part_ss.lib", typical = "$part_views/pcf_part_tt
 # Crossings
 [[crossing]]
 scheme = "reset"
-from = ["tex_rst_n", "fab_rst_n", "trst_n"]
+from = ["tex_rst_n", "fab_rst_n"]
 reason = "each reset port is asserted asynchronously and released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "as IEEE 1149.1 requires, trst_n resets the TAP and MBIST_CTRL and releases them directly (NANTES-PCF interface, Resets); the controller stays in Test-Logic-Reset while TMS is high, and the bench's resets run releases trst_n and shifts through the TAP right after"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,6 +134,12 @@ reason = "MBIST_CTRL mode bit and start toggle, tck to tex_clk"
 scheme = "synchroniser"
 from = ["u_mbist.done"]
 reason = "MBIST done, tex_clk to tck"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "the chains that begin in a partition take the top's scan_in pins straight into its scan_in; the tester drives them in the shift mode alone, where shift.sdc times them, and with scan_en at 0 no register takes them (the functional and MBIST modes hold them as false paths)"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,9 +38,8 @@ source [file join [file dirname [info script]] crossings.sdc]
 set_false_path -to [get_pins {u_part*/scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 # A chain's first flop takes scan_in only through SI, which scan_en at 0 never selects, so the scan inputs
-# are read in the shift mode alone. The false path ends at tex_clk's registers; the hops between flops
-# keep their bounds.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks tex_clk]
-# A chain that starts in the fab_clk domain keeps a crossing bound, at the 4 ns shift period in which the
-# tester alone drives scan_in, in place of the texture period of crossings.sdc.
+# are read in the shift mode alone, where the tester drives them at the 4 ns shift period. Their paths
+# keep that period as a bound in this mode, into either clock's registers, so that scan_in stays an input
+# timed against a clock and each chain that starts in fab_clk keeps a crossing bound.
+set_max_delay 4000.0 -from [get_ports {scan_in[*]}] -to [get_clocks tex_clk]
 set_max_delay -ignore_clock_latency 4000.0 -from [get_ports {scan_in[*]}] -to [get_clocks fab_clk]
