@@ -46,4 +46,3 @@ set_max_delay -ignore_clock_latency 4000.0 -from [get_ports {scan_in[*]}] -to [g
 # The same holds where a chain leaves a partition for the top's flops: the partition's last flop drives
 # scan_out through its lockup latch, and the top's SI pin behind it is never selected in this mode.
 set_max_delay 4000.0 -through [get_pins {u_part*/scan_out[*]}] -to [get_clocks tex_clk]
-set_max_delay -ignore_clock_latency 4000.0 -through [get_pins {u_part*/scan_out[*]}] -to [get_clocks fab_clk]
