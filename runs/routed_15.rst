@@ -1,5 +1,5 @@
-Run 15: both levels rebuilt from a clean build folder, with the window request and the result ready registered
-=============================================================================================================
+Runs 15 and 16: both levels from a clean build folder, then the top with an L2 pin stage
+========================================================================================
 
 Run 15 is ``make all`` on 8 threads from an empty build folder, after two
 RTL changes at the top: the cache registers the partitions' ``win_valid``
@@ -92,6 +92,44 @@ placement and lost 90 to 100 ps on the routed wires, where the layout tool
 reports that all signal layers are closed in places (EST-0332) around the
 data macros.
 
-Not tried in this run, and the next steps: a lower placement density or a
-wider channel in the cache column, registering ``l2_rsp_data`` at the
-pins in a stage of its own, and useful skew on the return register.
+Run 16: the L2 pin stage
+------------------------
+
+Run 16 rebuilt the top alone on run 15's partition after one RTL change:
+the L2 return passes a pin stage that reads nothing but the pins, ahead of
+the return register. The placer puts it beside the pins, so the hold cells
+now sit on a short path with setup to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Clock tree
+     - Global route
+     - Routed (extracted)
+     - Final setup / hold
+     - Cells
+   * - pcf_top
+     - +24.2
+     - -0.6
+     - -101.8
+     - -63.0
+     - -39.7 / +4.8 (TNS -4.2 ns)
+     - 64,617
+
+The final round's worst paths are the partitions' ``win_tile`` bus into
+the cache's tile register (-39.7 ps) and ``u_part3``'s ``cov_valid`` into
+its result queue's count and ready registers (-32.8 ps). Router DRC is 0.
+The SLVT share rose to 32.0% (against 28%), and hold cells are 5.41% of the
+cell area. Flat timing of run 16's netlists reads -39.0 ps at SS (323
+endpoints, the same paths), holds at FF by 8.9 ps, and puts each
+partition's mean clock arrival within 18.4 ps of the top's.
+
+Not tried yet: a lower placement density or a wider channel in the cache
+column, and registering the window's tile word at the cache before it is
+chosen, as its valid now is.
+
+Run 16's pin stage was reverted after the sign-off command's bench failed
+its invalidate run with it (runs/signoff_full.rst), so the top in the
+repository builds as run 15. The layout pictures in runs/ are run 15's.

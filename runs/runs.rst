@@ -209,3 +209,53 @@ did not produce the figure.
      - 0
      - 9,984
      - routed_levels.rst
+   * - 15
+     - pcf_part
+     - final round (clean build folder)
+     - +2.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,872
+     - routed_15.rst
+   * - 15
+     - pcf_top
+     - final round
+     - -145.1
+     - -66.5
+     - +4.0
+     - 0
+     - 0
+     - 11,616
+     - routed_15.rst
+   * - 16
+     - pcf_top
+     - final round (L2 pin stage)
+     - -39.7
+     - -4.2
+     - +4.8
+     - 0
+     - 0
+     - 11,600
+     - routed_15.rst
+   * - 17
+     - pcf_part
+     - whole sign-off run (run 15 layout)
+     - pass
+     - -
+     - pass
+     - 0
+     - 0
+     - -
+     - signoff_full.rst
+   * - 18
+     - pcf_top
+     - sign-off but DRC (run 16 layout)
+     - -46.0
+     - -3.83
+     - -
+     - 0
+     - not run
+     - -
+     - signoff_full.rst
