@@ -1,5 +1,6 @@
 include = "signoff/pcf_part.limits.toml"
 design = "designs/pcf_part.json"
+patience = 4
 
 [files]
 synth = "build/pcf_part/synth.v"
