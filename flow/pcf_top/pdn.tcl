@@ -2,10 +2,13 @@
 # the partitions' M6 pins, and M8 and M9 straps under the bumps
 #
 # The bumps stand 50 um apart on each rail. The top's share of the static
-# drop is 1.8% (11 mV). At some 0.65 A over 0.17 mm2 a bump feeds about
-# 9 mA. Four 1.6 um M9 straps per bump pitch and rail (12.5 um apart) and M8
-# straps alike spread that with about 6 mV of drop, and M7 straps 10.8 um
-# apart carry it down to the M6 straps of the partitions and the strip.
+# drop is 1.8% (12.6 mV). At about 1.1 A over 0.3 mm2 a bump feeds 10 mA,
+# and with 1.6 um M9 straps 12.5 um apart the straps next to each bump
+# dropped about 15 mV before the first M8 crossing (run 18). M8 and M9
+# straps are now 1.96 um wide, just under the deck's 2 um limit, and 6.25 um
+# apart on each rail, which gives each rail 31% of both layers. M7 straps
+# 10.8 um apart carry the current down to the M6 straps of the partitions
+# and the strip.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -18,8 +21,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.96 -spacing 1.165 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.96 -spacing 1.165 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,9 +37,21 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: supply pins are M4 bars across the macro, reached from M5
 define_pdn_grid -name srams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Tag and reorder-buffer macros are only 6 um tall, so one M6 strap of the
+# core grid crossed each, and its 4.8 mW flowed up to 5 um along the thin M5
+# straps (15 to 19 mV at the macro, run 19). Their own M6 straps every
+# 2.16 um take it up to the M7 straps from over the whole macro.
+define_pdn_grid -name small_srams -voltage_domains CORE -macro \
+  -cells {fakeram7_64x28 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid small_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid small_srams -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid small_srams -layers {M4 M5}
+add_pdn_connect -grid small_srams -layers {M5 M6}
+add_pdn_connect -grid small_srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
