@@ -15,6 +15,18 @@ source flow/pcf_top/scan.tcl
 # port meets logic directly
 buffer_ports -inputs -outputs
 
+# The repairs later took trst_n's input buffer out and drove the TAP's
+# resets from the port again (run 18), so the port's net is kept as it is
+# from here, with a buffer of its own if buffer_ports gave it none
+foreach port {trst_n} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {[llength [$port_net getITerms]] != 1} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$port_net getName] -buffer_name port_buffer_$port
+    puts "input buffer on $port"
+  }
+  set_dont_touch [get_nets [$port_net getName]]
+}
+
 # Repair on placement wires; the new scan nets get their buffers here too
 estimate_parasitics -placement
 repair_design
