@@ -623,7 +623,11 @@ request uses. The L2 answers each request with four beats, sectors 0 to
 interleaved with another line's, but lines may return in any order. We
 assume the L2's maximum return latency is ``L2_MAX_LATENCY`` = 512 cycles
 from the request handshake to the last beat, while ``l2_rsp_ready`` is
-high. The cache keeps ``l2_rsp_ready`` high except in reset.
+high. The cache keeps ``l2_rsp_ready`` high except in reset. A return beat
+passes a pin stage that reads nothing else, placed beside the pins, and
+then the return register; the pin stage adds one cycle within the
+return latency, and the cache's tables see the beat at the return register
+as before.
 
 Reorder buffer
 ~~~~~~~~~~~~~~

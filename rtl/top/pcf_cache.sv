@@ -2,8 +2,8 @@
 // The walker steps through the tile's lines row by row, reads the four tag macros
 // and, two cycles later, either queues a hit for the sector streamer or allocates a
 // way and a miss entry. A lookup that finds no free entry or no way out of flight
-// rewinds the walker to itself. L2 returns are written into the data macros from a
-// register stage and forwarded three cycles after the pin register, so the streamer
+// rewinds the walker to itself. L2 returns pass a pin stage, are written into the data
+// macros from a register stage and forwarded three cycles after the return register, so the streamer
 // knows two cycles ahead to keep off the fill bus and the macros.
 module pcf_cache
   import pcf_pkg::*;
@@ -662,20 +662,35 @@ module pcf_cache
   logic              r2_error;
   logic [FILL_W-1:0] r2_data;
 
+  // The pins first pass a stage that reads nothing else, so that it can
+  // stand beside them: the return register behind it is drawn towards the
+  // data macros, and its wire from the pins missed the L2 ports' budget.
+  logic              p_valid;
+  logic [3:0]        p_id;
+  logic [FILL_W-1:0] p_data;
+  logic              p_error;
+  logic              p_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      p_valid <= 1'b0;
       r0_valid <= 1'b0;
     end else begin
-      r0_valid <= l2_rsp_valid && l2_rsp_ready;
+      p_valid <= l2_rsp_valid && l2_rsp_ready;
+      r0_valid <= p_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r0_id <= l2_rsp_id;
-    r0_id_copy <= l2_rsp_id;
-    r0_data <= l2_rsp_data;
-    r0_error <= l2_rsp_error;
-    r0_last <= l2_rsp_last;
+    p_id <= l2_rsp_id;
+    p_data <= l2_rsp_data;
+    p_error <= l2_rsp_error;
+    p_last <= l2_rsp_last;
+    r0_id <= p_id;
+    r0_id_copy <= p_id;
+    r0_data <= p_data;
+    r0_error <= p_error;
+    r0_last <= p_last;
   end
 
   always_ff @(posedge clk) begin
