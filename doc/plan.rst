@@ -524,8 +524,11 @@ Request stage and dispatcher
 
 The request is registered at the pin. The request stage computes the
 quad's centre, tile origin and tile key, and the dispatcher chooses a
-partition and allocates the next reorder-buffer slot. A quad is
-dispatched in order; while it cannot go anywhere, ``req_ready`` stays low.
+partition and allocates the next reorder-buffer slot. Quads are
+dispatched in order. The request stage holds at most three quads, the
+one at the head included, so while the head cannot go anywhere the port
+takes at most two more quads and then holds ``req_ready`` low. If fewer
+quads are offered, ``req_ready`` can stay high for the whole wait.
 
 The command word goes out through two copies of the command register,
 one for the two partitions west of the cache column and one for the two

@@ -724,11 +724,16 @@ module pcf_tb;
 
   // Second-copy opportunities seen at the ports
 
-  // A quad that cannot be dispatched holds req_ready low, so a run of low cycles as long as
-  // COPY_DEMAND, less a few cycles for the request pipeline, is a quad that may have waited
-  // long enough to ask for a copy. Cycles with CTRL.enable at 0 pause the run.
+  // The request stage holds at most QUEUE_ROOM + 1 quads, so the quad at the head is one of
+  // the last QUEUE_ROOM + 1 taken, and while it waits the port takes at most QUEUE_ROOM more.
+  // req_ready need not fall during the wait, because it stays high when no quad is offered.
+  // A quad may have waited COPY_DEMAND cycles, less a few for sampling, once it was taken
+  // that long ago, is still outstanding and is one of the last QUEUE_ROOM + 1 taken. Every
+  // such quad is one copy chance, because the quad behind a copy is dispatched at once.
+  // Cycles with CTRL.enable at 0 do not count.
   localparam int COPY_DEMAND = 64;
   localparam int COPY_IDLE = 2048;
+  localparam int QUEUE_ROOM = 2;
   localparam int DEMAND_SLACK = 4;
   localparam int IDLE_SLACK = 8;
 
@@ -739,9 +744,12 @@ module pcf_tb;
   longint tile_last_taken[logic [90:0]];
   longint copy_clock = 0;
   longint copy_settle = 0;
-  int     wait_run = 0;
-  bit     wait_qualified = 1'b0;
-  longint qualified_end = -1000;
+  longint wait_clock = 0;
+  longint taken_at[$];
+  longint taken_count = 0;
+  longint returned_count = 0;
+  longint next_credit = 0;
+  bit     wait_open = 1'b0;
   bit     fill_error_seen = 1'b0;
   int     demand_episodes = 0;
   int     copy_chances = 0;
@@ -757,14 +765,47 @@ module pcf_tb;
     return count;
   endfunction
 
+  // Quads are numbered from 0 in the order taken; taken_at keeps the wait clock of the last
+  // QUEUE_ROOM + 1 of them
+  function automatic longint first_possible_head();
+    longint first;
+    first = taken_count - longint'(QUEUE_ROOM + 1);
+    if (first < returned_count)
+      first = returned_count;
+    if (first < next_credit)
+      first = next_credit;
+    return first;
+  endfunction
+
+  function automatic longint end_of_waiting();
+    longint last;
+    last = taken_count;
+    foreach (taken_at[i])
+      if (wait_clock - taken_at[i] < COPY_DEMAND - DEMAND_SLACK)
+        last--;
+    return last;
+  endfunction
+
+  // Credited quads that may still be at the head, so a copy of theirs can still come
+  function automatic int open_credits();
+    longint first;
+    first = taken_count - longint'(QUEUE_ROOM + 1);
+    if (first < returned_count)
+      first = returned_count;
+    return (next_credit > first) ? int'(next_credit - first) : 0;
+  endfunction
+
   always @(posedge tex_clk) begin
     copy_clock++;
     if (!tex_rst_n) begin
       copy_settle = 0;
       tile_last_taken.delete();
-      wait_run = 0;
-      wait_qualified = 1'b0;
-      qualified_end = -1000;
+      wait_clock = 0;
+      taken_at.delete();
+      taken_count = 0;
+      returned_count = 0;
+      next_credit = 0;
+      wait_open = 1'b0;
       fill_error_seen = 1'b0;
       demand_episodes = 0;
       copy_chances = 0;
@@ -774,22 +815,32 @@ module pcf_tb;
       copy_settle++;
       if (l2_rsp_valid && l2_rsp_ready === 1'b1 && l2_rsp_error)
         fill_error_seen = 1'b1;
-      if (req_valid && req_ready === 1'b1)
+      if (res_valid === 1'b1 && res_ready && returned_count < taken_count)
+        returned_count++;
+      if (req_valid && req_ready === 1'b1) begin
         tile_last_taken[tile_key(quad_t'(req_quad))] = copy_clock;
+        taken_at.push_back(wait_clock);
+        if (taken_at.size() > QUEUE_ROOM + 1)
+          void'(taken_at.pop_front());
+        taken_count++;
+      end
 
-      if (copy_settle <= RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK || req_ready === 1'b1) begin
-        if (wait_qualified)
-          qualified_end = copy_clock;
-        wait_run = 0;
-        wait_qualified = 1'b0;
-      end else if (!(ctrl_known && !ctrl_enabled)) begin
-        wait_run++;
-        if (wait_run == COPY_DEMAND - DEMAND_SLACK)
-          demand_episodes++;
-        if (wait_run >= COPY_DEMAND - DEMAND_SLACK && !wait_qualified
-            && (fill_error_seen || recent_tiles() < PARTS)) begin
-          wait_qualified = 1'b1;
-          copy_chances++;
+      if (copy_settle > RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK && !(ctrl_known && !ctrl_enabled)) begin
+        longint first;
+        longint last;
+        wait_clock++;
+        first = first_possible_head();
+        last = end_of_waiting();
+        if (wait_clock >= COPY_DEMAND - DEMAND_SLACK && first < last) begin
+          if (!wait_open)
+            demand_episodes++;
+          wait_open = 1'b1;
+          if (fill_error_seen || recent_tiles() < PARTS) begin
+            copy_chances += int'(last - first);
+            next_credit = last;
+          end
+        end else begin
+          wait_open = 1'b0;
         end
       end
     end
@@ -851,8 +902,8 @@ module pcf_tb;
     end
   endtask
 
-  // Copies since the last check against the chances seen since then. A qualifying run that
-  // is still open, or closed just now, keeps its credit, because its copy can land later.
+  // Copies since the last check against the chances seen since then. A credited quad that
+  // may still be at the head keeps its credit, because its copy can land later.
   task automatic check_copies(string where);
     logic [31:0] value;
     int allowed;
@@ -864,9 +915,7 @@ module pcf_tb;
       fail($sformatf("%s: PERF_COPIES rose by %0d with %0d copy chances", where,
                      longint'(value) - copies_checked, allowed));
     copies_checked = longint'(value);
-    chances_checked = copy_chances;
-    if (wait_qualified || copy_clock - qualified_end <= 32)
-      chances_checked--;
+    chances_checked = copy_chances - open_credits();
   endtask
 
   // Counters against the bench's own tallies, with loads given as a range
@@ -2332,6 +2381,10 @@ module pcf_tb;
     end
     if (waited >= 2000)
       fail("burst with idle partitions never held back");
+
+    // The head started waiting a few cycles before the port held back, so half of
+    // COPY_DEMAND later it has still not waited long enough, and the read sees no copy
+    cycles(COPY_DEMAND / 2);
     check_copies("burst held back");
     drain("burst with idle partitions");
     check_copies("burst with idle partitions");
