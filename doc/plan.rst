@@ -524,8 +524,11 @@ Request stage and dispatcher
 
 The request is registered at the pin. The request stage computes the
 quad's centre, tile origin and tile key, and the dispatcher chooses a
-partition and allocates the next reorder-buffer slot. A quad is
-dispatched in order; while it cannot go anywhere, ``req_ready`` stays low.
+partition and allocates the next reorder-buffer slot. Quads are
+dispatched in order. The request stage holds at most three quads, the
+one at the head included, so while the head cannot go anywhere the port
+takes at most two more quads and then holds ``req_ready`` low. If fewer
+quads are offered, ``req_ready`` can stay high for the whole wait.
 
 The command word goes out through two copies of the command register,
 one for the two partitions west of the cache column and one for the two
@@ -623,7 +626,11 @@ request uses. The L2 answers each request with four beats, sectors 0 to
 interleaved with another line's, but lines may return in any order. We
 assume the L2's maximum return latency is ``L2_MAX_LATENCY`` = 512 cycles
 from the request handshake to the last beat, while ``l2_rsp_ready`` is
-high. The cache keeps ``l2_rsp_ready`` high except in reset.
+high. The cache keeps ``l2_rsp_ready`` high except in reset. A return beat
+passes a pin stage that reads nothing else, placed beside the pins, and
+then the return register; the pin stage adds one cycle within the
+return latency, and the cache's tables see the beat at the return register
+as before.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
