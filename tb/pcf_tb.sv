@@ -1138,6 +1138,7 @@ module pcf_tb;
     $display("FIGURE quad_probes_per_cycle_minified %0.3f", rate);
     $display("minified stream: %0d replay cycles in the model", replays_sum);
     replay_counter_reads(QUADS_UNDER_READS);
+    run_bank_patterns();
     check_counters(test_name, 4, 4);
   endtask
 
@@ -2150,7 +2151,147 @@ module pcf_tb;
       send_queue.push_back(ordinary_quad($urandom_range(3, 0), random_probes()));
     drain("with result backpressure");
     res_stall_pct = 0;
+    run_result_bursts();
+    run_probe_boundaries();
     check_counters(test_name, 4, 4);
+  endtask
+
+  // Bank patterns
+
+  // A 1-probe quad with x the major axis puts pixels 0, 2, 1 and 3 in lanes 0 to 3. Each
+  // lane's pixel sits at the centre of its four taps, which then weigh a quarter each. The
+  // slopes and bias are 0, and each pixel takes the stored depth of its tap target as its own
+  // with the equal compare, so a tap that reads any other word changes the coverage.
+  int lane_pixel[4] = '{0, 2, 1, 3};
+
+  function automatic quad_t bank_pattern_quad(int tile, int lane_dx[4], int lane_dy[4], int target);
+    quad_t q;
+    int x;
+    int y;
+    q = ordinary_quad(tile, 1);
+    q.mask = 4'hF;
+    q.func = CMP_EQUAL;
+    q.dudx = 25'(4096);
+    q.dudy = '0;
+    q.dvdx = '0;
+    q.dvdy = 25'(4096);
+    q.dzdx = '0;
+    q.dzdy = '0;
+    q.bias = '0;
+    x = 32 * tile_bx[tile] + 4 * $urandom_range(3, 1);
+    y = 32 * tile_by[tile] + 4 * $urandom_range(3, 1);
+    for (int l = 0; l < 4; l++) begin
+      int p;
+      p = lane_pixel[l];
+      q.pix[p].u = 24'((x + lane_dx[l] + 1) * 4096);
+      q.pix[p].v = 24'((y + lane_dy[l] + 1) * 4096);
+      q.pix[p].z = texel(q, x + lane_dx[l] + (target & 1), y + lane_dy[l] + (target >> 1), map_seed);
+    end
+    return q;
+  endfunction
+
+  // Lane offsets from lane 0, whose position is a multiple of 4 on both axes. Patterns 0 to 4
+  // make a bank meet in one cycle and at different words in the next, or share one word
+  // between taps of different lanes. Pattern 5 is the minified stream's spacing.
+  localparam int BANK_PATTERNS = 6;
+  int pattern_dx[BANK_PATTERNS][4] = '{'{0, -2, -2, -2}, '{0, -2, -2, -2}, '{0, 1, -2, 5},
+                                       '{0, -2, -2, -2}, '{0, -2, -1, 3}, '{0, 4, 0, 4}};
+  int pattern_dy[BANK_PATTERNS][4] = '{'{0, -1, 3, 0}, '{0, -1, -1, 0}, '{0, 3, -2, 0},
+                                       '{0, -2, -1, 4}, '{0, -2, 3, 0}, '{0, 0, 4, 4}};
+
+  // Each pattern runs on every tile with every tap as the target, and PERF_REPLAYS must rise
+  // by the model's count for that pattern alone. Random offsets follow.
+  task automatic run_bank_patterns();
+    logic [31:0] start;
+    logic [31:0] finish;
+    longint model_start;
+    reg_read(REG_PERF_REPLAYS, start);
+    for (int pattern = 0; pattern <= BANK_PATTERNS; pattern++) begin
+      model_start = replays_sum;
+      for (int n = 0; n < 16; n++) begin
+        int dx[4];
+        int dy[4];
+        for (int l = 0; l < 4; l++) begin
+          if (pattern < BANK_PATTERNS) begin
+            dx[l] = pattern_dx[pattern][l];
+            dy[l] = pattern_dy[pattern][l];
+          end else begin
+            dx[l] = (l == 0) ? 0 : signed_range(4) + 2;
+            dy[l] = (l == 0) ? 0 : signed_range(4) + 2;
+          end
+        end
+        send_queue.push_back(bank_pattern_quad(n % 4, dx, dy, n / 4));
+      end
+      drain("bank pattern");
+      reg_read(REG_PERF_REPLAYS, finish);
+      $display("bank pattern %0d: %0d replays, model %0d", pattern, finish - start, replays_sum - model_start);
+      if (longint'(finish - start) != replays_sum - model_start)
+        fail($sformatf("bank pattern %0d: PERF_REPLAYS rose by %0d, model %0d", pattern, finish - start,
+                       replays_sum - model_start));
+      start = finish;
+    end
+  endtask
+
+  // Result bursts
+
+  // Three 16-probe quads in every partition hold back the 1-probe quads behind them. These
+  // then finish in all four partitions at once, two results every cycle against the ROB's
+  // one, so the top's result queues fill and each partition's output queue backs up while
+  // cov_ready is low. One 16-probe quad each was too short a hold to reach the output queue.
+  task automatic run_result_bursts();
+    for (int wave = 0; wave < 3; wave++) begin
+      for (int n = 0; n < 12; n++)
+        send_queue.push_back(ordinary_quad(n % 4, 16));
+      for (int n = 0; n < 64; n++)
+        send_queue.push_back(ordinary_quad(n % 4, 1));
+    end
+    drain("result bursts");
+  endtask
+
+  // Probe-count boundaries
+
+  // Axis lengths squared exactly at the bound of each probe count, lmaj = n*n * lmin, and one
+  // unit above it, on either major axis. The minor length is random, so the bounds' sums see
+  // many bit patterns.
+  function automatic quad_t boundary_quad(int tile, int ratio, bit above);
+    quad_t q;
+    longint major;
+    longint minor;
+    longint extra;
+    q = ordinary_quad(tile, 1);
+    q.limit = 5'd0;
+    if (ratio == 1) begin
+      minor = 8 * $urandom_range(512, 256);
+      major = 9 * (minor / 8);
+    end else begin
+      minor = $urandom_range(4096, 2048);
+      major = ratio * minor;
+    end
+    extra = above ? 1 : 0;
+    if ($urandom_range(1, 0)) begin
+      q.dudx = 25'(major);
+      q.dvdx = 25'(extra);
+      q.dudy = '0;
+      q.dvdy = 25'(minor);
+    end else begin
+      q.dudy = 25'(major);
+      q.dvdy = 25'(extra);
+      q.dudx = '0;
+      q.dvdx = 25'(minor);
+    end
+    if ($urandom_range(1, 0))
+      q.dvdx = -q.dvdx;
+    if ($urandom_range(1, 0))
+      q.dvdy = -q.dvdy;
+    return q;
+  endfunction
+
+  task automatic run_probe_boundaries();
+    int ratios[8] = '{1, 2, 4, 6, 8, 10, 12, 14};
+    foreach (ratios[r])
+      for (int n = 0; n < 24; n++)
+        send_queue.push_back(boundary_quad(n % 4, ratios[r], n >= 16));
+    drain("probe-count boundaries");
   endtask
 
   // Remaining review cases
@@ -2359,7 +2500,8 @@ module pcf_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "latency":    limit_ns = 6000.0;
-      "workload", "probe4", "minified": limit_ns = 8000.0;
+      "workload", "probe4": limit_ns = 8000.0;
+      "minified":   limit_ns = 14000.0;
       "rob":        limit_ns = 10000.0;
       "edges":      limit_ns = 20000.0;
       "l2_error":   limit_ns = 40000.0;
