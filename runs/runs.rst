@@ -259,3 +259,13 @@ did not produce the figure.
      - not run
      - -
      - signoff_full.rst
+   * - 19
+     - pcf_part
+     - mutants (RTL), hand-made
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants_third.rst
