@@ -47,6 +47,8 @@ module pcf_l2_model (
     bit                     error;
   } entry_t;
 
+  localparam int URGENT_AGE = L2_MAX_LATENCY / 2;
+
   entry_t table_entry[L2_IDS];
   int     current;
   int     beat;
@@ -146,12 +148,23 @@ module pcf_l2_model (
     if (free) begin
       l2_rsp_valid <= 1'b0;
       if (current < 0 && !hold) begin
+        int oldest;
         eligible.delete();
+        oldest = -1;
         foreach (table_entry[i])
-          if (table_entry[i].busy && table_entry[i].age >= table_entry[i].due)
+          if (table_entry[i].busy && table_entry[i].age >= table_entry[i].due) begin
             eligible.push_back(i);
+            if (oldest < 0 || table_entry[i].age > table_entry[oldest].age)
+              oldest = i;
+          end
         if (eligible.size() > 0)
           current = eligible[$urandom_range(eligible.size() - 1, 0)];
+
+        // A line past URGENT_AGE goes first, the oldest of them. Random order alone can keep
+        // a line waiting behind the 15 others for more than L2_MAX_LATENCY while the cache
+        // holds every identifier busy, and the L2 would then break its own latency limit.
+        if (oldest >= 0 && table_entry[oldest].age >= URGENT_AGE)
+          current = oldest;
       end
       if (current >= 0 && $urandom_range(99, 0) >= beat_gap_pct)
         drive_beat();
