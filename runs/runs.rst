@@ -259,3 +259,13 @@ did not produce the figure.
      - not run
      - -
      - signoff_full.rst
+   * - 19
+     - pcf_top
+     - testbench (RTL), edges run and the L2 model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_edges_l2_latency.rst
