@@ -1,4 +1,4 @@
-Run 19: tests for the partition's seven surviving mutants
+Run 23: tests for the partition's seven surviving mutants
 =========================================================
 
 Run 17's mutant check on ``pcf_part`` met both bars (27 of 30 and 16 of 20

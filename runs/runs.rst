@@ -259,7 +259,7 @@ did not produce the figure.
      - not run
      - -
      - signoff_full.rst
-   * - 19
+   * - 23
      - pcf_part
      - mutants (RTL), hand-made
      - -
@@ -269,3 +269,13 @@ did not produce the figure.
      - -
      - -
      - mutants_third.rst
+   * - 24
+     - pcf_top
+     - testbench (RTL), edges run and the L2 model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_edges_l2_latency.rst
