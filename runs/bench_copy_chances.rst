@@ -1,5 +1,5 @@
-The invalidate bench run with the L2 pin stage
-==============================================
+Run 25: the invalidate bench run with the L2 pin stage
+=====================================================
 
 With run 16's L2 pin stage put back, ``+test=invalidate`` fails in the
 sign-off command's simulator (Verilator, seed 1) at the last counter check

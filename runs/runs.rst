@@ -259,6 +259,46 @@ did not produce the figure.
      - not run
      - -
      - signoff_full.rst
+   * - 19
+     - pcf_top
+     - final (new grid, fab_clk delay at SS)
+     - -108.7
+     - -36.9
+     - +5.1
+     - 0
+     - 0
+     - -
+     - top_grid_clocks.rst
+   * - 20
+     - pcf_top
+     - final (small-macro straps, delay on both corners, trst_n)
+     - -97.3
+     - -17.5
+     - +3.1
+     - 0
+     - 0
+     - 10,357
+     - top_grid_clocks.rst
+   * - 21
+     - pcf_part
+     - sign-off: gatesim and constraint audits (run 15 layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff_run22.rst
+   * - 22
+     - pcf_top
+     - whole sign-off run (run 20 layout)
+     - -100.7
+     - -
+     - -129.4 (shift)
+     - 0
+     - 0 (620 windows)
+     - 10,363
+     - signoff_run22.rst
    * - 23
      - pcf_part
      - mutants (RTL), hand-made
@@ -279,3 +319,33 @@ did not produce the figure.
      - -
      - -
      - bench_edges_l2_latency.rst
+   * - 25
+     - pcf_top
+     - testbench (RTL), invalidate with the L2 pin stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_copy_chances.rst
+   * - 26
+     - pcf_top
+     - final (shift hold checks in the flow SDC, not kept)
+     - -148.4
+     - -20.6
+     - +0.7
+     - 0
+     - 0
+     - -
+     - top_grid_clocks.rst
+   * - 27
+     - pcf_top
+     - final (L2 pin stage)
+     - -65.7
+     - -2.4
+     - +4.6
+     - 0
+     - 0
+     - 10,465
+     - top_grid_clocks.rst
