@@ -1,5 +1,11 @@
 # Sizes of the block plan that both levels' floorplans follow
 
+# Partition outline, fixed at the RTL freeze (plan, Floorplan): derived then
+# from the scan netlist at 62% utilization and a 1.7:1 top, on the 0.576 um
+# placement grid. Both levels' outlines follow from these two figures.
+set plan_part_width 137.664
+set plan_part_height 328.320
+
 # Partitions stand 10 um apart and from the top's west, north and east edges
 set plan_spacing 10.0
 
@@ -23,3 +29,7 @@ proc top_die {part_width part_height} {
   set strip [expr {$height - $part_height - 2 * $plan_spacing}]
   return [list $width $height $strip]
 }
+
+# The top's outline, fixed with the partition's: 696.384 x 410.112 um
+set plan_top_width 696.384
+set plan_top_height 410.112

@@ -12,43 +12,29 @@ read_constraints 0
 
 # Die size
 #
-# The core holds the placed cells (flip-flops counted as their scan twins),
-# taps and the sixteen banks at 62% utilization, so its area is
-# A = (1.07 cells + macros) / 0.62.
-# The four partitions stand in a row under the top's north edge with the cache
-# column between the second and third, 10 um apart and from the edges, over a
-# 10 um channel and a 60 um hub strip. For the top to be 1.7:1 with that strip,
-# (4 W + Wc + 60) / 1.7 = H + 80, where H = A / (W - 2 m) + 2 m for a core
-# margin m. We solve for W by bisection, with the snapping to the routing grid
-# included. The scan netlist of 20,314 um2 with the banks' 5,618 um2 gives
-# A = 44,119 um2, W = 138 um and H = 328 um.
+# The outline is fixed at the RTL freeze (plan, Floorplan): 137.664 x
+# 328.320 um, so that a closure change that grows the cells moves neither
+# level's outline. It was derived once from the scan netlist at freeze: the
+# core holds the placed cells (flip-flops counted as their scan twins, 1.07
+# times the synthesized area for placement's repair), taps and the sixteen
+# banks at 62% utilization, A = (1.07 cells + macros) / 0.62 = 44,119 um2.
+# The four partitions stand in a row under the top's north edge with the
+# cache column between the second and third, 10 um apart and from the edges,
+# over a 10 um channel and a 60 um hub strip; for the top to be 1.7:1 with
+# that strip, (4 W + Wc + 60) / 1.7 = H + 80 with H = A / (W - 2 m) + 2 m,
+# which gave W = 137.664 um and H = 328.320 um on the 0.576 um grid. The
+# utilization that this netlist gives in that outline is printed here and
+# judged by the floorplan check against its 62% target.
 source flow/lib/plan.tcl
 set utilization 0.62
 set margin 1.08
 set cell_area [cell_area_with_scan]
 set bank_area [macro_area]
-# Placement's repair adds about 7% to the scan netlist's cell area (20,314 to
-# 21,793 um2 on the first full-size run), so the core is sized for the placed
-# cells, not the synthesized ones.
 set placement_growth 1.07
-set core_area [expr {($cell_area * $placement_growth + $bank_area) / $utilization}]
-
-proc part_height {width core_area margin} {
-  return [snap [expr {$core_area / ($width - 2 * $margin) + 2 * $margin}] 0.576 up]
-}
-set low 40.0
-set high 400.0
-for {set step 0} {$step < 40} {incr step} {
-  set middle [expr {($low + $high) / 2.0}]
-  set width [snap $middle 0.576 up]
-  lassign [top_die $width [part_height $width $core_area $margin]] - - strip
-  if {$strip < $plan_strip} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-set width [snap $high 0.576 up]
+set width $plan_part_width
+set height $plan_part_height
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+set planned_utilization [expr {($cell_area * $placement_growth + $bank_area) / $core_area}]
 
 # Four facing pairs must fit across the core
 set bank_width 8.36
@@ -57,12 +43,11 @@ set pin_channel 6.0
 set pair_width [expr {2 * $bank_width + $pin_channel}]
 set least_width [expr {4 * $pair_width + 5 * 1.0 + 2 * $margin}]
 if {$width < $least_width} {
-  set width [snap $least_width 0.576 up]
+  error "die width $width um holds no four facing bank pairs ($least_width um)"
 }
-set height [part_height $width $core_area $margin]
 lassign [top_die $width $height] top_width top_height strip
-puts [format "die %.3f x %.3f um: cells %.0f um2, banks %.0f um2, core %.0f um2; top %.1f x %.1f um, strip %.1f um" \
-  $width $height $cell_area $bank_area $core_area $top_width $top_height $strip]
+puts [format "die %.3f x %.3f um (fixed): cells %.0f um2, banks %.0f um2, core %.0f um2, %.1f%% planned utilization; top %.1f x %.1f um, strip %.1f um" \
+  $width $height $cell_area $bank_area $core_area [expr {100.0 * $planned_utilization}] $top_width $top_height $strip]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

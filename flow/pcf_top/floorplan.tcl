@@ -17,7 +17,8 @@ read_constraints 0
 # east edges. Below them a 10 um channel and the hub strip run along the
 # south edge. The die is W_die = 4 W + Wc + 60 wide and W_die / 1.7 high, and
 # the strip takes what is left under the partitions: H_die - H - 20. The
-# partition's own floorplan picks W so that the strip is 60 um.
+# partition's outline was chosen at freeze so that the strip is about 60 um;
+# both outlines are now fixed (plan, Floorplan).
 source flow/lib/plan.tcl
 set partitions [macro_instances pcf_part]
 if {[llength $partitions] != 4} {
@@ -32,8 +33,18 @@ set pin_channel $plan_pin_channel
 set pair_width [expr {2 * $data_width + $pin_channel}]
 set column_width $plan_column_width
 set spacing $plan_spacing
-lassign [top_die $part_width $part_height] die_width die_height strip_height
-puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, column %.1f um, hub strip %.1f um" \
+# The outline is fixed at the RTL freeze (plan, Floorplan); the partition's
+# view and the plan's rule must still give the same die
+if {abs($part_width - $plan_part_width) > 0.001 || abs($part_height - $plan_part_height) > 0.001} {
+  error "partition view is $part_width x $part_height um, the plan fixes $plan_part_width x $plan_part_height um"
+}
+set die_width $plan_top_width
+set die_height $plan_top_height
+lassign [top_die $part_width $part_height] rule_width rule_height strip_height
+if {abs($rule_width - $die_width) > 0.001 || abs($rule_height - $die_height) > 0.001} {
+  error "the plan's rule gives a $rule_width x $rule_height um top, the fixed outline is $die_width x $die_height um"
+}
+puts [format "die %.3f x %.3f um (fixed), partitions %.3f x %.3f um, column %.1f um, hub strip %.1f um" \
   $die_width $die_height $part_width $part_height $column_width $strip_height]
 if {$strip_height < $plan_least_strip} {
   error "hub strip of $strip_height um is too low for the bus cut"
