@@ -423,6 +423,19 @@ def check_level(level, args):
     slvt = sum(component["master"].endswith("_SL") for component in logic)
     share = 100.0 * slvt / max(1, len(logic))
     report.item("slvt", logic and share <= SLVT_SHARE, f"{slvt} of {len(logic)} cells SLVT, {share:.1f}% (at most {SLVT_SHARE:g}%)")
+    if level == "pcf_top":
+        part_logic = [component for component in read_def(args.part_def)["components"]
+                      if component["at"] and kinds.get(component["master"]) == "CORE"
+                      and not re.match(r"(TAPCELL|FILLER|DECAP)", component["master"])]
+        part_slvt = sum(component["master"].endswith("_SL") for component in part_logic)
+        copies = sum(component["master"] == "pcf_part" for component in macros)
+        block_slvt = slvt + copies * part_slvt
+        block_cells = len(logic) + copies * len(part_logic)
+        block_share = 100.0 * block_slvt / max(1, block_cells)
+        report.item("slvt_block", part_logic and copies == 4 and block_share <= SLVT_SHARE,
+                    f"whole block (top and {copies} partitions of {part_slvt} SLVT in {len(part_logic)} cells, "
+                    f"{100.0 * part_slvt / max(1, len(part_logic)):.1f}%): {block_slvt} of {block_cells} cells SLVT, "
+                    f"{block_share:.1f}% (at most {SLVT_SHARE:g}%)")
     hold = sum(area(component) for component in logic if re.search(r"(^|[./])hold\d+$", component["name"]))
     logic_area = sum(map(area, logic))
     hold_share = 100.0 * hold / max(1e-9, logic_area)
@@ -439,12 +452,15 @@ def main():
     parser.add_argument("--flow", type=Path, default=ROOT / "flow", help="folder of the flow's scripts")
     parser.add_argument("--pins", type=Path, help="pin file (default doc/pins/LEVEL.csv)")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="more LEF, such as the partition's at the top")
+    parser.add_argument("--part-def", type=Path, help="the partition's routed DEF, for the whole block's figures at the top "
+                        "(default build/pcf_part/6_final.def)")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff/pending", help="list of known misses")
     args = parser.parse_args()
     build = ROOT / "build" / args.level
     args.def_file = args.def_file or build / "3_place.def"
     args.chains = args.chains or build / "scan_chains.txt"
     args.pins = args.pins or ROOT / "doc/pins" / f"{args.level}.csv"
+    args.part_def = args.part_def or ROOT / "build/pcf_part/6_final.def"
     if args.level == "pcf_top" and not any(path.name == "pcf_part.lef" for path in args.lef):
         views = [ROOT / "build/pcf_part/views/pcf_part.lef", ROOT / "build/pcf_part/abstract/pcf_part.lef"]
         args.lef.append(next((path for path in views if path.is_file()), views[0]))

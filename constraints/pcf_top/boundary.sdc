@@ -55,10 +55,21 @@ set_output_delay {*}$jtag -max [expr {0.45 * $tck_period}] [get_ports {tap_tdo t
 set_output_delay {*}$jtag -min 0 [get_ports {tap_tdo tap_tdo_en}]
 
 # Scan
+# Each scan input is timed against the clock of its chain's first register. Chain 52 starts with the
+# fab_clk registers of the AHB-Lite slave; every other chain starts on tex_clk.
+set fab_chain_inputs [get_ports {scan_in[52]}]
+set tex_chain_inputs [get_ports scan_en]
+for {set chain 0} {$chain < 56} {incr chain} {
+    if {$chain != 52} {
+        set tex_chain_inputs [concat $tex_chain_inputs [get_ports "scan_in\[$chain\]"]]
+    }
+}
+set_input_delay {*}$tex -max [expr {0.45 * $tex_period}] $tex_chain_inputs
+set_input_delay {*}$tex -min 0 $tex_chain_inputs
+set_input_delay {*}$fab -max [expr {0.45 * $fab_period}] $fab_chain_inputs
+set_input_delay {*}$fab -min 0 $fab_chain_inputs
 # A chain can end in either functional domain. Outside shift mode, where the two clocks are unrelated,
 # scan_out is timed against both, so that each last flop keeps a same-clock check.
-set_input_delay {*}$tex -max [expr {0.45 * $tex_period}] [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$tex -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$tex -max [expr {0.45 * $tex_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$tex -min 0 [get_ports {scan_out[*]}]
 if {$mode ne "shift"} {

@@ -29,10 +29,12 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks tex_clk] -to [get_clocks fab_clk]
 } else {
     # While shifting, the tester runs both roots in phase and every chain hop between them passes a lockup
-    # latch, so those hops are timed as between related clocks. Only the synchronizers, which stay off the
-    # chains and still sample the other domain, keep the asynchronous bound.
-    set_max_delay -ignore_clock_latency $tex_period -from [get_clocks fab_clk] -to $fab_to_tex_sync
-    set_max_delay -ignore_clock_latency $tex_period -from [get_clocks tex_clk] -to $tex_to_fab_sync
-    set_false_path -hold -from [get_clocks fab_clk] -to $fab_to_tex_sync
-    set_false_path -hold -from [get_clocks tex_clk] -to $tex_to_fab_sync
+    # latch, so those hops (SI pins and the latch) are timed as between related clocks. The crossing's
+    # functional paths keep their asynchronous bound: the synchronizers still sample the other domain, and
+    # the held address, write data and read data reach D pins, which no scan flop captures while scan_en
+    # is high.
+    set_max_delay -ignore_clock_latency $tex_period -from [get_clocks fab_clk] -to $fab_to_tex_data
+    set_max_delay -ignore_clock_latency $tex_period -from [get_clocks tex_clk] -to $tex_to_fab_data
+    set_false_path -hold -from [get_clocks fab_clk] -to $fab_to_tex_data
+    set_false_path -hold -from [get_clocks tex_clk] -to $tex_to_fab_data
 }

@@ -19,3 +19,10 @@ set tex_to_fab_sync [get_pins -quiet {u_ahb.u_sync.meta*/D}]
 if {[llength $fab_to_tex_sync] != 1 || [llength $tex_to_fab_sync] != 2} {
     error "the register crossing's synchronizers are not in the netlist as expected"
 }
+
+# Functional inputs of the two sides of the register crossing
+set fab_to_tex_data [get_pins -quiet {u_regs.*/D}]
+set tex_to_fab_data [get_pins -quiet {u_ahb.*/D}]
+if {[llength $fab_to_tex_data] < 40 || [llength $tex_to_fab_data] < 40} {
+    error "the register crossing's registers are not in the netlist as expected"
+}

@@ -18,6 +18,11 @@ set ::setup_margin $eco_setup_margin
 set ::hold_margin $eco_hold_margin
 flow_hook routed_repair
 
+# SLVT cells back to LVT where setup slack allows, on freshly extracted wires
+source flow/lib/recovery.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+recover_lvt $eco_setup_margin {150 100 60 40 25 15}
+
 filler_placement [fill_cells]
 global_connect
 check_placement -verbose

@@ -1,10 +1,11 @@
 # Partition power grid: M1 and M2 rails, M5 and M6 straps, M6 pins
 #
-# The partition's share of the static drop is 0.6% (3.8 mV), fed at its M6
-# pins. At about 130 mA over 23,000 um2 (5.5 uA/um2), a 0.12 um M5 strap
-# (4 ohm/um) between VDD straps of M6 5.4 um apart drops about 0.4 mV, and an
-# M2 rail between M5 straps 5.4 um apart about 0.5 mV, which leaves room for
-# the via stacks.
+# The partition's share of the static drop is 0.6% (4.2 mV), fed at its M6
+# pins. Most of it is taken in the single-cut stacks from M2 to M5 and along
+# the 0.018 um rails to them, so the M5 straps stand 2.16 um apart, the banks'
+# own pitch. At 5.4 um the drop was 0.89% and 1.03% (run 28), worst at clock
+# buffers at the row ends beside the banks, where the banks' halo had taken
+# the nearest strap and left rails of up to 5 um to the next.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -14,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
