@@ -667,6 +667,12 @@ partition, 2 from the partition's result to the ROB and 2 for the ROB
 bypass and the result register. It uses the two spare cycles of the first
 plan, so no further stage can be added on this path.
 
+.. include:: floorplan.rst
+
+.. include:: clocking.rst
+
 .. include:: budgets.rst
+
+.. include:: power.rst
 
 .. include:: protocol_models.rst
