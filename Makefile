@@ -23,7 +23,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top \
-  gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist
+  gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist \
+  scan-chains chain-file check-chain-file
 
 all: final-pcf_top
 
@@ -271,15 +272,27 @@ mbist-clean-netlist: $(SIM)/mbist.f
 mbist-flip-netlist: $(SIM)/mbist.f
 	$(call run_sim,mbist_flip_netlist,$(call simulate_netlist,$<,pcf_tb,+test=mbist_flip +period_ns=0.6944),BENCH PASS)
 
-# Scan shift through all 56 chains, and the chain description for the test team
+# Scan shift through all 56 chains, and the chain descriptions for the test team
 SCAN_DATA ?= $(SIM)/pcf_scan_chains.sv
+CHAIN_FILE ?= $(TOP)/chains.csv
 
-$(TOP)/chains.txt $(SIM)/pcf_scan_chains.sv &: scripts/scan_chains.py $(PART_NETLIST) $(TOP_NETLIST) $(PART_CHAINS) $(TOP_CHAINS)
+$(TOP)/chains.txt $(SIM)/pcf_scan_chains.sv $(CHAIN_FILE) &: scripts/scan_chains.py $(PART_NETLIST) $(TOP_NETLIST) \
+  $(PART_CHAINS) $(TOP_CHAINS)
 	python3 scripts/scan_chains.py --part-netlist $(PART_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --part-chains $(PART_CHAINS) --top-chains $(TOP_CHAINS) \
-	  --description $(TOP)/chains.txt --bench-data $(SIM)/pcf_scan_chains.sv
+	  --description $(TOP)/chains.txt --bench-data $(SIM)/pcf_scan_chains.sv --chain-file $(CHAIN_FILE)
 
-scan-netlist: $(SIM)/cells_vt.v $(TOP)/chains.txt $(SCAN_DATA)
+scan-chains: $(CHAIN_FILE)
+
+# The chain file is committed under doc/ for the test team; CI holds the two equal
+chain-file: $(CHAIN_FILE)
+	cp $(CHAIN_FILE) doc/scan_chains.csv
+
+check-chain-file: $(CHAIN_FILE)
+	cmp $(CHAIN_FILE) doc/scan_chains.csv || \
+	  { echo "doc/scan_chains.csv is not the final netlists' chain file: run make chain-file"; exit 1; }
+
+scan-netlist: $(SIM)/cells_vt.v $(TOP)/chains.txt $(CHAIN_FILE) $(SCAN_DATA)
 	@$(call file_list,$(SIM)/scan.f,$(NETLIST_FILES) $(SCAN_DATA) tb/pcf_scan_tb.sv)
 	$(call run_sim,scan_netlist,$(call simulate_netlist,$(SIM)/scan.f,pcf_scan_tb,),SCAN PASS)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of both netlists, hold them to the flow's chain files and describe them."""
+"""Trace the scan chains of both netlists, hold them to the flow's chain files and the scan targets, and describe them."""
 
 import argparse
 import pathlib
@@ -10,6 +10,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
 THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(CK)?INV")
+
+# Longest against shortest chain, as a share of the longest
+CHAIN_BALANCE = 2.0
 
 
 class Failure(Exception):
@@ -180,7 +183,7 @@ def output_net(module, kind, name, bit):
     return module.instances[name][1]["scan_out"][-1 - bit]
 
 
-def trace(module, start, inner_inversion=None, partition_cell=None, limit=100000):
+def trace(module, label, start, inner_inversion=None, partition_cell=None, limit=100000):
     """Elements from a net to a scan_out port: (kind, name, bit, inversion at the element).
 
     The inversion of a flip-flop is that of its QN against scan_in, of a latch
@@ -193,7 +196,7 @@ def trace(module, start, inner_inversion=None, partition_cell=None, limit=100000
         found = next_element(module, net, partition_cell)
         if len(found) != 1:
             where = ", ".join(f"{kind} {name}" for kind, name, _, _ in found) or "nothing"
-            raise Failure(f"{module.name}: net {net} leads to {where}")
+            raise Failure(f"{label}: net {net} leads to {where}")
         kind, name, bit, through = found[0]
         inverted ^= through
         if kind == "port":
@@ -205,7 +208,7 @@ def trace(module, start, inner_inversion=None, partition_cell=None, limit=100000
             inverted ^= inner_inversion(bit)
         net = output_net(module, kind, name, bit)
         if len(chain) > limit:
-            raise Failure(f"{module.name}: chain from {start} does not end")
+            raise Failure(f"{label}: the chain from {start} does not end")
 
 
 def read_chain_file(path):
@@ -274,25 +277,147 @@ def element_clock(top, partition, name):
     return clock_root(top, top.instances[name][1]["CLK"][0])
 
 
-def write_description(path, chains, top, partition, sources):
+def annotate(top, partition, index, expanded):
+    """Chain elements with the top clock port and the block (partition instance or pcf_top) of each."""
+    elements = []
+    for kind, name, inverted in expanded:
+        clock = element_clock(top, partition, name)
+        if clock is None:
+            raise Failure(f"chain {index}: {name} hangs on no clock port")
+        block = name.split("/", 1)[0] if "/" in name else top.name
+        elements.append((kind, name, inverted, clock, block))
+    return elements
+
+
+def lockup_faults(index, elements):
+    """A lockup latch, clocked like the register ahead, wherever the chain changes clock root or block."""
+    faults = []
+    position = 0
+    ahead = None
+    latch = None
+    for kind, name, _, clock, block in elements:
+        if kind == "latch":
+            if ahead is None:
+                faults.append(f"chain {index}: lockup latch {name} stands ahead of the first register")
+            elif clock != ahead[1]:
+                faults.append(f"chain {index}: lockup latch {name} is clocked by {clock}, "
+                              f"register {position} ahead of it by {ahead[1]}")
+            latch = name
+            continue
+        position += 1
+        if ahead is not None and (block, clock) != ahead and latch is None:
+            faults.append(f"chain {index}: no lockup latch between register {position - 1} ({ahead[0]}, {ahead[1]}) "
+                          f"and register {position} ({block}, {clock})")
+        ahead = (block, clock)
+        latch = None
+    return faults
+
+
+def segments(elements):
+    """Runs of registers in one block on one clock root, as [block, clock, first, last], and the latches."""
+    runs = []
+    latches = []
+    position = 0
+    for kind, name, _, clock, block in elements:
+        if kind == "latch":
+            latches.append((name, clock, position))
+            continue
+        position += 1
+        if runs and runs[-1][:2] == [block, clock]:
+            runs[-1][3] = position
+        else:
+            runs.append([block, clock, position, position])
+    return runs, latches
+
+
+def driving_port(module, net):
+    """Port behind a net, back through buffers and inverters, and whether it arrives inverted."""
+    inverted = False
+    for _ in range(200):
+        if net in module.ports:
+            return net, inverted
+        if net not in module.drivers:
+            return None, inverted
+        cell, pins = module.instances[module.drivers[net][0]]
+        if not THROUGH.match(cell):
+            return None, inverted
+        inverted ^= bool(INVERTING.match(cell))
+        net = pins["A"][0]
+    return None, inverted
+
+
+def test_enable_faults(module, partition_cell=None):
+    """Every clock gate's test enable, and every partition's scan_en pin, comes from scan_en."""
+    faults = []
+    for name, (cell, pins) in sorted(module.instances.items()):
+        if cell.startswith("ICG"):
+            pin = "SE"
+        elif cell == partition_cell:
+            pin = "scan_en"
+        else:
+            continue
+        source, inverted = driving_port(module, pins[pin][0])
+        if source != "scan_en" or inverted:
+            where = f"{'inverted ' if inverted else ''}{source or 'no port'}"
+            faults.append(f"{module.name}: {pin} of {name} comes from {where}, not scan_en")
+    return faults
+
+
+def unchained_faults(module, chained):
+    """Scan flip-flops of a module that no chain passes."""
+    missing = sorted(name for name, (cell, _) in module.instances.items()
+                     if cell.startswith("SDF") and name not in chained)
+    if not missing:
+        return []
+    return [f"{module.name}: {len(missing)} scan flip-flops are on no chain, the first {missing[0]}"]
+
+
+def balance_fault(chains):
+    lengths = [sum(1 for element in elements if element[0] == "flop") for _, elements, _ in chains]
+    if not lengths:
+        return []
+    if min(lengths) == 0:
+        return ["a chain holds no register"]
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    if spread > CHAIN_BALANCE:
+        return [f"chain lengths {min(lengths)} to {max(lengths)} are {spread:.2f}% apart, "
+                f"more than the {CHAIN_BALANCE:g}% allowed"]
+    return []
+
+
+def write_description(path, chains, sources):
     lines = [f"# Generated by scripts/scan_chains.py from {', '.join(str(source) for source in sources)}",
              "# chain INDEX in PORT out PORT length REGISTERS output true|inverted lockups COUNT",
              "# cell INDEX POSITION flip-flop|lockup CLOCK QN|Q against scan_in: true|inverted INSTANCE"]
-    for index, (expanded, inverted) in enumerate(chains):
-        length = sum(1 for kind, _, _ in expanded if kind == "flop")
-        latches = sum(1 for kind, _, _ in expanded if kind == "latch")
+    for index, elements, inverted in chains:
+        length = sum(1 for element in elements if element[0] == "flop")
+        latches = sum(1 for element in elements if element[0] == "latch")
         lines.append(f"chain {index} in scan_in[{index}] out scan_out[{index}] length {length} "
                      f"output {'inverted' if inverted else 'true'} lockups {latches}")
         position = 0
-        for kind, name, element_inverted in expanded:
-            clock = element_clock(top, partition, name)
-            if clock is None:
-                raise Failure(f"chain {index}: {name} hangs on no clock port")
+        for kind, name, element_inverted, clock, _ in elements:
             if kind == "flop":
                 position += 1
             label = "flip-flop" if kind == "flop" else "lockup"
             lines.append(f"cell {index} {position} {label} {clock} "
                          f"{'inverted' if element_inverted else 'true'} {name}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_chain_file(path, chains):
+    """One row per chain, for the test team."""
+    lines = ["# NANTES-PCF scan chains of the final netlists, generated by scripts/scan_chains.py (make scan-chains)",
+             "# A position counts registers from scan_in, 1 for the first. A lockup latch sits after the register "
+             "at its position.",
+             "chain,scan_in,scan_out,length,scan_out_polarity,segments,lockup_latches"]
+    for index, elements, inverted in chains:
+        runs, latches = segments(elements)
+        length = runs[-1][3]
+        run_text = "; ".join(f"{block} {clock} {first}-{last}" for block, clock, first, last in runs)
+        latch_text = "; ".join(f"{name} {clock} after {position}" for name, clock, position in latches)
+        lines.append(f"{index},scan_in[{index}],scan_out[{index}],{length},"
+                     f"{'inverted' if inverted else 'true'},{run_text},{latch_text}")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
 
@@ -303,12 +428,12 @@ def instance_path(name):
 
 
 def write_bench_data(path, chains, sources):
-    lengths = [sum(1 for kind, _, _ in expanded if kind == "flop") for expanded, _ in chains]
+    lengths = [sum(1 for element in elements if element[0] == "flop") for _, elements, _ in chains]
     peeks = []
-    for index, (expanded, _) in enumerate(chains):
+    for index, elements, _ in chains:
         position = 0
-        flops = [element for element in expanded if element[0] == "flop"]
-        for kind, name, element_inverted in expanded:
+        flops = [element for element in elements if element[0] == "flop"]
+        for kind, name, element_inverted, _, _ in elements:
             if kind == "flop":
                 position += 1
             if kind == "latch" or (kind, name) in (("flop", flops[0][1]), ("flop", flops[-1][1])):
@@ -319,7 +444,7 @@ def write_bench_data(path, chains, sources):
              f"  localparam int CHAINS = {len(chains)};",
              f"  localparam int LONGEST = {max(lengths)};",
              f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};",
-             f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(str(int(inverted)) for _, inverted in chains)}}};",
+             f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(str(int(inverted)) for _, _, inverted in chains)}}};",
              f"  localparam int PEEKS = {len(peeks)};",
              f"  localparam int PEEK_CHAIN [PEEKS] = '{{{', '.join(str(peek[0]) for peek in peeks)}}};",
              f"  localparam int PEEK_POSITION [PEEKS] = '{{{', '.join(str(peek[1]) for peek in peeks)}}};",
@@ -340,37 +465,30 @@ def write_bench_data(path, chains, sources):
     path.write_text("\n".join(lines))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
-    parser.add_argument("--part-chains", required=True, type=pathlib.Path)
-    parser.add_argument("--top-chains", required=True, type=pathlib.Path)
-    parser.add_argument("--description", required=True, type=pathlib.Path)
-    parser.add_argument("--bench-data", required=True, type=pathlib.Path)
-    args = parser.parse_args()
-
-    try:
-        part_described = read_chain_file(args.part_chains)
-        top_described = read_chain_file(args.top_chains)
-        partition = parse(args.part_netlist).get("pcf_part")
-        top = parse(args.top_netlist).get("pcf_top")
-        if partition is None or top is None:
-            raise Failure("the netlists hold no pcf_part or no pcf_top module")
-        index_nets(partition, None)
-        index_nets(top, partition)
-
-        part_chains = []
-        for index, described in enumerate(part_described):
-            elements, port, inverted = trace(partition, f"scan_in[{index}]")
+def trace_partition(partition, part_described, failures):
+    part_chains = {}
+    for index, described in enumerate(part_described):
+        try:
+            elements, port, inverted = trace(partition, f"pcf_part chain {index}", f"scan_in[{index}]")
             if port != f"scan_out[{index}]":
                 raise Failure(f"pcf_part chain {index} ends at {port}")
             compare("pcf_part", index, described, [name for kind, name, _, _ in elements if kind == "flop"])
-            part_chains.append((elements, inverted))
+            part_chains[index] = (elements, inverted)
+        except Failure as failure:
+            failures.append(str(failure))
+    return part_chains
 
-        chains = []
-        for index, described in enumerate(top_described):
-            elements, port, inverted = trace(top, f"scan_in[{index}]", lambda bit: part_chains[bit][1],
+
+def trace_top(top, partition, part_described, top_described, part_chains, failures):
+    chains = []
+    for index, described in enumerate(top_described):
+        def inner_inversion(bit):
+            if bit not in part_chains:
+                raise Failure(f"pcf_top chain {index} passes partition chain {bit}, which does not trace")
+            return part_chains[bit][1]
+
+        try:
+            elements, port, inverted = trace(top, f"pcf_top chain {index}", f"scan_in[{index}]", inner_inversion,
                                              partition.name)
             if port != f"scan_out[{index}]":
                 raise Failure(f"pcf_top chain {index} ends at {port}")
@@ -387,22 +505,69 @@ def main():
             last = part_end(last, "scan_out", part_described, 2)
             compare("pcf_top", index, (length, first, last),
                     [name for kind, name, _ in expanded if kind == "flop"])
-            chains.append((expanded, inverted))
+            chains.append((index, annotate(top, partition, index, expanded), inverted))
+        except Failure as failure:
+            failures.append(str(failure))
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--part-netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--top-netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--part-chains", required=True, type=pathlib.Path)
+    parser.add_argument("--top-chains", required=True, type=pathlib.Path)
+    parser.add_argument("--description", required=True, type=pathlib.Path)
+    parser.add_argument("--bench-data", required=True, type=pathlib.Path)
+    parser.add_argument("--chain-file", type=pathlib.Path)
+    args = parser.parse_args()
+
+    try:
+        part_described = read_chain_file(args.part_chains)
+        top_described = read_chain_file(args.top_chains)
+        partition = parse(args.part_netlist).get("pcf_part")
+        top = parse(args.top_netlist).get("pcf_top")
+        if partition is None or top is None:
+            raise Failure("the netlists hold no pcf_part or no pcf_top module")
+        index_nets(partition, None)
+        index_nets(top, partition)
     except Failure as failure:
         print(f"FAIL scan chains: {failure}")
         return 1
 
-    sources = [args.part_chains, args.top_chains, args.part_netlist, args.top_netlist]
-    try:
-        write_description(args.description, chains, top, partition, sources)
-    except Failure as failure:
-        print(f"FAIL scan chains: {failure}")
+    # Every chain is traced and checked, so that one report names every fault
+    failures = []
+    ports = top.ports.get("scan_in", (None, 0))[1]
+    if len(top_described) != ports:
+        failures.append(f"the top's chain file lists {len(top_described)} chains, the top has {ports} scan inputs")
+    part_chains = trace_partition(partition, part_described, failures)
+    chains = trace_top(top, partition, part_described, top_described, part_chains, failures)
+
+    for index, elements, _ in chains:
+        failures += lockup_faults(index, elements)
+    failures += balance_fault(chains)
+    failures += test_enable_faults(partition)
+    failures += test_enable_faults(top, partition.name)
+    if len(part_chains) == len(part_described):
+        failures += unchained_faults(partition, {name for elements, _ in part_chains.values()
+                                                 for kind, name, _, _ in elements if kind == "flop"})
+    failures += unchained_faults(top, {element[1] for _, elements, _ in chains for element in elements})
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL scan chains: {failure}")
         return 1
+
+    sources = [args.part_chains, args.top_chains, args.part_netlist, args.top_netlist]
+    write_description(args.description, chains, sources)
     write_bench_data(args.bench_data, chains, sources)
-    lengths = [sum(1 for kind, _, _ in expanded if kind == "flop") for expanded, _ in chains]
-    latches = sum(1 for expanded, _ in chains for kind, _, _ in expanded if kind == "latch")
-    print(f"{len(chains)} chains traced, {min(lengths)} to {max(lengths)} registers, {latches} lockup latches, "
-          f"{sum(inverted for _, inverted in chains)} chains inverting")
+    if args.chain_file:
+        write_chain_file(args.chain_file, chains)
+    lengths = [sum(1 for element in elements if element[0] == "flop") for _, elements, _ in chains]
+    latches = sum(1 for _, elements, _ in chains for element in elements if element[0] == "latch")
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+    print(f"{len(chains)} chains traced, {min(lengths)} to {max(lengths)} registers ({spread:.2f}% apart), "
+          f"{latches} lockup latches, {sum(inverted for _, _, inverted in chains)} chains inverting")
     return 0
 
 
