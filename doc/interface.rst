@@ -443,8 +443,8 @@ here. The instruction register captures 0001.
      - BYPASS
 
 MBIST_CTRL is loaded at Update-DR. Bit 0 hands every macro to its MBIST
-collar. Writing bit 1 as 1 with bit 0 set starts a run when none is
-running, and March C- runs once. Writing bit 0 as 0 stops a run; done
+collar. Writing bit 1 as 1 starts a run when none is running and an
+earlier update has set bit 0, and March C- runs once. Writing bit 0 as 0 stops a run; done
 then reads 0 until the next run. The manufacturer field of IDCODE is left 0 for the chip to
 assign.
 
@@ -474,10 +474,11 @@ macros fail first in the same cycle, the lowest number is reported.
 MBIST runs March C- on all 77 macros in parallel at ``tex_clk``:
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``
 over addresses 0 to 255. A 64-word macro acts only on addresses 0 to 63.
-Data backgrounds are all zeros and all ones. Every macro is single-port
-and takes one operation per cycle, so done cannot rise earlier than 2,560
-``tex_clk`` cycles (ten operations at each of 256 addresses) after the
-start reaches ``tex_clk``.
+Data backgrounds are all zeros and all ones. Every collar takes one
+operation per cycle, so done cannot rise earlier than 2,560 ``tex_clk``
+cycles (ten operations at each of 256 addresses) after the start reaches
+``tex_clk``. The scan chains, the shift protocol and a TAP sequence for
+MBIST are given in the test description (NANTES-PCF test description).
 
 Resets
 ------
