@@ -24,7 +24,7 @@ include tools/tools.mk
 .SECONDARY:
 .PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top \
   gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist \
-  scan-chains chain-file check-chain-file
+  scan-chains chain-file check-chain-file mbist-replay-netlist
 
 all: final-pcf_top
 
@@ -261,7 +261,7 @@ $(SIM)/cells_vt.v: scripts/cell_models.py
 gate-sims: mbist-netlist scan-netlist xcheck
 
 # MBIST through the TAP: March C- on all 77 macros, clean and with one bit flipped
-mbist-netlist: mbist-clean-netlist mbist-flip-netlist
+mbist-netlist: mbist-clean-netlist mbist-flip-netlist mbist-replay-netlist
 
 $(SIM)/mbist.f: $(SIM)/cells_vt.v $(PART_NETLIST) $(TOP_NETLIST) FORCE
 	@$(call file_list,$@,$(NETLIST_FILES) $(filter-out tb/pcf_fault_pkg.sv,$(BENCH_FILES)))
@@ -271,6 +271,13 @@ mbist-clean-netlist: $(SIM)/mbist.f
 
 mbist-flip-netlist: $(SIM)/mbist.f
 	$(call run_sim,mbist_flip_netlist,$(call simulate_netlist,$<,pcf_tb,+test=mbist_flip +period_ns=0.6944),BENCH PASS)
+
+# The MBIST sequence of the test description, replayed cycle by cycle with a fixed wait
+MBIST_WAIT ?= 100
+
+mbist-replay-netlist: $(SIM)/cells_vt.v $(PART_NETLIST) $(TOP_NETLIST)
+	@$(call file_list,$(SIM)/mbist_replay.f,$(NETLIST_FILES) tb/pcf_mbist_replay_tb.sv)
+	$(call run_sim,mbist_replay_netlist,$(call simulate_netlist,$(SIM)/mbist_replay.f,pcf_mbist_replay_tb,+period_ns=0.6944 +wait=$(MBIST_WAIT)),REPLAY PASS)
 
 # Scan shift through all 56 chains, and the chain descriptions for the test team
 SCAN_DATA ?= $(SIM)/pcf_scan_chains.sv

@@ -402,9 +402,11 @@ the read (done) and 0 in every other compared cycle. Writing MBIST_CTRL
 as 00 afterwards (17 cycles) or asserting ``trst_n`` returns the macros to
 their functional ports, and done then reads 0 until the next run.
 
-The sequence uses the same TAP steps as the bench's TAP driver, but the
-bench polls done instead of waiting a fixed time, so the fixed wait of 79
-or 100 cycles rests on the derivation above and was not simulated.
+``make mbist-replay-netlist`` replays this sequence cycle by cycle on the
+final netlists (``tb/pcf_mbist_replay_tb.sv``) and compares every listed
+TDO bit. On run 28's netlists it passed with the 100-cycle wait and with a
+79-cycle wait, and with 78 it read done as 0 in cycle 122, as derived (the
+bad case ``mbist_replay_bad``). The replay covers a passing part only.
 
 Status
 ~~~~~~
