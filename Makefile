@@ -352,3 +352,57 @@ clean-part:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Hand-off views of both levels in one folder, with their manifest, and the
+# checks that the views agree with each other, with the layout and with the
+# flat timing
+HANDOFF ?= build/handoff
+HANDOFF_CHECKS ?= build/handoff_checks
+HANDOFF_SESSIONS := flat part_model top_model
+HANDOFF_TIMING = $(foreach session,$(HANDOFF_SESSIONS),$(foreach corner,ss ff,$(HANDOFF_CHECKS)/$(session)_$(corner).txt))
+HANDED_TOP := $(HANDOFF)/pcf_top/pcf_top
+HANDED_PART := $(HANDOFF)/pcf_part/pcf_part
+
+.PHONY: handoff handoff-collect handoff-check
+
+handoff:
+	$(MAKE) final-pcf_part
+	$(MAKE) final-pcf_top
+	$(MAKE) flat-timing
+	$(MAKE) handoff-check
+
+handoff-collect:
+	python3 scripts/handoff.py collect --out $(HANDOFF)
+
+$(HANDED_TOP).v $(HANDED_TOP).spef $(HANDED_TOP)_ss.lib $(HANDED_TOP)_ff.lib \
+  $(HANDED_PART).v $(HANDED_PART).spef $(HANDED_PART)_ss.lib $(HANDED_PART)_ff.lib: handoff-collect ;
+
+# The flat design, the top on the partition's view, and the top's view alone
+$(HANDOFF_CHECKS)/flat_%.txt: $(HANDED_TOP).v $(HANDED_TOP).spef $(HANDED_PART).v $(HANDED_PART).spef \
+  scripts/handoff_timing.tcl scripts/flat_timing.tcl $(FLAT_SDC)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call layout_session,scripts/handoff_timing.tcl,HANDOFF_SESSION=flat HANDOFF_CORNER=$* HANDOFF_REPORT=$@ \
+	  FLAT_CORNER=$* FLAT_REPORT=$(HANDOFF_CHECKS)/flat_timing_$*.txt \
+	  FLAT_TOP_NETLIST=$(HANDED_TOP).v FLAT_TOP_SPEF=$(HANDED_TOP).spef \
+	  FLAT_PART_NETLIST=$(HANDED_PART).v FLAT_PART_SPEF=$(HANDED_PART).spef \
+	  FLAT_SDC=$(FLAT_SDC),$(HANDOFF_CHECKS)/flat_$*.log)
+
+$(HANDOFF_CHECKS)/part_model_%.txt: $(HANDED_TOP).v $(HANDED_TOP).spef $(HANDED_PART)_%.lib \
+  scripts/handoff_timing.tcl $(FLAT_SDC)
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call layout_session,scripts/handoff_timing.tcl,HANDOFF_SESSION=part_model HANDOFF_CORNER=$* HANDOFF_REPORT=$@ \
+	  HANDOFF_PART_LIB=$(HANDED_PART)_$*.lib HANDOFF_TOP_NETLIST=$(HANDED_TOP).v \
+	  HANDOFF_TOP_SPEF=$(HANDED_TOP).spef HANDOFF_SDC=$(FLAT_SDC),$(HANDOFF_CHECKS)/part_model_$*.log)
+
+$(HANDOFF_CHECKS)/top_model_%.txt: $(HANDOFF_CHECKS)/flat_%.txt $(HANDED_TOP)_%.lib scripts/handoff.py \
+  scripts/handoff_timing.tcl
+	python3 scripts/handoff.py wrapper --lib $(HANDED_TOP)_$*.lib --flat $< --corner $* \
+	  --verilog $(HANDOFF_CHECKS)/wrapper_$*.v --sdc $(HANDOFF_CHECKS)/wrapper_$*.sdc
+	$(call layout_session,scripts/handoff_timing.tcl,HANDOFF_SESSION=top_model HANDOFF_CORNER=$* HANDOFF_REPORT=$@ \
+	  HANDOFF_TOP_LIB=$(HANDED_TOP)_$*.lib HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/wrapper_$*.v \
+	  HANDOFF_WRAPPER_SDC=$(HANDOFF_CHECKS)/wrapper_$*.sdc,$(HANDOFF_CHECKS)/top_model_$*.log)
+
+handoff-check: handoff-collect
+	$(MAKE) $(HANDOFF_TIMING)
+	python3 scripts/handoff.py check --handoff $(HANDOFF) --timing $(HANDOFF_CHECKS) \
+	  --report $(HANDOFF_CHECKS)/report.txt
