@@ -42,16 +42,20 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
-# Tag and reorder-buffer macros are only 6 um tall, so one M6 strap of the
-# core grid crossed each, and its 4.8 mW flowed up to 5 um along the thin M5
-# straps (15 to 19 mV at the macro, run 19). Their own M6 straps every
-# 2.16 um take it up to the M7 straps from over the whole macro.
+# Tag macros (14.6 x 6 um) and the reorder buffer's register file draw about
+# 5 mW each. With M6 straps of their own but only the core's M7 straps every
+# 10.8 um, that current ran up to 7 um along 0.288 um M6 to reach M7, and the
+# tags dropped 17 to 19 mV against 6 mV around them (run 28). M7 straps every
+# 2.16 um over these macros take it from each M6 strap within a micron and
+# carry it straight up to the M8 straps.
 define_pdn_grid -name small_srams -voltage_domains CORE -macro \
   -cells {fakeram7_64x28 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid small_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid small_srams -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid small_srams -layer M7 -width 0.544 -spacing 0.288 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid small_srams -layers {M4 M5}
 add_pdn_connect -grid small_srams -layers {M5 M6}
 add_pdn_connect -grid small_srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid small_srams -layers {M7 M8}
 
 pdngen
