@@ -9,7 +9,13 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The view file sets port_driver empty, because a view would count the driver into every arc.
+if {![info exists port_driver]} {
+    set port_driver BUFx2_ASAP7_75t_R
+}
+if {$port_driver ne ""} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 6 [get_ports {l2_req_valid l2_req_addr[*] l2_req_id[*] l2_rsp_ready}]
 

@@ -8,10 +8,13 @@ read_constraints 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Each partition's clock pin stays a sink, balanced by the insertion delay
-# that its timing model gives; the SRAMs hang on the register tree
+# that its timing model gives; the SRAMs hang on the register tree. The tree
+# spends no skew on data paths: the port budgets count from the registers'
+# mean arrival, and skew on purpose split the top's registers into two
+# groups 60 ps apart (run 30), which the ports' paths paid for.
 set srams [concat [detach_macro_clocks fakeram* clk] \
   [detach_macro_clocks fakeregfile_64x64 wclk] [detach_macro_clocks fakeregfile_64x64 rclk]]
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -no_timing
 attach_macro_clocks $srams
 flow_hook clock_balance
 

@@ -8,14 +8,15 @@
 # straps are now 1.96 um wide, just under the deck's 2 um limit, and 6.25 um
 # apart on each rail, which gives each rail 31% of both layers. M7 straps
 # 10.8 um apart carry the current down to the M6 straps of the partitions
-# and the strip.
+# and the strip. The M9 straps are the block's supply pins, where the chip's
+# bumps land.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
