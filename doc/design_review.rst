@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no
-part in it and worked concrete cases through it. A second review of the
-plan added cases S1 to S6. Each row gives the failing case, its severity,
-the fix that the specification now carries, and the test or run that
-covers it. A run named here is a testbench run (``+test=NAME``) unless it
-is a layout run in runs/.
+These are the faults found in the plan before design work, each worked
+through a concrete case, with the cases S1 to S6 found later. Each row gives
+the failing case, its severity, the fix that the specification now carries,
+and the test or run that covers it. A run named here is a testbench run
+(``+test=NAME``) unless it is a layout run in runs/.
 
 .. list-table::
    :header-rows: 1
