@@ -24,6 +24,10 @@ set cts_max_skew 30
 set hold_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Sign-off picks its own reference register for the port budgets, which on
+# run 33's partition was clocked 8 ps after the flow's, so the touch-up after
+# the threshold recovery keeps more in hand than the repair
+set touchup_setup_margin 12
 
 # Scan: flip-flops left out of the chains (synchronizers)
 set scan_chains 13

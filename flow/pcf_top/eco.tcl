@@ -22,7 +22,7 @@ flow_hook routed_repair
 source flow/lib/recovery.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 recover_lvt $eco_setup_margin {150 100 60 40 25 15}
-speed_up_paths $eco_setup_margin $eco_hold_margin 3
+speed_up_paths $touchup_setup_margin $eco_hold_margin 3
 
 filler_placement [fill_cells]
 global_connect

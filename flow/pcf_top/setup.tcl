@@ -25,6 +25,10 @@ set cts_max_skew 30
 set hold_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Sign-off picks its own reference register for the port budgets, which on
+# run 33's partition was clocked 8 ps after the flow's, so the touch-up after
+# the threshold recovery keeps more in hand than the repair
+set touchup_setup_margin 12
 
 # Scan: 56 chains, the first 52 through the partitions, 13 each
 set scan_chains 56
