@@ -50,7 +50,7 @@ clock pins are reached earlier than the registers, by up to 149 ps in the
 partition and 106 ps at the top, which the tree builder reports as skew but
 which only moves the gates' enable timing.
 
-The figures below are run 28's. The tree builder's figures are estimates
+The tree builder's figures below are estimates
 on the placed design at SS. The view figures are the clock-tree paths of
 each level's Liberty view, written from the routed layout, from the clock
 pin to the earliest and the latest register at a sharp input edge.
@@ -62,37 +62,32 @@ pin to the earliest and the latest register at a sharp input edge.
      - Sinks
      - Buffers (leaves)
      - Depth
-     - Insertion, tree builder (ps)
-     - Insertion, view, SS and FF (ps)
+     - Insertion, tree builder (ps, run 36)
+     - Insertion, view, SS and FF (ps, run 28)
    * - ``pcf_part`` ``tex_clk``
      - 26,328
      - 1,021 (832)
      - 9 to 10
-     - 349.3 to 361.9, skew 12.6
+     - 312.0 to 328.7, skew 16.7
      - 292 to 334, 178 to 208
    * - ``pcf_top`` ``tex_clk``
      - 11,928
      - 597 (480)
      - 8 to 18
-     - 381.1 (partition pins) to 736.1 (registers)
+     - 391.9 (partition pins) to 734.4 (registers)
      - 642 to 709, 404 to 448
    * - ``pcf_top`` ``fab_clk``
      - 51
      - 20 (15)
      - 4
-     - 132.1 to 133.2, then 37 root stages
+     - 190.2 to 193.3
      - 98 to 105, 62 to 65
    * - ``pcf_top`` ``tck``
      - 113
      - 24 (9)
      - 8 to 9
-     - 270.2 to 271.3
+     - 281.4 to 282.6
      - 238 to 251, 148 to 159
-
-Note that the ``fab_clk`` root stages that the flow inserts after the tree
-(below) are not in run 28's database, whose ``fab_clk`` port drives the
-tree's root buffer directly. The view's ``fab_clk`` figures are those of
-the tree alone.
 
 Partition clock pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -101,19 +96,18 @@ Every boundary path runs from a register at one level to a register at the
 other, so the partitions' registers must be clocked together with the
 top's. The top's tree takes each partition's ``tex_clk`` pin as a sink
 whose delay is the insertion delay of the partition's own Liberty view,
-and so it reaches the pin early by that much. In run 28 the top's tree
-reached the partition pins at about 381 ps and its own registers at about
-736 ps (tree builder's figures), which leaves 355 ps for the partition's
-tree. That is close to the partition's latest register arrival at SS, 334 ps
-in its view and 362 ps in its own tree builder's figure.
+and so it reaches the pin early by that much. In run 36 the top's tree
+reached the partition pins at about 392 ps and its own registers at about
+734 ps (tree builder's figures), which leaves 342 ps for the partition's
+tree, about its own tree builder's figure of 312 to 329 ps.
 
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion
-delay), and flat timing checks it at SS and FF. Run 27 gave ``u_part2``
-and ``u_part3`` 33.5 and 30.3 ps late at SS and 34.9 and 32.6 ps at FF, so
-this is an open item. Their pins are reached 18 ps later than those of
-``u_part0`` and ``u_part1``, because the top's tree meets a sink's target
-delay only as an aim.
+delay), and flat timing checks it at SS and FF. In run 36 the partitions'
+registers came 3.3 to 23.4 ps before the top's at SS and 0.8 to 18.4 ps
+before them at FF. The figure moves from layout to layout, because the
+top's tree meets a sink's target delay only as an aim: run 32 had
+``u_part3`` 35.6 ps late at FF.
 
 Shift mode
 ~~~~~~~~~~
@@ -128,14 +122,15 @@ the clock of the register ahead of it is low, so the register behind it
 may be clocked up to half a period later without losing a bit. The chains
 themselves are described in Scan chains.
 
-Because both roots are in phase, the chain hops and the register crossing's
-paths between ``fab_clk`` and ``tex_clk`` are timed as between related
-clocks in this mode, hold included. The ``fab_clk`` tree is much shorter
-than the texture registers' tree, so after the tree the flow inserts
-BUFx4f stages at the ``fab_clk`` root until the ``fab_clk`` registers'
-mean arrival matches that of the crossing's texture registers
-(``u_regs``), averaged over SS and FF. In run 28 the flow printed 37
-stages, 40.3 ps late at SS and 19.2 ps early at FF. Each partition keeps
+Because both roots are in phase, the chain hops between ``fab_clk`` and
+``tex_clk`` (SI pins and the lockup latch) are timed as between related
+clocks in this mode, hold included. Each scan input is timed against the
+clock of its chain's first register, so ``scan_in[52]`` against
+``fab_clk``. The register crossing's functional paths keep their
+asynchronous bound in the shift mode too: the synchronizers still sample
+the other domain, and the held words reach D pins, which no scan flop
+captures while ``scan_en`` is high. The ``fab_clk`` tree therefore needs
+no delay at its root to match the texture tree. Each partition keeps
 70% of the shift period for ``scan_out``, since its lockup latch passes
 the bit at the falling edge.
 
@@ -208,10 +203,10 @@ unchecked because the clocks are unrelated.
      - Chain inputs, driven by the tester in the shift mode alone
      - 4 ns in the functional and MBIST modes
 
-In the shift mode the paths between ``fab_clk`` and ``tex_clk`` are timed
-as between related clocks, except into the first stages of the two
-register-crossing synchronizers, which keep the one-period bound because
-they still sample the other domain.
+In the shift mode only the chain hops between ``fab_clk`` and ``tex_clk``
+are timed as between related clocks. The paths into the register
+crossing's D pins, the synchronizers' first stages included, keep the
+one-period bound and no hold check.
 
 Resets
 ~~~~~~

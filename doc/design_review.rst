@@ -167,3 +167,56 @@ and the test or run that covers it. A run named here is a testbench run
        quads are unchanged. 1-probe quads run at half a quad per cycle per
        partition, for which no goal is set.
      - probe4 and workload (rate), latency (1-probe latency unchanged)
+
+Closure
+-------
+
+These faults were found in the layouts at sign-off and changed the design
+or its constraints. The records are in runs/closure_28_36.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - Partition static drop 0.89% and 1.03% against 0.6% (run 28), worst
+       at clock buffers at the row ends beside the banks, where the banks'
+       halo took the nearest M5 strap.
+     - Core M5 straps every 2.16 um in place of 5.4 um.
+     - sign-off ir, run 35's layout (sign-off run 38)
+   * - L2
+     - Top static drop 2.75% at the tag macros against 1.8% (run 28): their
+       current ran along the M6 straps to M7 straps 10.8 um apart.
+     - M7 straps every 2.16 um over the tag and reorder-buffer macros.
+     - sign-off ir, run 36's layout (sign-off run 39)
+   * - L3
+     - Shift-mode hold -126 ps at SS: ``scan_in[52]`` timed against tex_clk
+       while its chain starts on fab_clk, and the crossing's held words
+       timed as paths between related clocks. A 35-stage delay line on the
+       fab_clk root stood in for the fix.
+     - Each scan input is timed against its chain's first register's
+       clock, and the held words keep the crossing's bound in the shift
+       mode. The fab_clk root delay is gone.
+     - sign-off slack and sdc, shift mode (sign-off run 39)
+   * - L4
+     - The top's tree spent skew on data paths and split the top's
+       registers into two groups 60 ps apart (run 30), which the port
+       budgets, counted from the mean, paid for.
+     - The top's tree is built without skew on purpose.
+     - runs 32 and 36, flat timing
+   * - L5
+     - SLVT share of the top's instances 33.9% against 28% (run 28).
+     - A recovery stage after the last repair swaps SLVT cells to LVT
+       where slack allows; a touch-up then speeds up the paths under
+       12 ps.
+     - floorplan check (``slvt``, ``slvt_block``), runs 35 and 36
+   * - L6
+     - Partition setup -0.69 ps in sign-off against +0.71 ps in the flow,
+       on input ports whose sign-off reference register is clocked 8 ps
+       later than the flow's (sign-off run 37).
+     - The touch-up keeps 12 ps in hand on every path.
+     - sign-off slack, run 35's layout (sign-off run 38)

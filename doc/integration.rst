@@ -162,13 +162,13 @@ block's own coordinates:
 
    * - Rail
      - Bump centres (um)
-     - Bumps in the analysis (run 28)
+     - Bumps in the analysis (run 36)
    * - ``VDD``
      - (5 + 50 i, 25 + 50 j)
      - 112
    * - ``VSS``
      - (30 + 50 i, 50 + 50 j)
-     - 98
+     - 112
 
 The chip's bump grid must therefore fall on these points of every copy,
 which fixes each copy's origin modulo 50 um against the chip's bumps. Each
@@ -208,11 +208,7 @@ chip's clock tree delivers each clock to the block's pin that much earlier.
      - 50 MHz in every mode
 
 The figures are the Liberty views' clock-tree paths of run 28, from the pin
-to the earliest and latest register at a sharp input edge. Note that run
-28's ``fab_clk`` figure lacks the root delay that the flow adds to match
-the ``fab_clk`` registers to the texture registers of the register
-crossing (specification, Clocking, Shift mode), which would bring it close
-to the ``tex_clk`` figure.
+to the earliest and latest register at a sharp input edge.
 
 The resets and their minimum lengths are in NANTES-PCF interface, Resets.
 Each reset may be asserted at any time and is released inside the block
@@ -329,46 +325,26 @@ from the sign-off configuration's pending list and the runs named there.
    * - Item
      - Figure
      - Run
-   * - Partition static drop
-     - 1.02% on VDD and 1.12% on VSS against 0.6%
-     - sign-off run 17 on run 15's layout
-   * - Top static drop
-     - 2.62% on VDD and 2.36% on VSS against 1.8%
-     - sign-off run 22 on run 20's layout
    * - Top setup, functional and MBIST modes at SS
-     - -100.7 ps on run 20's layout (L2 return pins), -65.7 ps with the L2
-       pin stage in flat timing, TNS -6.6 ns
-     - runs 22 and 27
-   * - Top hold, shift mode
-     - -129.4 ps at SS and -51.9 ps at FF on 33 endpoints, from
-       ``scan_in[52]`` and the register crossing's read data
-     - run 22
-   * - Residual clock skew, partitions against the top
-     - ``u_part2`` 33.5 ps at SS and 34.9 ps at FF, ``u_part3`` 30.3 and
-       32.6 ps, against 30 ps
-     - run 27
-   * - SLVT share of the top's instances
-     - 29.6% against 28%
-     - run 27
-   * - Gate-level bench runs
-     - edges fails from the second random start on both levels' netlists,
-       traced to the bench's L2 model, fixed there and not yet run again
-     - runs 21 and 22
-   * - Partition as a level
-     - has not passed a whole sign-off run of its own, which the top's
-       sign-off needs
-     - run 17
+     - -59.5 ps on 60 endpoints in sign-off (TNS -0.78 ns); -68.2 ps in
+       flat timing (TNS -6.8 ns), on the paths between the middle column
+       and ``u_part3`` and the texture reset's fan-out
+     - runs 36 and 39
+   * - Top hold at FF in flat timing
+     - -2.6 ps on 65 L2 return pins, where flat timing counts the port
+       budgets from the mean arrival of all the block's registers
+     - run 36
+   * - Partition as a level of the top
+     - the partition passed its whole run (sign-off run 38), but the top's
+       sign-off run 39 came before that run was recorded
+     - runs 38 and 39
+   * - Partition utilization
+     - 67.0% in the outline fixed at freeze, against 62%
+     - run 35
+   * - Hand-off views
+     - Liberty port timing within +20.3 and -15.6 ps of flat timing at
+       SS, against 2 ps
+     - runs 35 and 36
    * - Unconstrained inputs
      - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
-     - run 27
-   * - Partition routing, before its final repair
-     - -0.2 ps at global route and -6.2 ps at detailed route, +2.2 ps after
-       the final round
-     - run 11
-   * - Top flow, after the final round
-     - setup -65.7 ps (TNS -2.4 ns), hold +4.6 ps
-     - run 27
-
-Run 28 (both levels rebuilt at the fixed outlines) ends the top's flow at
--71.7 ps of setup and +0.4 ps of hold, and the partition's at +5.0 and
-+9.5 ps. It has no sign-off run yet.
+     - run 36

@@ -79,13 +79,14 @@ partition's supply pins. Over each bank, whose supply pins are M4 bars,
 M5 straps every 2.16 um join the bars to the M6 straps.
 
 As an example of the sizing, the partition draws 243 mA (170.2 mW) over
-44,196 um2 of core, 5.5 uA per um2. An M5 strap collects the current of a
-5.4 um wide column, 30 uA per um of its length, and between two M6 straps
-5.4 um apart, fed at both ends, its 4 ohm per um give 0.43 mV at the
-middle. That leaves most of the 4.2 mV for the M2 rails and the vias. The
-measured drop is higher, because the clock tree's buffers in the middle of
-the die draw far more than the mean, and the 5.4 um grid cannot spread
-their current.
+44,196 um2 of core, 5.5 uA per um2. Most of the drop is taken in the
+single-cut stacks from M2 up to M5 (about 46 ohm each) and along the
+0.018 um M2 rails to them, so the M5 straps stand 2.16 um apart, the
+banks' own pitch. Each stack then feeds about 1.2 um2 of cells, some
+7 uA, or 0.3 mV, and no rail runs more than about a micron to a stack. At
+5.4 um the drop was 0.89% and 1.03% (run 28). It was worst at clock
+buffers at the row ends beside the banks, where the banks' halo had taken
+the nearest strap and left rails of up to 5 um to the next.
 
 All grid figures of the partition stand in this table, with the static
 drop of the last sign-off run on this grid.
@@ -98,7 +99,7 @@ drop of the last sign-off run on this grid.
    * - M1 and M2 rails
      - 0.018 um wide, on every row edge (0.54 um per rail)
    * - M5 straps
-     - 0.12 um wide, 0.072 um between the rails, 5.4 um pitch per rail,
+     - 0.12 um wide, 0.072 um between the rails, 2.16 um pitch per rail,
        offset 0.3 um
    * - M6 straps (supply pins)
      - 0.288 um wide, 0.096 um between the rails, 5.4 um pitch per rail,
@@ -108,11 +109,11 @@ drop of the last sign-off run on this grid.
    * - Vias
      - M1 to M2, M2 to M5, M5 to M6, M4 to M5 and M5 to M6 at the banks
    * - Static drop, VDD
-     - 1.02% (7.11 mV), at ``clkbuf_4_0_0_tex_clk`` (67.5, 178.5 um)
+     - 0.38% (2.65 mV), at ``clkbuf_sram_u_banks_u_bank14_u_macro_clk`` (114.7, 206.0 um)
    * - Static drop, VSS
-     - 1.12% (7.82 mV), at ``clkbuf_leaf_375_tex_clk`` (67.5, 202.5 um)
+     - 0.33% (2.30 mV), at ``clkbuf_6_26__f_tex_clk`` (97.3, 316.4 um)
    * - Run
-     - sign-off run 17 on run 15's layout, against the 0.6% share
+     - sign-off run 38 on run 35's layout, against the 0.6% share
 
 Top grid and bumps
 ~~~~~~~~~~~~~~~~~~
@@ -124,7 +125,10 @@ rules allow (2 um at most), run under the bumps. The 8 data macros get
 M5 straps over their M4 bars like the banks. The tag macros are only 6 um
 tall, so one M6 strap of the core grid crossed each of them and their
 current ran along the thin M5 straps. They and the reorder buffer's macro
-have M6 straps of their own every 2.16 um, joined to M7.
+have M6 and M7 straps of their own every 2.16 um, and the M7 straps join
+the M8 straps above. With only the core's M7 every 10.8 um, the tags'
+current ran up to 7 um along their M6 straps, and they dropped 17 to
+19 mV (run 28). The M9 straps are the block's supply pins.
 
 Each rail has a bump every 50 um in both directions, and the VSS bumps sit
 half a pitch from the VDD bumps in both directions. Since the interface
@@ -156,19 +160,19 @@ the last sign-off run on this grid.
    * - Data macros
      - M5 straps 0.12 um wide, 2.16 um pitch, 1 um halo
    * - Tag and reorder-buffer macros
-     - M5 straps as the data macros, and M6 straps 0.288 um wide, 2.16 um
-       pitch, joined to M7
+     - M5 straps as the data macros, M6 straps 0.288 um wide and M7 straps
+       0.544 um wide, both 2.16 um pitch, joined to M8
    * - Vias
      - M6 to M7 and M8 to M9 at cut pitches of 0.078 and 0.114 um, the
        partitions' M6 pins to M7
    * - Bumps
      - 50 um pitch per rail, VDD from (5, 25) um and VSS from (30, 50) um,
        16 um pads
-   * - Bump points (run 28)
-     - 112 VDD bumps with 864 feed points, 98 VSS bumps with 1,176
+   * - Bump points (run 36)
+     - 112 VDD bumps with 864 feed points, 112 VSS bumps with 1,344
    * - Static drop, VDD
-     - 2.62% (18.3 mV), at ``u_part3`` (632.7, 240.2 um)
+     - 1.67% (11.7 mV), at tag macro 1 (330.9, 211.4 um)
    * - Static drop, VSS
-     - 2.36% (16.5 mV), at tag macro 3 (340.4, 227.9 um)
+     - 1.29% (9.0 mV), at tag macro 2 (314.5, 219.2 um)
    * - Run
-     - sign-off run 22 on run 20's layout, against the 1.8% share
+     - sign-off run 39 on run 36's layout, against the 1.8% share

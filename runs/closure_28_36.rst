@@ -1,5 +1,5 @@
-Runs 28 to 36: fixed outlines, grids, threshold recovery, shift constraints and the top's tree
-============================================================================================
+Runs 28 to 39: fixed outlines, grids, threshold recovery, shift constraints and the top's tree
+==============================================================================================
 
 Run 28 rebuilt both levels from commit ``d4c6371`` with the outlines fixed
 at freeze (137.664 x 328.320 um and 696.384 x 410.112 um) on a new
@@ -214,8 +214,18 @@ the touch-up's 76 faster cells. Its placement and tree came out
 differently, and the broadcast fill bus to ``u_part3`` (a chain of seven
 BUFx2 cells with 70 ps stages) and the texture reset's fan-out to the
 result queues went to -141 ps. The top's timing depends strongly on such
-small changes in its inputs. Runs 35 and 36 (below) are placement draws of
-the same netlist.
+small changes in its inputs. Two placement draws of run 34 (seeds 2 and 3)
+ended at -106.0 and -189.0 ps, and register copies by the placer
+(``copy_registers any``) at -89.4 ps (TNS -0.7 ns), so none was kept. Run
+36, on run 35's partition, ends at -68.2 ps (TNS -1.3 ns). Its worst paths
+are the texture reset into ``u_part3``'s ready pins (-68.2), the
+dispatch's command copies (-50.9) and the fill bus (-50.1) into
+``u_part3``, and the request queue's pin register into its tile match
+(-36.1). The layout picture shows why: the top's logic sits in the middle
+column and the strip under the two west partitions, 250 um from
+``u_part3``'s pins. Bounding the registers of each partition's own pins to
+the strip under it is the next attempt; its first trial did not get past
+placement and was not judged.
 
 Partition skew
 --------------
@@ -229,6 +239,40 @@ buffer out of the pin's branch, or adds one. The estimate disagreed with
 flat timing by about 45 ps at SS (-25 ps against +22), so the stage only
 swung each branch back and forth, and it was not kept.
 
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Result
+   * - 37
+     - partition, run 33 (commit ``e985ddc``)
+     - whole run
+     - SIGNOFF FAIL on slack alone: -0.69 ps at SS on ``cmd_data[402]``
+   * - 38
+     - partition, run 35 (commit ``cb1f605``)
+     - whole run with ``--record``
+     - SIGNOFF PASS, 28 checks; setup +5.5 ps, hold +9.7 ps, drop 0.38%
+       and 0.33%, 169.9 mW, 24 of 24 gate-level runs, mutants pass
+   * - 39
+     - top, run 36 (commit ``cb1f605``)
+     - slack, electrical, ir, clocks, sdc, constrained, exceptions,
+       crossings, gatesim, levels
+     - setup -59.5 ps at SS in the functional and MBIST modes (60
+       endpoints, TNS -0.78 ns), shift mode passes; drop 1.67% and 1.29%;
+       24 of 24 gate-level runs; levels open, since run 38 was not yet
+       recorded
+
+Run 39's worst paths, from its report::
+
+  fail setup/func/SS: -0.059494 ns (at least 0),
+    u_reset.u_tex.rst_out_n$_DFF_PN0_/QN to u_part3/cov_ready;
+    60 of 28981 endpoints miss, by 0.7784 ns in all
+
 What was not checked
 --------------------
 
@@ -236,4 +280,7 @@ Every grid figure except sign-off's runs 28 and 30 comes from our own
 estimate. It reads the partition about 25% high and the top within 0.3 mV,
 but 3 mV high at the reorder buffer's clock buffers. The top's drop was not
 estimated on its own routed layout after run 31, only on run 28's
-placement with the new grid.
+placement with the new grid; sign-off run 39 then measured it. The top's
+DRC, mutants, bench, equivalence and LVS checks were not run on run 36's
+layout by sign-off (CI runs the bench, mutants and equivalence on the
+netlists it builds).

@@ -349,3 +349,143 @@ did not produce the figure.
      - 0
      - 10,465
      - top_grid_clocks.rst
+   * - 28
+     - pcf_part
+     - final (fixed outline, new machine)
+     - +5.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 28
+     - pcf_top
+     - final (fixed outline)
+     - -71.7
+     - -4.7
+     - +0.4
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 29
+     - pcf_top
+     - final (shift constraints, no fab_clk root delay)
+     - -32.4
+     - -1.7
+     - +0.8
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 30
+     - pcf_part
+     - final (M5 every 2.16 um, SLVT recovery)
+     - +0.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,971
+     - closure_28_36.rst
+   * - 30
+     - pcf_top
+     - final (on run 30's partition)
+     - -101.9
+     - -18.7
+     - +1.5
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 31
+     - pcf_top
+     - final (M7 over the small macros)
+     - -71.6
+     - -11.0
+     - +6.5
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 32
+     - pcf_top
+     - final (tree without skew on purpose)
+     - -50.6
+     - -2.8
+     - +0.5
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 33
+     - pcf_part
+     - final (setup touch-up, 5 ps)
+     - +4.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,971
+     - closure_28_36.rst
+   * - 34
+     - pcf_top
+     - final (on run 33's partition)
+     - -141.0
+     - -10.2
+     - +5.5
+     - 0
+     - 0
+     - -
+     - closure_28_36.rst
+   * - 35
+     - pcf_part
+     - final (touch-up margin 12 ps)
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 23,971
+     - closure_28_36.rst
+   * - 36
+     - pcf_top
+     - final (on run 35's partition)
+     - -68.2
+     - -1.3
+     - +5.0
+     - 0
+     - 0
+     - 10,364
+     - closure_28_36.rst
+   * - 37
+     - pcf_part
+     - whole sign-off run (run 33 layout)
+     - -0.7
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_28_36.rst
+   * - 38
+     - pcf_part
+     - whole sign-off run (run 35 layout)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_28_36.rst
+   * - 39
+     - pcf_top
+     - sign-off run without DRC, mutants or the bench (run 36 layout)
+     - -59.5
+     - -0.8
+     - +5.4
+     - 0
+     - -
+     - -
+     - closure_28_36.rst
