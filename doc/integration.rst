@@ -334,10 +334,6 @@ from the sign-off configuration's pending list and the runs named there.
      - -2.6 ps on 65 L2 return pins, where flat timing counts the port
        budgets from the mean arrival of all the block's registers
      - run 36
-   * - Partition as a level of the top
-     - the partition passed its whole run (sign-off run 38), but the top's
-       sign-off run 39 came before that run was recorded
-     - runs 38 and 39
    * - Partition utilization
      - 67.0% in the outline fixed at freeze, against 62%
      - run 35

@@ -267,6 +267,9 @@ Sign-off runs
        24 of 24 gate-level runs; levels open, since run 38 was not yet
        recorded
 
+Run 40 (``--only levels`` on run 36's layout, commit ``f96ad2b``) then
+read the partition's recorded run 38 and passed the top's levels check.
+
 Run 39's worst paths, from its report::
 
   fail setup/func/SS: -0.059494 ns (at least 0),

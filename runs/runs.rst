@@ -489,3 +489,13 @@ did not produce the figure.
      - -
      - -
      - closure_28_36.rst
+   * - 40
+     - pcf_top
+     - sign-off levels check (run 36 layout), after run 38 was recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_28_36.rst
