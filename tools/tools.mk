@@ -40,7 +40,9 @@ simulate_four_state = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads 
 simulate = poppy sim -f $(1) --top pcf_tb --seed 1 --threads 1 --build-threads 1 $(2)
 
 # Files the layout tool reads besides the flow's own
-LAYOUT_TOOL_INPUTS := $(wildcard tools/hooks/*.tcl)
+# Hooks each level's flow sources, for its stamps
+LAYOUT_TOOL_INPUTS_pcf_part := tools/hooks/clock_balance.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring.tcl
+LAYOUT_TOOL_INPUTS_pcf_top := $(wildcard tools/hooks/*.tcl)
 SYNTH_TOOL_INPUTS := tools/synth.tcl
 
 # Every command the project runs, for the CI's first step
