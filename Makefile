@@ -47,9 +47,9 @@ final-pcf_top: $(TOP)/6_final.gds $(TOP)/views/pcf_top.lef picture-pcf_top
 build/%.sha: FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) $(INPUTS)
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) $(LAYOUT_TOOL_INPUTS)
-PART_SETUP := $(FLOW_LIB) flow/pcf_part/setup.tcl $(call sdc_inputs,pcf_part)
-TOP_SETUP := $(FLOW_LIB) flow/pcf_top/setup.tcl $(call sdc_inputs,pcf_top)
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+PART_SETUP := $(FLOW_LIB) $(LAYOUT_TOOL_INPUTS_pcf_part) flow/pcf_part/setup.tcl $(call sdc_inputs,pcf_part)
+TOP_SETUP := $(FLOW_LIB) $(LAYOUT_TOOL_INPUTS_pcf_top) flow/pcf_top/setup.tcl $(call sdc_inputs,pcf_top)
 
 # Synthesis
 #
@@ -175,7 +175,7 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PART_NETLIST) $(FLAT_P
   $(FLAT_SDC) $(wildcard $(dir $(FLAT_SDC))*.sdc)
 FLAT_FILES = $(FLAT_REPORTS)/flat_ss.txt $(FLAT_REPORTS)/flat_ff.txt
 
-$(FLAT_FILES): $(FLAT_REPORTS)/flat_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLOW_LIB)
+$(FLAT_FILES): $(FLAT_REPORTS)/flat_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLOW_LIB) $(LAYOUT_TOOL_INPUTS_pcf_top)
 	@mkdir -p $(FLAT_REPORTS) $(FLAT_LOGS)
 	$(call layout_session,scripts/flat_timing.tcl,FLAT_CORNER=$* FLAT_REPORT=$@ \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \

@@ -16,7 +16,7 @@ report_stage 5_route_extracted
 # The hook reroutes what it changes, at the slow and fast corners together
 set ::setup_margin $eco_setup_margin
 set ::hold_margin $eco_hold_margin
-flow_hook routed_repair
+flow_hook routed_repair_top
 
 # SLVT cells back to LVT where setup slack allows, on freshly extracted wires
 source flow/lib/recovery.tcl
