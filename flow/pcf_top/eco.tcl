@@ -13,6 +13,37 @@ write_spef $level_dir/5_route.spef
 read_spef $level_dir/5_route.spef
 report_stage 5_route_extracted
 
+# Useful skew at the partitions' clock pins, judged on the routed wires;
+# the new buffers and the nets they touch are routed again
+source flow/pcf_top/skew.tcl
+set delays [balance_partition_clocks BUFx4f_ASAP7_75t_L 20.0]
+if {[llength $delays]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $delays {
+    set db_inst [$block findInst [get_full_name $inst]]
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $net setSigType CLOCK
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+    $db_inst setPlacementStatus FIRM
+    set_dont_touch $inst
+  }
+  global_route -end_incremental
+  detailed_route
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/5_route.spef
+  read_spef $level_dir/5_route.spef
+  report_stage 5_route_skewed
+}
+
 # The hook reroutes what it changes, at the slow and fast corners together
 set ::setup_margin $eco_setup_margin
 set ::hold_margin $eco_hold_margin
