@@ -137,7 +137,7 @@ build/%/5_route.odb: build/%/stamps/route.sha
 $(PART)/stamps/final.sha: $(PART)/5_route.odb
 $(PART)/stamps/final.sha: INPUTS = $(PART_SETUP) flow/pcf_part/eco.tcl
 $(TOP)/stamps/final.sha: $(TOP)/5_route.odb
-$(TOP)/stamps/final.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/eco.tcl flow/pcf_top/skew.tcl
+$(TOP)/stamps/final.sha: INPUTS = $(TOP_SETUP) flow/pcf_top/eco.tcl flow/pcf_top/skew.tcl constraints/pcf_top/final_round.sdc
 
 build/%/6_final.odb: build/%/stamps/final.sha
 	$(call layout,$*,eco)

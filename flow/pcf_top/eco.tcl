@@ -5,6 +5,7 @@ source flow/pcf_top/setup.tcl
 read_db $level_dir/5_route.odb
 wire_values
 read_constraints 1
+read_sdc constraints/pcf_top/final_round.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Timing as routed, before the repair
