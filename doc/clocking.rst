@@ -101,13 +101,25 @@ reached the partition pins at about 392 ps and its own registers at about
 734 ps (tree builder's figures), which leaves 342 ps for the partition's
 tree, about its own tree builder's figure of 312 to 329 ps.
 
+The tree meets a sink's target delay only as an aim, and the paths across
+a partition's pins need not be balanced by the mean. The top's final
+round therefore looks at each partition's ports on the routed wires, as
+the partition's Liberty view times them. Where the worst setup slack into
+its input pins lies below that out of its output pins, the partition is
+clocked too early for the top's registers around it. The round then moves
+the partition's clock pin later by one BUFx4f (about 20 ps at SS) at a
+time, while that raises the worse of the two sides, and fixes these
+buffers in place. In run 57 it put two buffers on ``u_part3``'s pin and
+one on ``u_part2``'s, where the inputs read -72.5 and -19.2 ps and the
+outputs +11.7 and +61.7 ps before the round's repairs.
+
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion
-delay), and flat timing checks it at SS and FF. In run 36 the partitions'
-registers came 3.3 to 23.4 ps before the top's at SS and 0.8 to 18.4 ps
-before them at FF. The figure moves from layout to layout, because the
-top's tree meets a sink's target delay only as an aim: run 32 had
-``u_part3`` 35.6 ps late at FF.
+delay), and flat timing checks it at SS and FF. In run 57 the partitions'
+registers came 24.9 ps before the top's to 13.5 ps after them at SS
+(``u_part0`` to ``u_part3``), and 6.5 ps before to 21.4 ps after at FF.
+The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
+late at FF.
 
 Shift mode
 ~~~~~~~~~~

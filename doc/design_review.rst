@@ -172,7 +172,8 @@ Closure
 -------
 
 These faults were found in the layouts at sign-off and changed the design
-or its constraints. The records are in runs/closure_28_36.rst.
+or its constraints. The records are the run records "Runs 28 to 39" (L1 to
+L6) and "Runs 41 to 58" (L7 to L10).
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,30 @@ or its constraints. The records are in runs/closure_28_36.rst.
        later than the flow's (sign-off run 37).
      - The touch-up keeps 12 ps in hand on every path.
      - sign-off slack, run 35's layout (sign-off run 38)
+   * - L7
+     - The top's long buses to and from ``u_part3`` ran 290 to 390 um at
+       about 1,000 ps/mm, three times the best wires' time, much of them on
+       M2 and M3 (run 36, -68.2 ps).
+     - Nets over 150 um, ties and clocks left out, keep to M4 to M7 from
+       placement on.
+     - runs 49 and 57, sign-off slack (sign-off runs 58 and 60)
+   * - L8
+     - The four result queues stood beside the reorder buffer, up to 290 um
+       from their partition's pins, with their ready logic behind that wire
+       (run 36).
+     - A placement region for each queue, 45% of the way from its
+       partition towards the reorder buffer.
+     - run 50 (no queue path fails), sign-off runs 58 and 60
+   * - L9
+     - ``u_part3``'s and ``u_part2``'s input pins missed setup by 33 and
+       18 ps while their outputs held +8 and +31 ps (run 52): their
+       registers were clocked early for the top's.
+     - The final round moves such a partition's clock pin later by whole
+       clock buffers while that raises the worse side.
+     - run 55 (sign-off run 56, -7.4 ps), flat timing skew check
+   * - L10
+     - Sign-off read the L2 return pins' hold at -5.6 and -7.2 ps at FF
+       where the flow read +3.8 and +2.6 ps (sign-off runs 54 and 56).
+     - The final round repairs the tex_clk inputs' hold with 12 ps more in
+       hand. Their setup then misses by 28 ps, which stays open.
+     - sign-off slack, hold in every mode and corner (sign-off run 58)

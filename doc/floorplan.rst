@@ -23,7 +23,7 @@ most 45,700 um2 for the partition and 288,500 um2 for the top).
 .. figure:: ../runs/pcf_top.png
    :width: 100%
 
-   Routed top of run 27. The cells of the hub strip and the cache control
+   Routed top of run 57. The cells of the hub strip and the cache control
    fill the space under the column's macros.
 
 Partition outline
@@ -226,6 +226,47 @@ Run 28's global route put 0.3% of the die over what detailed routing can
 fill, the tightest spot at 107% just under the south-west corner of
 ``u_part3`` (547.2, 68.4 um),
 and detailed routing finished with no violation.
+
+Result queues and long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's results pass through its own result queue in the top on
+their way to the reorder buffer: one cycle from the partition's pins into
+the queue, with the queue's ready logic, and one from the queue's head
+into the reorder buffer. Left to itself, the placer put all four queues
+beside the reorder buffer's logic (x = 379 to 386 um), up to 290 um from
+their partition's pins, so that the first cycle carried both the long wire
+and the logic. Each queue now has a placement region of 36 x 24 um in the
+strip, centred 45 um above the die's south edge and 45% of the way from
+its partition's middle to the reorder buffer's logic (x = 366 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Partition middle (um)
+     - Region centre (um)
+   * - ``g_part[0].u_queue``
+     - 78.6
+     - 208
+   * - ``g_part[1].u_queue``
+     - 226.1
+     - 289
+   * - ``g_part[2].u_queue``
+     - 469.2
+     - 423
+   * - ``g_part[3].u_queue``
+     - 616.6
+     - 504
+
+The strip's long buses ran at about 1 ns/mm on run 36, three times the
+time of wires on the upper layers, since the router laid much of them on
+M2 and M3 (46 and 36 ohm/um against 12 to 20 on M4 to M7). Every signal
+net whose pins span more than 150 um, ties and clocks left out, is
+therefore kept to M4 to M7 from placement on, and the buffers that the
+repairs put on it inherit that range. In run 57 that is 1,244 nets. The
+run record "Runs 41 to 58", section Trials, gives the trials behind both
+choices.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -326,14 +326,12 @@ from the sign-off configuration's pending list and the runs named there.
      - Figure
      - Run
    * - Top setup, functional and MBIST modes at SS
-     - -59.5 ps on 60 endpoints in sign-off (TNS -0.78 ns); -68.2 ps in
-       flat timing (TNS -6.8 ns), on the paths between the middle column
-       and ``u_part3`` and the texture reset's fan-out
-     - runs 36 and 39
-   * - Top hold at FF in flat timing
-     - -2.6 ps on 65 L2 return pins, where flat timing counts the port
-       budgets from the mean arrival of all the block's registers
-     - run 36
+     - -28.0 ps on 130 endpoints in sign-off (TNS -1.07 ns), all of them
+       the L2 return pins (``l2_rsp_data``) into the cache's return
+       register, whose hold passes; -34.5 ps in flat timing (TNS
+       -0.44 ns), on the result and L2 request outputs and the same L2
+       return pins
+     - runs 57 and 58
    * - Partition utilization
      - 67.0% in the outline fixed at freeze, against 62%
      - run 35
@@ -343,4 +341,4 @@ from the sign-off configuration's pending list and the runs named there.
      - runs 35 and 36
    * - Unconstrained inputs
      - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
-     - run 36
+     - run 57

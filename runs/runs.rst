@@ -499,3 +499,183 @@ did not produce the figure.
      - -
      - -
      - closure_28_36.rst
+   * - 41
+     - pcf_top
+     - global route (wide rules for late nets, run 36's tree)
+     - -91.2
+     - -26.2
+     - -
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 42
+     - pcf_top
+     - global route (low area price, run 36's tree)
+     - -96.0
+     - -21.5
+     - -
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 43
+     - pcf_top
+     - final (nets over 150 um on M4 to M7)
+     - -37.9
+     - -0.3
+     - +5.2
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 44
+     - pcf_top
+     - final (run 43 routed, final round shortens late nets)
+     - -24.1
+     - -0.2
+     - +4.2
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 45
+     - pcf_top
+     - routed (M6 and M7 for nets over 250 um)
+     - -132.7
+     - -46.9
+     - -
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 46
+     - pcf_top
+     - routed (run 43, low area price from placement)
+     - -120.9
+     - -43.0
+     - -
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 47
+     - pcf_top
+     - final (run 43, wide rules at global route)
+     - -91.5
+     - -14.0
+     - +3.2
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 48
+     - pcf_top
+     - final (100 um threshold)
+     - -132.7
+     - -31.8
+     - +5.1
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 49
+     - pcf_top
+     - final (ties and clocks left out, run 44's final round)
+     - -47.7
+     - -0.95
+     - +5.1
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 50
+     - pcf_top
+     - final (result-queue regions)
+     - -33.3
+     - -3.3
+     - +3.8
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 51
+     - pcf_top
+     - routed (placer's reset register copies), stopped
+     - -136.3
+     - -37.2
+     - -
+     - 0
+     - -
+     - -
+     - closure_41_58.rst
+   * - 52
+     - pcf_top
+     - final (run 50 from commit 47f5334, 8 threads)
+     - -33.3
+     - -3.3
+     - +3.8
+     - 0
+     - 0
+     - -
+     - closure_41_58.rst
+   * - 53
+     - pcf_top
+     - sign-off drc, lvs, antenna (run 36 layout)
+     - -
+     - -
+     - -
+     - -
+     - 0 (clean)
+     - -
+     - closure_41_58.rst
+   * - 54
+     - pcf_top
+     - sign-off slack (run 52 layout)
+     - -28.2
+     - -1.6
+     - -5.6
+     - -
+     - -
+     - -
+     - closure_41_58.rst
+   * - 55
+     - pcf_top
+     - final (partition clock pins moved later, commit cfc8bed)
+     - -14.5
+     - -0.2
+     - +2.6
+     - 0
+     - 0
+     - -
+     - closure_41_58.rst
+   * - 56
+     - pcf_top
+     - sign-off slack (run 55 layout)
+     - -7.4
+     - -0.02
+     - -7.2
+     - -
+     - -
+     - -
+     - closure_41_58.rst
+   * - 57
+     - pcf_top
+     - final (inputs' hold with 12 ps more in hand, commit 3ecde61)
+     - -40.5
+     - -3.3
+     - -0.6
+     - 0
+     - 0
+     - -
+     - closure_41_58.rst
+   * - 58
+     - pcf_top
+     - sign-off slack (run 57 layout)
+     - -28.0
+     - -1.1
+     - +1.7
+     - -
+     - -
+     - -
+     - closure_41_58.rst
