@@ -22,7 +22,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins flat-timing bumps check-bumps clean-part clean-top \
+.PHONY: FORCE all ci model bench signoff pins flat-timing ir-estimate bumps check-bumps clean-part clean-top \
   gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist \
   scan-chains chain-file check-chain-file mbist-replay-netlist
 
@@ -184,6 +184,34 @@ $(FLAT_FILES): $(FLAT_REPORTS)/flat_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tc
 
 flat-timing: $(FLAT_FILES)
 	python3 scripts/check_flat_timing.py --reports $(FLAT_REPORTS) --pending $(FLAT_PENDING)
+
+# Static drop of the top with each partition's current spread along its supply pins, from the
+# instance powers of a sign-off run of pcf_top (IR_POWER: its power/instances.tsv). Its IR analysis adds
+# power to each macro: the partition's recorded power_mw, and for the SRAMs the figures below (mW per
+# instance, as sign-off run 60 counted them). The pieces give where the current enters each pin. OpenROAD
+# runs the analysis: it reads the same drop as sign-off with whole pins (3.14% on run 57's layout).
+IR_POWER ?=
+IR_PART_MW = $(shell awk -F, '$$1 == "pcf_part" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+IR_ADD_MW = pcf_part $(IR_PART_MW) fakeram_256x128 4.0 fakeram7_64x28 0.8 fakeregfile_64x64 1.2
+IR_PIECES ?= 16
+IR_LIMIT ?= 1.8
+IR_DIR := $(TOP)/ir_estimate
+
+ir-estimate:
+	@test -n "$(IR_POWER)" -a -n "$(IR_PART_MW)" || \
+	  { echo "ir-estimate needs IR_POWER (power/instances.tsv of a sign-off run of pcf_top) and the partition's power_mw in runs/signoff.csv"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	python3 scripts/split_supply_pins.py $(PART_VIEWS)/pcf_part.lef $(IR_DIR)/pcf_part.lef --pieces $(IR_PIECES)
+	for net in VDD VSS; do \
+	  python3 scripts/check_ir_estimate.py sources --bumps signoff/pcf_top_bumps.toml --net $$net \
+	    --supply 0.7 --out $(IR_DIR)/sources_$$net.csv || exit 1; \
+	  IR_PART_LEF=$(IR_DIR)/pcf_part.lef IR_DEF=$(TOP)/6_final.def \
+	    IR_POWER=$(IR_POWER) IR_ADD_MW="$(IR_ADD_MW)" IR_SUPPLY=0.7 IR_NET=$$net \
+	    IR_SOURCES=$(IR_DIR)/sources_$$net.csv IR_OUT=$(IR_DIR) \
+	    openroad -threads 1 -no_splash -exit scripts/ir_estimate.tcl > $(IR_DIR)/$$net.log 2>&1 || exit 1; \
+	done
+	python3 scripts/check_ir_estimate.py judge --log $(IR_DIR)/VDD.log --net VDD --limit $(IR_LIMIT); \
+	  vdd=$$?; python3 scripts/check_ir_estimate.py judge --log $(IR_DIR)/VSS.log --net VSS --limit $(IR_LIMIT) && exit $$vdd
 
 # Equivalence of the last netlist of a level with the RTL, with the
 # partitions as boxes at the top

@@ -171,8 +171,24 @@ the last sign-off run on this grid.
    * - Bump points (run 36)
      - 112 VDD bumps with 864 feed points, 112 VSS bumps with 1,344
    * - Static drop, VDD
-     - 1.67% (11.7 mV), at tag macro 1 (330.9, 211.4 um)
+     - 3.14% (22.0 mV), at ``u_part1``'s middle (226.1, 235.4 um)
    * - Static drop, VSS
-     - 1.29% (9.0 mV), at tag macro 2 (314.5, 219.2 um)
+     - 2.13% (14.9 mV), at ``u_part1`` (226.1, 253.9 um)
    * - Run
-     - sign-off run 39 on run 36's layout, against the 1.8% share
+     - sign-off run 60 on run 57's layout, against the 1.8% share
+
+Sign-off runs 28 and 39 read the top at 2.75% and 1.67%, but these were
+runs of some checks only, in which each partition drew no current (0 W in
+the analysis). The grid changes of runs 31 and 32 were judged on them, and
+so was our own estimate, which matched them. The whole run 60 counts each
+partition at its own run's 169.9 mW. The analysis draws a partition's
+current at the middle of each of its M6 supply pins, along the
+partition's centre line, and the top's M7 straps at 10.8 um then carry it
+there from the M8 and M9 straps. The worst drop is at the middle of
+``u_part1``. In the partition itself the cells draw the current along the
+whole 137.7 um of each strap. Our IR estimate (``make ir-estimate``) reads
+the same layout, instance powers, resistances and bumps with OpenROAD. It
+reproduces sign-off's 3.14% and 2.12% with the pins whole, and reads 1.68%
+(11.8 mV, at tag macro 1) on VDD and 1.75% (12.2 mV) on VSS with the
+current entering each pin at 16 points along it. The block then drops
+2.06% and 2.08% with the partition's 0.38% and 0.33%, against 2.4%.
