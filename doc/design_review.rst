@@ -173,7 +173,7 @@ Closure
 
 These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
-L6) and "Runs 41 to 58" (L7 to L10).
+L6) and "Runs 41 to 62" (L7 to L10).
 
 .. list-table::
    :header-rows: 1

@@ -265,7 +265,7 @@ M2 and M3 (46 and 36 ohm/um against 12 to 20 on M4 to M7). Every signal
 net whose pins span more than 150 um, ties and clocks left out, is
 therefore kept to M4 to M7 from placement on, and the buffers that the
 repairs put on it inherit that range. In run 57 that is 1,244 nets. The
-run record "Runs 41 to 58", section Trials, gives the trials behind both
+run record "Runs 41 to 62", section Trials, gives the trials behind both
 choices.
 
 Pins and layers

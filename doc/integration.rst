@@ -332,13 +332,23 @@ from the sign-off configuration's pending list and the runs named there.
        -0.44 ns), on the result and L2 request outputs and the same L2
        return pins
      - runs 57 and 58
+   * - Top static drop
+     - 3.14% on VDD and 2.13% on VSS in sign-off, which draws each
+       partition's current at the middle of its supply pins; 1.68% and
+       1.75% in our estimate with it spread along them, against 1.8%
+     - sign-off run 62, ``make ir-estimate`` on run 57
+   * - 4-probe quads in runs to one tile
+     - 3.888 quad-probes per cycle for runs of four quads to one tile and
+       3.398 for runs of eight, against 3.96; runs of three and the
+       specification's streams give 4.000
+     - run record "Mutants, fourth pass"
    * - Partition utilization
      - 67.0% in the outline fixed at freeze, against 62%
      - run 35
    * - Hand-off views
-     - Liberty port timing within +20.3 and -15.6 ps of flat timing at
+     - Liberty port timing within +19.3 and -14.7 ps of flat timing at
        SS, against 2 ps
-     - runs 35 and 36
+     - runs 35 and 57
    * - Unconstrained inputs
      - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
      - run 57

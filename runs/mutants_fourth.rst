@@ -136,12 +136,21 @@ Seeds 1 to 6 in the simulator all gave 4.000 for the correct RTL and
      - none
      - 0.4 s, passes (``make bench`` fails as it must)
 
+Sign-off run 62
+---------------
+
+Sign-off run 62 (commit ``7917695``) then repeated the mutant check with
+this bench. It caught mutant 19 and all 30 of the first draw, and 18 of 20
+in control logic, with 98 and 109 still listed as survivors::
+
+  all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+  control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Its bench, coverage (lines 99.4%, branches 98.2%) and gate-level checks
+passed with the new stream too.
+
 What was not run
 ----------------
 
-The sign-off command's mutant check was not repeated, so its own
-netlist mutant 19 is not yet seen to fail, and mutant 109 will still be
-listed as a survivor there. Our mutants are hand-made copies of the RTL.
-Coverage, the gate-level runs of the bench and the bench on the
-netlists were not run with the new stream. Verilator ran seed 1 only.
-The experiment for mutant 109 ran in the simulator only.
+Our own mutants are hand-made copies of the RTL. Verilator ran seed 1
+only. The experiment for mutant 109 ran in the simulator only.

@@ -508,7 +508,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 42
      - pcf_top
      - global route (low area price, run 36's tree)
@@ -518,7 +518,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 43
      - pcf_top
      - final (nets over 150 um on M4 to M7)
@@ -528,7 +528,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 44
      - pcf_top
      - final (run 43 routed, final round shortens late nets)
@@ -538,7 +538,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 45
      - pcf_top
      - routed (M6 and M7 for nets over 250 um)
@@ -548,7 +548,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 46
      - pcf_top
      - routed (run 43, low area price from placement)
@@ -558,7 +558,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 47
      - pcf_top
      - final (run 43, wide rules at global route)
@@ -568,7 +568,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 48
      - pcf_top
      - final (100 um threshold)
@@ -578,7 +578,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 49
      - pcf_top
      - final (ties and clocks left out, run 44's final round)
@@ -588,7 +588,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 50
      - pcf_top
      - final (result-queue regions)
@@ -598,7 +598,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 51
      - pcf_top
      - routed (placer's reset register copies), stopped
@@ -608,7 +608,7 @@ did not produce the figure.
      - 0
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 52
      - pcf_top
      - final (run 50 from commit 47f5334, 8 threads)
@@ -618,7 +618,7 @@ did not produce the figure.
      - 0
      - 0
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 53
      - pcf_top
      - sign-off drc, lvs, antenna (run 36 layout)
@@ -628,7 +628,7 @@ did not produce the figure.
      - -
      - 0 (clean)
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 54
      - pcf_top
      - sign-off slack (run 52 layout)
@@ -638,7 +638,7 @@ did not produce the figure.
      - -
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 55
      - pcf_top
      - final (partition clock pins moved later, commit cfc8bed)
@@ -648,7 +648,7 @@ did not produce the figure.
      - 0
      - 0
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 56
      - pcf_top
      - sign-off slack (run 55 layout)
@@ -658,7 +658,7 @@ did not produce the figure.
      - -
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 57
      - pcf_top
      - final (inputs' hold with 12 ps more in hand, commit 3ecde61)
@@ -668,7 +668,7 @@ did not produce the figure.
      - 0
      - 0
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
    * - 58
      - pcf_top
      - sign-off slack (run 57 layout)
@@ -678,4 +678,54 @@ did not produce the figure.
      - -
      - -
      - -
-     - closure_41_58.rst
+     - closure_41_62.rst
+   * - 59
+     - pcf_part
+     - whole sign-off run (run 35 layout), ended by the memory limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_41_62.rst
+   * - 60
+     - pcf_top
+     - whole sign-off run (run 57 layout)
+     - -28.0
+     - -1.1
+     - +1.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_41_62.rst
+   * - 61
+     - pcf_part
+     - whole sign-off run (run 35 layout), ended by the memory limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_41_62.rst
+   * - 62
+     - pcf_top
+     - whole sign-off run (run 57 layout, commit 7917695)
+     - -28.0
+     - -1.1
+     - +1.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_41_62.rst
+   * - 63
+     - pcf_part
+     - whole sign-off run (run 35 layout, commit 7917695)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_41_62.rst

@@ -1,5 +1,5 @@
-Runs 41 to 58: the top's long wires, result queues, partition clock pins and L2 return hold
-=========================================================================================
+Runs 41 to 62: the top's long wires, result queues, partition clock pins, L2 return hold and IR drop
+====================================================================================================
 
 Runs 41 to 51 are layout trials of the top on run 35's partition, each
 judged first at global route and kept or dropped on the flow's own timing
@@ -188,6 +188,11 @@ moves the clock to 1.38 GHz at SS.
 Sign-off runs
 -------------
 
+The whole runs 59 and 61 of the partition ran beside the top's whole runs
+60 and 62 and were ended by the machine's 47 GB memory limit. Run 63 ran
+the partition alone. Runs 62 and 63 come from one commit, ``7917695``,
+and their figures are in runs/signoff.csv.
+
 .. list-table::
    :header-rows: 1
 
@@ -213,12 +218,80 @@ Sign-off runs
      - top, run 57
      - slack
      - setup -28.0 ps (130 endpoints, TNS -1.07 ns), hold +1.7 ps
+   * - 59
+     - partition, run 35 (commit ``3ecde61``)
+     - whole run with ``--record``
+     - ended by the machine's memory limit while run 60 ran beside it, no
+       verdict
+   * - 60
+     - top, run 57 (commit ``3ecde61``)
+     - whole run with ``--record``
+     - SIGNOFF FAIL: slack open (-28.0 ps), ir 3.14% and 2.13%, and the
+       pending list's record row; every other check passes
+   * - 61
+     - partition, run 35 (commit ``7917695``)
+     - whole run with ``--record``
+     - ended by the memory limit while run 62 ran beside it, no verdict
+   * - 62
+     - top, run 57 (commit ``7917695``)
+     - whole run with ``--record``
+     - SIGNOFF OPEN: 27 checks pass, slack (-28.0 ps) and ir (3.14%, a
+       tool item) open on the pending list; mutants 30 of 30 and 18 of 20,
+       lines 99.4%, branches 98.2%, DRC and LVS clean
+   * - 63
+     - partition, run 35 (commit ``7917695``)
+     - whole run with ``--record``, alone on the machine
+     - SIGNOFF PASS, 28 checks: setup +5.5 ps, hold +9.7 ps, drop 0.38%
+       and 0.33%, 169.9 mW, mutants 29 of 30 and 18 of 20 (the survivors
+       argued in the run record "Mutants, third pass"), lines 100%,
+       branches 99.0%
+
+IR drop with the partitions' current
+------------------------------------
+
+Sign-off run 60 was the top's first whole run since run 22. It counts each
+partition at its own run's 169.9 mW, 802.0 mW in all, and read the top's
+static drop at 3.14% (22.0 mV) on VDD and 2.13% (14.9 mV) on VSS, at the
+middle of ``u_part1``, against 1.8%. Runs 28 and 39, on which the top's
+grid changes of runs 31 and 32 were judged, checked some checks only, and in
+them each partition drew 0 W. Our own estimate of that time matched them,
+so the top's grid was never judged with the partitions' current.
+
+The analysis draws a partition's current at the middle of each of its
+supply pins. These are its M6 straps, 137.7 um long, so the whole 243 mA
+of a partition reaches it along its centre line, through the one column of
+the top's M7 straps nearest that line. The largest currents in
+``ir/VDD.current.csv`` run into those middles, 4.2 mA on each strap of
+``u_part2``. In the partition the cells draw the current along the whole
+strap. Our IR estimate (``make ir-estimate``) reads the same layout,
+instance powers, sheet resistances and bumps with OpenROAD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition supply pins
+     - VDD
+     - VSS
+   * - whole, as sign-off takes them
+     - 3.14% (22.0 mV)
+     - 2.12% (14.9 mV)
+   * - each cut into 16 pieces along its length
+     - 1.68% (11.8 mV, at tag macro 1)
+     - 1.75% (12.2 mV)
+
+With whole pins it gives sign-off's figures, so the estimate differs from
+sign-off only in where the current enters. The layout tool's own grid
+analysis read 1.36% with whole pins, and does not stand in for sign-off's.
+The sign-off row stays open as a tool item. The estimate's margin to 1.8%
+is small, 0.05% on VSS.
 
 What was not checked
 --------------------
 
 Runs 41, 42, 46 and 48 were judged at global route or after routing and
-not carried further. The trials ran at 4 threads and the kept runs were
+not carried further. The IR estimate cuts each pin into 16 equal pieces;
+the partition's cells do not draw evenly along a strap, and other cuts
+were not tried. The trials ran at 4 threads and the kept runs were
 rebuilt at 8 threads, which gave equal figures for runs 50 and 52 and for
 runs 55 and 57 against their trials. The queue regions' places and the
 150 um threshold were each tried once; other values were not tried.
