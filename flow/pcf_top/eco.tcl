@@ -6,7 +6,27 @@ read_db $level_dir/5_route.odb
 wire_values
 read_constraints 1
 read_sdc constraints/pcf_top/final_round.sdc
+# The final round pads hold with buffers, not the HB delay cells, which
+# on the L2 return pins cost about 2.7 ps at SS for each ps at FF (run
+# record Runs 64 to 84)
+set_dont_use {HB*_ASAP7_75t_*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The L2 return registers take the SLVT flavour of their scan flop. The L2
+# return pins reach them with no logic between, so their window is the port
+# budget alone, and the SLVT flop's setup at SS is about 15 ps shorter for
+# the same hold at FF (run record Runs 64 to 84). The flavours share one
+# layout, so the routed wires stand.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match {u_cache.p_*} [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} {
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+  }
+}
 
 # Timing as routed, before the repair
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -14,36 +34,81 @@ write_spef $level_dir/5_route.spef
 read_spef $level_dir/5_route.spef
 report_stage 5_route_extracted
 
-# Useful skew at the partitions' clock pins, judged on the routed wires;
-# the new buffers and the nets they touch are routed again
+# Useful skew at the partitions' clock pins, judged on the routed wires.
+# The L2 return paths lose their delay cells and are padded again for hold
+# with SLVT buffers alone, which cost about 2 ps at SS for each ps at FF;
+# the rest of the final round may use LVT and RVT again. The new cells and
+# every net they touch are routed again.
 source flow/pcf_top/skew.tcl
 set delays [balance_partition_clocks BUFx4f_ASAP7_75t_L 20.0]
-if {[llength $delays]} {
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  detailed_placement
-  foreach inst $delays {
-    set db_inst [$block findInst [get_full_name $inst]]
-    foreach iterm [$db_inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        $net setSigType CLOCK
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-    $db_inst setPlacementStatus FIRM
-    set_dont_touch $inst
-  }
-  global_route -end_incremental
-  detailed_route
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $level_dir/5_route.spef
-  read_spef $level_dir/5_route.spef
-  report_stage 5_route_skewed
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
 }
+strip_return_hold_cells {u_cache.p_*}
+global_route -start_incremental
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
+set_dont_use {HB*_ASAP7_75t_*}
+# Only the new cells move: the others stay where they were routed
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $delays {
+  [$block findInst [get_full_name $inst]] setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set clock_cells {}
+foreach inst $delays {
+  lappend clock_cells [$block findInst [get_full_name $inst]]
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set nets [return_path_nets {u_cache.p_*}]
+foreach db_inst [concat $clock_cells $new_cells] {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+foreach db_inst $clock_cells {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setSigType CLOCK
+    }
+  }
+  $db_inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$db_inst getName]]
+}
+puts "final round: [llength $new_cells] new cells, [llength [lsort -unique $nets]] nets routed again"
+foreach net [lsort -unique $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/5_route.spef
+read_spef $level_dir/5_route.spef
+report_stage 5_route_skewed
 
 # The hook reroutes what it changes, at the slow and fast corners together
 set ::setup_margin $eco_setup_margin

@@ -56,3 +56,71 @@ proc balance_partition_clocks {cell step_ps} {
   }
   return $inserted
 }
+
+# The single-fanout buffers between each L2 return register's D pin and its
+# port, from the register back; empty where a gate stands between
+proc return_path_buffers {inst} {
+  set found {}
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(HB|BUF)} $master] || [llength [$net getITerms]] != 2} {
+      return {}
+    }
+    lappend found $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $found
+}
+
+# Hold delay cells come off the L2 return paths, so that the final round
+# pads them again for the clock edges as they now stand, with the cells it
+# is allowed. Returns the nets of those paths, whose wires must be routed
+# again.
+proc strip_return_hold_cells {pattern} {
+  set block [ord::get_db_block]
+  set registers {}
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend registers $inst
+      foreach cell [return_path_buffers $inst] {
+        if {[string match HB* [[$cell getMaster] getName]]} {
+          lappend names [$cell getName]
+        }
+      }
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}[get_cells $names]
+  }
+  set nets {}
+  foreach inst $registers {
+    set net [[$inst findITerm D] getNet]
+    lappend nets $net
+    foreach cell [return_path_buffers $inst] {
+      lappend nets [[$cell findITerm A] getNet]
+    }
+  }
+  puts "strip_return_hold_cells: [llength $names] hold cells removed on [llength $registers] paths"
+  return $nets
+}
+
+# The nets of the L2 return paths, from each register's D pin to its port
+proc return_path_nets {pattern} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend nets [[$inst findITerm D] getNet]
+      foreach cell [return_path_buffers $inst] {
+        lappend nets [[$cell findITerm A] getNet]
+      }
+    }
+  }
+  return $nets
+}
