@@ -173,7 +173,7 @@ Closure
 
 These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
-L6) and "Runs 41 to 62" (L7 to L10).
+L6), "Runs 41 to 62" (L7 to L10) and "Runs 64 to 84" (L11).
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +245,18 @@ L6) and "Runs 41 to 62" (L7 to L10).
    * - L10
      - Sign-off read the L2 return pins' hold at -5.6 and -7.2 ps at FF
        where the flow read +3.8 and +2.6 ps (sign-off runs 54 and 56).
-     - The final round repairs the tex_clk inputs' hold with 12 ps more in
-       hand. Their setup then misses by 28 ps, which stays open.
-     - sign-off slack, hold in every mode and corner (sign-off run 58)
+     - The final round repairs the tex_clk inputs' hold with more in hand
+       (12 ps, since run 82 8 ps). Their setup then missed by 28 ps, which
+       L11 mends.
+     - sign-off slack, hold in every mode and corner (sign-off runs 58
+       and 83)
+   * - L11
+     - The L2 return registers missed setup by 28.0 ps on 130 pins while
+       their hold held +1.7 ps (sign-off run 62): hold repair had padded
+       each pin with HB delay cells, which took 2.7 times as long at SS as
+       at FF there, and the RVT scan flop's setup took 30 ps at SS.
+     - The final round puts these registers on the SLVT scan flop, takes
+       their delay cells out and pads the paths again with SLVT buffers
+       alone, with 8 ps of hold in hand.
+     - sign-off slack, every mode and corner (sign-off slack run 82,
+       whole run 83)

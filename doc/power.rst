@@ -175,7 +175,8 @@ the last sign-off run on this grid.
    * - Static drop, VSS
      - 2.13% (14.9 mV), at ``u_part1`` (226.1, 253.9 um)
    * - Run
-     - sign-off run 60 on run 57's layout, against the 1.8% share
+     - sign-off runs 60 and 83 on the layouts of runs 57 and 82 (the
+       same grid), against the 1.8% share
 
 Sign-off runs 28 and 39 read the top at 2.75% and 1.67%, but these were
 runs of some checks only, in which each partition drew no current (0 W in

@@ -729,3 +729,83 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_41_62.rst
+   * - 64
+     - pcf_top
+     - sign-off power and ir alone (run 57 layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_64_84.rst
+   * - 69
+     - pcf_top
+     - final round without the input hold margin; sign-off slack
+     - -7.4 (sign-off)
+     - -0.02
+     - -7.2 (sign-off)
+     - 0
+     - 0
+     - -
+     - closure_64_84.rst
+   * - 71
+     - pcf_top
+     - final round, SLVT L2 return data registers; sign-off slack
+     - -19.1 (sign-off)
+     - -0.37
+     - +1.7 (sign-off)
+     - 0
+     - 0
+     - -
+     - closure_64_84.rst
+   * - 77
+     - pcf_top
+     - final round, L2 return delay cells padded again with buffers; sign-off slack
+     - -15.1 (sign-off)
+     - -0.46
+     - +0.5 (sign-off)
+     - 0
+     - 0
+     - -
+     - closure_64_84.rst
+   * - 79
+     - pcf_top
+     - final round, L2 return paths padded with SLVT buffers; sign-off slack
+     - -7.1 (sign-off)
+     - -0.03
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - -
+     - closure_64_84.rst
+   * - 82
+     - pcf_top
+     - final round as run 79 with 8 ps of input hold margin (commit 09bc485); sign-off slack
+     - -17.4 (flow), -10.4 (sign-off)
+     - -0.09 (flow), -0.02 (sign-off)
+     - +2.6 (flow), +1.4 (sign-off)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_64_84.rst
+   * - 83
+     - pcf_top
+     - whole sign-off run (run 82 layout, commit 09bc485)
+     - -10.4
+     - -0.02
+     - +1.4
+     - 0
+     - 0 (clean)
+     - -
+     - closure_64_84.rst
+   * - 84
+     - pcf_part
+     - whole sign-off run (run 35 layout, commit 09bc485)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_64_84.rst
