@@ -40,6 +40,7 @@ report_stage 5_route_extracted
 # the rest of the final round may use LVT and RVT again. The new cells and
 # every net they touch are routed again.
 source flow/pcf_top/skew.tcl
+source flow/lib/recovery.tcl
 set delays [balance_partition_clocks BUFx4f_ASAP7_75t_L 20.0]
 set block [ord::get_db_block]
 set before {}
@@ -48,6 +49,15 @@ foreach inst [$block getInsts] {
 }
 strip_return_hold_cells {u_cache.p_*}
 global_route -start_incremental
+# Delay cells that early repairs used as buffers on late paths become
+# buffers, and registers whose outputs are late while their inputs have
+# slack launch one clock buffer earlier (run record Runs 85 to 90)
+set widened [delay_cells_to_buffers $touchup_setup_margin [expr {$eco_hold_margin + 30}]]
+set wide [dict create]
+foreach inst $widened {
+  dict set wide [$inst getName] 1
+}
+set early_nets [launch_earlier $touchup_setup_margin $eco_hold_margin 6]
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
@@ -55,7 +65,7 @@ set_dont_use {HB*_ASAP7_75t_*}
 # Only the new cells move: the others stay where they were routed
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $wide [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -77,8 +87,8 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-set nets [return_path_nets {u_cache.p_*}]
-foreach db_inst [concat $clock_cells $new_cells] {
+set nets [concat [return_path_nets {u_cache.p_*}] $early_nets]
+foreach db_inst [concat $clock_cells $new_cells $widened] {
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -124,3 +124,98 @@ proc return_path_nets {pattern} {
   }
   return $nets
 }
+
+# Useful skew at the launch: a top register whose outputs miss setup while
+# its inputs have slack to spare moves from its leaf clock net to the net
+# that drives the leaf buffer, so that it launches one buffer earlier. Its
+# inputs lose what its outputs gain, and its outputs' hold loses the same:
+# a register moves only where both stay above their margins after the step,
+# the hold of the next register in its scan chain included, so that few
+# move. At most max_per_net registers join one net, whose driver then
+# carries them. Returns the clock nets that changed.
+proc launch_earlier {setup_margin hold_margin max_per_net} {
+  set block [ord::get_db_block]
+  set joined [dict create]
+  set changed {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf [$clk getNet]
+    if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+      continue
+    }
+    set out [worst_setup_slack $inst]
+    if {$out >= $setup_margin} {
+      continue
+    }
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name [$inst getName]
+    set step [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - \
+      [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set in 1e30
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack < $in} {
+          set in $slack
+        }
+      }
+    }
+    set hold [worst_hold_slack $inst]
+    if {$in - $step < $setup_margin || $out + $step > $in - $step || $hold - $step < $hold_margin} {
+      continue
+    }
+    set key [$parent getName]
+    if {[dict exists $joined $key] && [dict get $joined $key] >= $max_per_net} {
+      continue
+    }
+    dict incr joined $key
+    $clk disconnect
+    $clk connect $parent
+    lappend changed $leaf $parent
+    incr moved
+    puts [format "launch_earlier: %s by %.1f ps (outputs %.1f ps, inputs %.1f ps)" $name $step $out $in]
+  }
+  puts "launch_earlier: $moved registers moved to their leaf buffer's input net"
+  return [lsort -unique $changed]
+}
+
+# Delay cells that repair once used as buffers, where setup is short and
+# hold has slack to spare, become buffers of the same flavour and drive.
+# HB1xp67 is a site narrower than BUFx2, so the caller legalises them.
+# Returns the swapped cells.
+proc delay_cells_to_buffers {setup_margin hold_margin} {
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB([1-4])xp67_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
+      continue
+    }
+    if {[on_clock_net $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[worst_setup_slack $inst] >= $setup_margin || [worst_hold_slack $inst] < $hold_margin} {
+      continue
+    }
+    set size [expr {$drive == 1 ? 2 : $drive}]
+    $inst swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    lappend swapped $inst
+  }
+  puts "delay_cells_to_buffers: [llength $swapped] delay cells swapped to buffers"
+  return $swapped
+}
