@@ -109,15 +109,15 @@ its input pins lies below that out of its output pins, the partition is
 clocked too early for the top's registers around it. The round then moves
 the partition's clock pin later by one BUFx4f (about 20 ps at SS) at a
 time, while that raises the worse of the two sides, and fixes these
-buffers in place. In runs 57 and 82 it put two buffers on ``u_part3``'s
+buffers in place. In runs 57, 82 and 88 it put two buffers on ``u_part3``'s
 pin and one on ``u_part2``'s, where the inputs read -72.5 and -19.2 ps and the
 outputs +11.7 and +61.7 ps before the round's repairs.
 
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion
-delay), and flat timing checks it at SS and FF. In run 82 the partitions'
-registers came 24.8 ps before the top's to 13.0 ps after them at SS
-(``u_part0`` to ``u_part3``), and 6.4 ps before to 20.9 ps after at FF.
+delay), and flat timing checks it at SS and FF. In run 88 the partitions'
+registers came 24.0 ps before the top's to 14.3 ps after them at SS
+(``u_part0`` to ``u_part3``), and 5.8 ps before to 22.0 ps after at FF.
 The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
 late at FF.
 

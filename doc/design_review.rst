@@ -173,7 +173,8 @@ Closure
 
 These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
-L6), "Runs 41 to 62" (L7 to L10) and "Runs 64 to 84" (L11).
+L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11) and "Runs 85 to
+91" (L12).
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +249,8 @@ L6), "Runs 41 to 62" (L7 to L10) and "Runs 64 to 84" (L11).
      - The final round repairs the tex_clk inputs' hold with more in hand
        (12 ps, since run 82 8 ps). Their setup then missed by 28 ps, which
        L11 mends.
-     - sign-off slack, hold in every mode and corner (sign-off runs 58
-       and 83)
+     - sign-off slack, hold in every mode and corner (sign-off runs 58,
+       83 and 89)
    * - L11
      - The L2 return registers missed setup by 28.0 ps on 130 pins while
        their hold held +1.7 ps (sign-off run 62): hold repair had padded
@@ -259,4 +260,15 @@ L6), "Runs 41 to 62" (L7 to L10) and "Runs 64 to 84" (L11).
        their delay cells out and pads the paths again with SLVT buffers
        alone, with 8 ps of hold in hand.
      - sign-off slack, every mode and corner (sign-off slack run 82,
-       whole run 83)
+       whole runs 83 and 89)
+   * - L12
+     - The fill bus from the cache's fill registers into ``u_part3``, about
+       300 um along the hub strip, missed setup by 10.4 ps on 5 pins
+       (sign-off run 83). Setup repair before the final round had placed
+       HB1xp67 delay cells on these paths as buffers (24.5 to 36.2 ps
+       each), on paths with 160 to 260 ps of hold slack.
+     - The final round turns every HB delay cell on a path within 12 ps of
+       setup, and with at least 35 ps of hold slack, into the buffer of
+       the same flavour and drive (274 cells), ahead of its hold repair.
+     - sign-off slack, every mode and corner (sign-off slack run 86,
+       whole run 89)

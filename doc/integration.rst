@@ -325,17 +325,18 @@ from the sign-off configuration's pending list and the runs named there.
    * - Item
      - Figure
      - Run
-   * - Top setup, functional and MBIST modes at SS
-     - -10.4 ps on 5 endpoints in sign-off (TNS -0.023 ns), the fill bus
-       into ``u_part3``'s input pins; hold passes; -42.9 ps in flat timing
-       (TNS -0.53 ns), on the result and L2 request outputs, whose budgets
-       flat timing counts from the mean of all registers
-     - runs 82 and 83
+   * - Flat timing, functional mode at SS
+     - -35.0 ps on 23 endpoints (TNS -0.20 ns): 19 result and L2 request
+       outputs, whose budgets flat timing counts from the mean of all
+       registers, and 4 fill registers inside ``u_part3``; sign-off, which
+       times the partitions by their views, passes setup (+0.3 ps) and
+       hold (+2.1 ps)
+     - runs 88 and 89
    * - Top static drop
      - 3.14% on VDD and 2.13% on VSS in sign-off, which draws each
        partition's current at the middle of its supply pins; 1.68% and
        1.75% in our estimate with it spread along them, against 1.8%
-     - sign-off runs 62 and 83, ``make ir-estimate`` on run 82
+     - sign-off runs 85 and 89, ``make ir-estimate`` on run 88
    * - 4-probe quads in runs to one tile
      - 3.888 quad-probes per cycle for runs of four quads to one tile and
        3.398 for runs of eight, against 3.96; runs of three and the
@@ -347,7 +348,7 @@ from the sign-off configuration's pending list and the runs named there.
    * - Hand-off views
      - Liberty port timing within +19.3 and -14.7 ps of flat timing at
        SS, against 2 ps
-     - runs 35 and 82
+     - runs 35 and 88
    * - Unconstrained inputs
      - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
-     - runs 57 and 82
+     - runs 57 and 88

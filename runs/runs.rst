@@ -809,3 +809,75 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_64_84.rst
+   * - 85
+     - pcf_top
+     - sign-off IR check alone (run 82 layout, commit 8fe2b45)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_85_91.rst
+   * - 86
+     - pcf_top
+     - final round as run 82 with late delay cells made buffers; sign-off
+       slack
+     - -13.3 (flow), +0.3 (sign-off)
+     - -0.04 (flow), 0 (sign-off)
+     - +2.6 (flow), +2.1 (sign-off)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_85_91.rst
+   * - 87
+     - pcf_top
+     - run 86 with 88 registers clocked a buffer earlier; sign-off slack
+     - -14.9 (flow), -7.2 (sign-off)
+     - -0.10 (flow), -0.01 (sign-off)
+     - +2.0 (flow), +1.3 (sign-off)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_85_91.rst
+   * - 88
+     - pcf_top
+     - run 86 rebuilt (commit 2a7f7c1)
+     - -13.3
+     - -0.04
+     - +2.6
+     - 0
+     - 0 (clean)
+     - 11,043
+     - closure_85_91.rst
+   * - 89
+     - pcf_top
+     - whole sign-off run (run 88 layout, commit 6776b45)
+     - +0.3
+     - 0
+     - +2.1
+     - 0
+     - 0 (clean)
+     - 11,043
+     - closure_85_91.rst
+   * - 90
+     - pcf_part
+     - whole sign-off run (run 35 layout, commit 6776b45)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_85_91.rst
+   * - 91
+     - pcf_top
+     - run 88 with the result and L2 request outputs' budgets 40 ps
+       shorter in the final round; sign-off slack and flat timing
+     - -21.3 (flow), -11.7 (sign-off), -21.3 (flat)
+     - -0.08 (flow), -0.03 (sign-off)
+     - +2.1 (flow), +1.3 (sign-off)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_85_91.rst

@@ -51,7 +51,7 @@ strip_return_hold_cells {u_cache.p_*}
 global_route -start_incremental
 # Delay cells that early repairs used as buffers on late paths become
 # buffers, and registers whose outputs are late while their inputs have
-# slack launch one clock buffer earlier (run record Runs 85 to 90)
+# slack launch one clock buffer earlier (run record Runs 85 to 91)
 set widened [delay_cells_to_buffers $touchup_setup_margin [expr {$eco_hold_margin + 30}]]
 set wide [dict create]
 foreach inst $widened {
