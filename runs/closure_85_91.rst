@@ -139,9 +139,17 @@ budgets 40 ps shorter, in its own constraint file:
 
 The outputs gained 23 to 30 ps, but the routed repair's new course cost
 the fill bus 14 ps and ``req_ready`` 16 ps, and sign-off's setup failed
-again. The next attempt at these outputs is to clock their registers
-earlier, the reorder buffer's output clock gate included, rather than to
-repair their wires.
+again.
+
+On run 88 the flow, with the final round's constraints, reads these
+outputs 39 to 52 ps better than flat timing: ``res_data[71]`` at +16.8 ps
+and ``l2_req_valid`` at +12.2 ps. The 9 cells between ``out_q[71]`` and
+its pin are all LVT or RVT, and so are the 5 on ``l2_req_addr[24]``'s
+path, so their SLVT twins would gain time with no wire moved. The 8 cells
+on ``l2_req_valid``'s path are SLVT already; that output needs its
+register clocked earlier. The 4 fill registers inside ``u_part3`` need the
+fill bus about 8 ps faster still. These were read on run 88 and not
+tried.
 
 The IR check tried again
 ------------------------
