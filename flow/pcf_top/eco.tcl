@@ -130,6 +130,50 @@ source flow/lib/recovery.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 recover_lvt $eco_setup_margin {150 100 60 40 25 15}
 speed_up_paths $touchup_setup_margin $eco_hold_margin 3
+# The result and L2 request outputs keep 55 ps in hand for the whole
+# block's reference register, which flat timing of run 88 read up to 52 ps
+# later than the flow's; where faster flavours leave an output short, its
+# gates take larger drives, and only they move and are routed again (run
+# record Runs 92 to 99)
+set outputs [get_ports {res_valid res_data[*] l2_req_valid l2_req_addr[*] l2_req_id[*]}]
+speed_up_outputs $outputs 55 $eco_hold_margin 3
+set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
+if {[llength $grown] > 0} {
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  set moving [dict create]
+  foreach inst $grown {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $grown {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route
+}
 
 filler_placement [fill_cells]
 global_connect

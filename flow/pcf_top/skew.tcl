@@ -219,3 +219,171 @@ proc delay_cells_to_buffers {setup_margin hold_margin} {
   puts "delay_cells_to_buffers: [llength $swapped] delay cells swapped to buffers"
   return $swapped
 }
+
+# Output ports against the whole block's clock
+#
+# The port budgets count from the mean clock arrival at the registers. The
+# flow and sign-off take it over the top's registers and the partitions'
+# views; over the whole block, with the partitions' own registers, the
+# reference register lies inside a partition, on a branch of the tree that
+# shares only its first five buffers with the top's registers, and the
+# result and L2 request outputs read 39 to 52 ps worse (flat timing of run
+# 88). After the threshold recovery, the cells on the eight worst paths to
+# each of these ports that have less than the margin move one flavour
+# faster while their fast-corner hold stays above the hold margin. The flavours share one
+# layout, so no wire changes. Registers keep their flavour: their clock pins
+# sit on the tree.
+proc speed_up_outputs {ports setup_margin hold_margin rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -to $ports -path_delay max -slack_max $setup_margin \
+      -group_path_count [expr {8 * [llength $ports]}] -endpoint_path_count 8 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set swapped 0
+    set undone 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [on_clock_net $inst] || [$inst isDoNotTouch]} {
+          continue
+        }
+        set faster [faster_master $inst]
+        if {$faster eq "NULL"} {
+          continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster $faster
+        if {[worst_hold_slack $inst] < $hold_margin} {
+          $inst swapMaster $master
+          incr undone
+        } else {
+          incr swapped
+        }
+      }
+    }
+    puts [format "output touch-up round %d: %d paths under %.1f, %d cells faster, %d taken back" \
+      $round [llength $paths] $setup_margin $swapped $undone]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
+# Larger drives on the output paths that flavours cannot close
+#
+# Where an output's paths still have less than the margin once their
+# cells are SLVT, their gates take a larger drive of their own function and
+# flavour (up to three sizes up) where that raises the worst slack through
+# them by at least a picosecond, keeps their fast-corner hold above the hold
+# margin, and leaves no gate that drives them worse than before and under
+# the floor. The caller legalises the cells that grew and routes their nets
+# again. Returns the cells that changed.
+proc drive_size {name} {
+  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(R|L|SL)$} $name -> base size flavour]} {
+    return {}
+  }
+  if {[string index $size 0] eq "p"} {
+    set drive "0.[string range $size 1 end]"
+  } else {
+    set drive [string map {p .} $size]
+  }
+  return [list $base/$flavour $drive]
+}
+
+proc drive_ladder {} {
+  set ladder [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set key [drive_size [$master getName]]
+      if {$key ne ""} {
+        dict lappend ladder [lindex $key 0] [list [lindex $key 1] $master]
+      }
+    }
+  }
+  dict for {key masters} $ladder {
+    dict set ladder $key [lsort -real -index 0 $masters]
+  }
+  return $ladder
+}
+
+proc input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc size_up_outputs {ports setup_margin hold_margin floor} {
+  set block [ord::get_db_block]
+  set ladder [drive_ladder]
+  set sized {}
+  set paths [find_timing_paths -to $ports -path_delay max -slack_max $setup_margin \
+    -group_path_count [expr {8 * [llength $ports]}] -endpoint_path_count 8 -unique_paths_to_endpoint]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [on_clock_net $inst] || [$inst isDoNotTouch] || $inst in $sized} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      set key [drive_size $name]
+      if {$key eq "" || [string match HB* $name]} {
+        continue
+      }
+      lassign $key family drive
+      set original [$inst getMaster]
+      set best $original
+      set best_slack [worst_setup_slack $inst]
+      set drivers [input_drivers $inst]
+      set before [dict create]
+      foreach driver $drivers {
+        dict set before $driver [worst_setup_slack $driver]
+      }
+      set tried 0
+      foreach candidate [dict get $ladder $family] {
+        lassign $candidate size master
+        if {$size <= $drive || $tried >= 3} {
+          continue
+        }
+        incr tried
+        $inst swapMaster $master
+        set slack [worst_setup_slack $inst]
+        set fair [expr {[worst_hold_slack $inst] >= $hold_margin}]
+        foreach driver $drivers {
+          set after [worst_setup_slack $driver]
+          if {$after < [dict get $before $driver] && $after < $floor} {
+            set fair 0
+          }
+        }
+        if {$fair && $slack > $best_slack + 1.0} {
+          set best $master
+          set best_slack $slack
+        }
+      }
+      $inst swapMaster $best
+      if {$best ne $original} {
+        lappend sized $inst
+        puts [format "size_up_outputs: %s %s to %s (%.1f ps)" [$inst getName] $name [$best getName] $best_slack]
+      }
+    }
+  }
+  puts "size_up_outputs: [llength $paths] paths under $setup_margin ps, [llength $sized] cells larger"
+  return $sized
+}
