@@ -115,8 +115,8 @@ outputs +11.7 and +61.7 ps before the round's repairs.
 
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion
-delay), and flat timing checks it at SS and FF. In run 88 the partitions'
-registers came 24.0 ps before the top's to 14.3 ps after them at SS
+delay), and flat timing checks it at SS and FF. In runs 88 and 97 the
+partitions' registers came 24.0 ps before the top's to 14.3 ps after them at SS
 (``u_part0`` to ``u_part3``), and 5.8 ps before to 22.0 ps after at FF.
 The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
 late at FF.

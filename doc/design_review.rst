@@ -271,4 +271,16 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11) and "Runs 85 to
        setup, and with at least 35 ps of hold slack, into the buffer of
        the same flavour and drive (274 cells), ahead of its hold repair.
      - sign-off slack, every mode and corner (sign-off slack run 86,
-       whole run 89)
+       whole runs 89 and 98)
+   * - L13
+     - Flat timing read the result and L2 request outputs 39 to 52 ps
+       worse than the flow (-35.0 ps on ``res_data[71]``, run 88): there
+       the budgets' reference register lies inside ``u_part1``, on a
+       branch of the tree that shares five buffers with the top's
+       registers, and the paths were chains of LVT BUFx2.
+     - The final round keeps 55 ps in hand on these outputs: the cells on
+       the eight worst paths to each move one flavour faster after the
+       threshold recovery, and where that leaves a port short its gates
+       take larger drives, with only those cells moved and routed again.
+     - flat timing (run 97: the outputs at -1.2 ps or better, open on the
+       pending list), sign-off slack (whole run 98)

@@ -326,17 +326,17 @@ from the sign-off configuration's pending list and the runs named there.
      - Figure
      - Run
    * - Flat timing, functional mode at SS
-     - -35.0 ps on 23 endpoints (TNS -0.20 ns): 19 result and L2 request
-       outputs, whose budgets flat timing counts from the mean of all
-       registers, and 4 fill registers inside ``u_part3``; sign-off, which
+     - -7.3 ps on 5 endpoints (TNS -9.1 ps): 4 fill registers inside
+       ``u_part3``, and ``l2_req_valid`` at -1.2 ps, whose budget flat
+       timing counts from the mean of all registers; sign-off, which
        times the partitions by their views, passes setup (+0.3 ps) and
        hold (+2.1 ps)
-     - runs 88 and 89
+     - runs 97 and 98
    * - Top static drop
      - 3.14% on VDD and 2.13% on VSS in sign-off, which draws each
        partition's current at the middle of its supply pins; 1.68% and
        1.75% in our estimate with it spread along them, against 1.8%
-     - sign-off runs 85 and 89, ``make ir-estimate`` on run 88
+     - sign-off runs 92 and 98, ``make ir-estimate`` on run 97
    * - 4-probe quads in runs to one tile
      - 3.888 quad-probes per cycle for runs of four quads to one tile and
        3.398 for runs of eight, against 3.96; runs of three and the

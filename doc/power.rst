@@ -175,8 +175,8 @@ the last sign-off run on this grid.
    * - Static drop, VSS
      - 2.13% (14.9 mV), at ``u_part1`` (226.1, 253.9 um)
    * - Run
-     - sign-off runs 60, 83 and 89 on the layouts of runs 57, 82 and 88
-       (the same grid), against the 1.8% share
+     - sign-off runs 60, 83, 89 and 98 on the layouts of runs 57, 82, 88
+       and 97 (the same grid), against the 1.8% share
 
 Sign-off runs 28 and 39 read the top at 2.75% and 1.67%, but these were
 runs of some checks only, in which each partition drew no current (0 W in
@@ -190,8 +190,8 @@ there from the M8 and M9 straps. The worst drop is at the middle of
 whole 137.7 um of each strap. Our IR estimate (``make ir-estimate``)
 reads a layout with a sign-off run's instance powers, and the same
 resistances and bumps, with OpenROAD. On run 57's layout it reproduced
-sign-off's 3.14% and 2.12% with the pins whole. On run 88's layout, with
-sign-off run 89's powers, it reads 1.68% (11.8 mV, at tag macro 1) on
+sign-off's 3.14% and 2.12% with the pins whole. On run 97's layout, with
+sign-off run 98's powers, it reads 1.68% (11.8 mV, at tag macro 1) on
 VDD and 1.75% (12.2 mV) on VSS with the current entering each pin at 16
-points along it, as it did on run 82's. The block then drops
+points along it, as it did on runs 82 and 88. The block then drops
 2.06% and 2.08% with the partition's 0.38% and 0.33%, against 2.4%.

@@ -881,3 +881,87 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_85_91.rst
+   * - 92
+     - pcf_top
+     - sign-off IR check alone (run 88 layout, commit 4dd39bc)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_92_99.rst
+   * - 93
+     - pcf_top
+     - run 88 with larger drives on the output paths ahead of the hold
+       repair and faster flavours after the recovery; flat timing
+     - -18.2 (flow), -20.3 (flat)
+     - -0.08 (flow)
+     - +2.7 (flow), +7.1 (flat)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_92_99.rst
+   * - 94
+     - pcf_top
+     - run 88 with faster flavours on the output paths after the
+       recovery; sign-off slack and flat timing
+     - -13.3 (flow), +0.3 (sign-off), -27.2 (flat)
+     - -0.04 (flow), 0 (sign-off), -0.04 (flat)
+     - +2.6 (flow), +2.1 (sign-off), +7.1 (flat)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_92_99.rst
+   * - 95
+     - pcf_top
+     - run 94 with larger drives where an output's worst path stays
+       short; sign-off slack and flat timing
+     - -13.3 (flow), +0.3 (sign-off), -19.9 (flat)
+     - -0.04 (flow), 0 (sign-off), -0.03 (flat)
+     - +2.6 (flow), +2.1 (sign-off), +7.1 (flat)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_92_99.rst
+   * - 96
+     - pcf_top
+     - run 95 on the eight worst paths to each output; sign-off slack and
+       flat timing
+     - -13.3 (flow), +0.3 (sign-off), -7.3 (flat)
+     - -0.04 (flow), 0 (sign-off), -0.01 (flat)
+     - +2.6 (flow), +2.1 (sign-off), +7.1 (flat)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_92_99.rst
+   * - 97
+     - pcf_top
+     - run 96 rebuilt (commit e462ae7)
+     - -13.3
+     - -0.04
+     - +2.6
+     - 0
+     - 0 (clean)
+     - 11,043
+     - closure_92_99.rst
+   * - 98
+     - pcf_top
+     - whole sign-off run (run 97 layout, commit 10ddb56)
+     - +0.3
+     - 0
+     - +2.1
+     - 0
+     - 0 (clean)
+     - 11,043
+     - closure_92_99.rst
+   * - 99
+     - pcf_part
+     - whole sign-off run (run 35 layout, commit 10ddb56)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_92_99.rst
