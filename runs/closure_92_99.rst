@@ -1,5 +1,5 @@
 Runs 92 to 99: the result and L2 request outputs in flat timing, and the IR check tried again
-=========================================================================================
+=============================================================================================
 
 Runs 93 to 96 are trials of the top's final round on run 57's placement
 and routing, as runs 86 to 91 were, on run 35's partition. Run 97 rebuilds
@@ -38,7 +38,8 @@ them under its margin, and the threshold recovery had turned them to LVT.
   about 41 ps each, all LVT or RVT.
 - ``l2_req_addr[24]``: five LVT or RVT cells.
 - ``l2_req_valid``: a NOR2xp33 of ``req_valid_q`` and the texture reset
-  synchroniser's output, and two buffers to the pin, all SLVT but one.
+  synchroniser's output, and two buffers to the pin; all SLVT but the
+  register and one buffer before the NOR2.
   In the flow its worst path starts at the synchroniser
   (``u_reset.u_tex.rst_out_n``, +12.2 ps); in flat timing, at
   ``req_valid_q``.
@@ -86,7 +87,7 @@ run 88.
      - run 94, and where an output's worst path is still under 55 ps,
        its gates take larger drives, up to three sizes up, where the
        worst slack through them gains a picosecond, hold keeps its margin
-       and no gate that drives them falls under 12 ps worse than before;
+       and no gate that drives them loses slack to below 12 ps;
        only those cells move, and only their nets are routed again (6
        cells)
      - -13.3; -7.3; +2.6
