@@ -32,9 +32,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 pins meet the M7 straps
+# Partitions: their M6 pins meet M7 straps of the partition's own pattern.
+# With the core's M7 straps, each partition saw them at another phase, and
+# the middle of u_part1's M6 pins lay 4.6 and 6.2 um from the nearest VDD
+# straps. Sign-off's IR analysis draws a partition's current at the middle
+# of each supply pin, so 3.9 mA a pin ran along that much 0.288 um M6 and the
+# top read 3.14% (run 98). Every partition now gets the same pairs at the
+# core's 10.8 um pitch, counted from its own edge (the offset is the first
+# strap's centre), with one pair astride its centre line at 68.82 um: VSS
+# 0.69 um left of it and VDD, whose pins run whole, 0.14 um right.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pcf_part -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 3.335
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # SRAMs: supply pins are M4 bars across the macro, reached from M5
 define_pdn_grid -name srams -voltage_domains CORE -macro \
