@@ -138,6 +138,19 @@ speed_up_paths $touchup_setup_margin $eco_hold_margin 3
 set outputs [get_ports {res_valid res_data[*] l2_req_valid l2_req_addr[*] l2_req_id[*]}]
 speed_up_outputs $outputs 55 $eco_hold_margin 3
 set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
+# The texture clock's inputs keep 20 ps in hand, by faster flavours and
+# then larger drives, with 5 ps of hold above the mode files (the final
+# round's file asks 8 more): sign-off's reference register for their
+# budgets was clocked about 9 ps after the flow's on run 100, and sign-off
+# read the request and L2 inputs up to 7.6 ps short where the flow read
+# them met (run record Runs 100 to 113)
+set tex_inputs [get_ports {req_valid req_quad[*] res_ready l2_req_ready l2_rsp_valid l2_rsp_id[*]
+  l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
+speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] 3
+set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] $touchup_setup_margin]]
+# The fill bus paths that the flow still reads short take larger drives too
+set grown [concat $grown [size_up_port_paths -to [get_pins {u_part*/fill_data[*]}] 0.0 $eco_hold_margin \
+  $touchup_setup_margin]]
 if {[llength $grown] > 0} {
   global_route -start_incremental
   set block [ord::get_db_block]
@@ -174,6 +187,21 @@ if {[llength $grown] > 0} {
   global_route -end_incremental
   detailed_route
 }
+
+# The L2 return paths give back hold padding that sign-off does not need,
+# where the flow reads less setup slack than sign-off's reference register
+# leaves them (run record Runs 100 to 113); only the joined nets are routed
+# again
+global_route -start_incremental
+set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 8.0 2]
+foreach net $trimmed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route
 
 filler_placement [fill_cells]
 global_connect

@@ -234,9 +234,18 @@ proc delay_cells_to_buffers {setup_margin hold_margin} {
 # layout, so no wire changes. Registers keep their flavour: their clock pins
 # sit on the tree.
 proc speed_up_outputs {ports setup_margin hold_margin rounds} {
+  speed_up_port_paths -to $ports $setup_margin $hold_margin $rounds
+}
+
+# The same for the paths from input ports
+proc speed_up_inputs {ports setup_margin hold_margin rounds} {
+  speed_up_port_paths -from $ports $setup_margin $hold_margin $rounds
+}
+
+proc speed_up_port_paths {side ports setup_margin hold_margin rounds} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [find_timing_paths -to $ports -path_delay max -slack_max $setup_margin \
+    set paths [find_timing_paths $side $ports -path_delay max -slack_max $setup_margin \
       -group_path_count [expr {8 * [llength $ports]}] -endpoint_path_count 8 -unique_paths_to_endpoint]
     if {[llength $paths] == 0} {
       break
@@ -267,8 +276,8 @@ proc speed_up_outputs {ports setup_margin hold_margin rounds} {
         }
       }
     }
-    puts [format "output touch-up round %d: %d paths under %.1f, %d cells faster, %d taken back" \
-      $round [llength $paths] $setup_margin $swapped $undone]
+    puts [format "port touch-up (%s) round %d: %d paths under %.1f, %d cells faster, %d taken back" \
+      $side $round [llength $paths] $setup_margin $swapped $undone]
     if {$swapped == 0} {
       break
     }
@@ -327,10 +336,19 @@ proc input_drivers {inst} {
 }
 
 proc size_up_outputs {ports setup_margin hold_margin floor} {
+  return [size_up_port_paths -to $ports $setup_margin $hold_margin $floor]
+}
+
+# The same for the paths from input ports
+proc size_up_inputs {ports setup_margin hold_margin floor} {
+  return [size_up_port_paths -from $ports $setup_margin $hold_margin $floor]
+}
+
+proc size_up_port_paths {side ports setup_margin hold_margin floor} {
   set block [ord::get_db_block]
   set ladder [drive_ladder]
   set sized {}
-  set paths [find_timing_paths -to $ports -path_delay max -slack_max $setup_margin \
+  set paths [find_timing_paths $side $ports -path_delay max -slack_max $setup_margin \
     -group_path_count [expr {8 * [llength $ports]}] -endpoint_path_count 8 -unique_paths_to_endpoint]
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -380,10 +398,81 @@ proc size_up_outputs {ports setup_margin hold_margin floor} {
       $inst swapMaster $best
       if {$best ne $original} {
         lappend sized $inst
-        puts [format "size_up_outputs: %s %s to %s (%.1f ps)" [$inst getName] $name [$best getName] $best_slack]
+        puts [format "size_up (%s): %s %s to %s (%.1f ps)" $side [$inst getName] $name [$best getName] $best_slack]
       }
     }
   }
-  puts "size_up_outputs: [llength $paths] paths under $setup_margin ps, [llength $sized] cells larger"
+  puts "size_up ($side): [llength $paths] paths under $setup_margin ps, [llength $sized] cells larger"
   return $sized
+}
+
+# L2 return paths against sign-off's reference register
+#
+# The final round pads the L2 return paths for hold 8 ps beyond the mode
+# files (final_round.sdc). On run 100 sign-off, with its own extraction and
+# its own reference register for the port budgets, read these paths 17.6
+# ps worse in setup at SS and 7.4 ps better in hold at FF than the flow did
+# against the mode files: -14.6 ps of setup on 182 endpoints and 16.7 ps of
+# hold or more. Where a path has less than setup_ps of setup slack in the
+# flow, the slowest of its hold buffers that its hold against the mode
+# files can spare, ff_ps in hand above hold_ps, comes out, once per round:
+# one there takes 8.6 to 15 ps at FF, and about twice that at SS. Returns
+# the nets that the removals join, whose wires must be routed again.
+proc trim_return_hold {pattern setup_ps hold_ps ff_ps extra_hold_ps rounds} {
+  set block [ord::get_db_block]
+  set nets {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [get_full_name_of_iterm [$inst findITerm D]]]
+      set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+      if {$setup eq "" || $setup >= $setup_ps} {
+        continue
+      }
+      set path [find_timing_paths -to $pin -path_delay min]
+      set hold [get_property $path slack]
+      if {$hold eq ""} {
+        continue
+      }
+      # Each hold buffer's delay on the fast path, from the arrivals at its pins
+      set arrival {}
+      foreach point [get_property $path points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set best ""
+      set best_ps 0.0
+      foreach cell [return_path_buffers $inst] {
+        set name [$cell getName]
+        if {![string match hold* $name] || ![string match BUF* [[$cell getMaster] getName]] ||
+            ![dict exists $arrival $name/A] || ![dict exists $arrival $name/Y]} {
+          continue
+        }
+        set delay [expr {[dict get $arrival $name/Y] - [dict get $arrival $name/A]}]
+        if {$hold + $extra_hold_ps - $delay - $ff_ps >= $hold_ps && $delay > $best_ps} {
+          set best $cell
+          set best_ps $delay
+        }
+      }
+      if {$best ne ""} {
+        lappend names [$best getName]
+        lappend nets [[[$best findITerm A] getNet] getName] [[[$best findITerm Y] getNet] getName]
+      }
+    }
+    puts "trim_return_hold: round $round, [llength $names] hold buffers out"
+    if {![llength $names]} {
+      break
+    }
+    remove_buffers {*}[get_cells $names]
+  }
+  set left {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend left $net
+    }
+  }
+  return $left
 }
