@@ -111,7 +111,8 @@ the partition's clock pin later by one BUFx4f (about 20 ps at SS) at a
 time, while that raises the worse of the two sides, and fixes these
 buffers in place. In runs 57, 82 and 88 it put two buffers on ``u_part3``'s
 pin and one on ``u_part2``'s, where the inputs read -72.5 and -19.2 ps and the
-outputs +11.7 and +61.7 ps before the round's repairs.
+outputs +11.7 and +61.7 ps before the round's repairs. On run 100's tree it put one on ``u_part2``'s pin
+and none on ``u_part3``'s, whose outputs read worse than its inputs.
 
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion
@@ -119,7 +120,12 @@ delay), and flat timing checks it at SS and FF. In runs 88 and 97 the
 partitions' registers came 24.0 ps before the top's to 14.3 ps after them at SS
 (``u_part0`` to ``u_part3``), and 5.8 ps before to 22.0 ps after at FF.
 The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
-late at FF.
+late at FF, and run 111, on run 100's tree, has ``u_part2`` and
+``u_part3`` 33.7 and 33.2 ps late at FF (17.9 and 10.0 ps at SS), which
+stays open. Their trunk is long, and a wire's delay does not fall at FF
+as a cell's does, so they come 16 to 23 ps later at FF than at SS, while
+the fill bus into them needs them late at SS (run record "Runs 100 to
+113").
 
 Shift mode
 ~~~~~~~~~~

@@ -173,8 +173,8 @@ Closure
 
 These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
-L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11) and "Runs 85 to
-91" (L12).
+L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
+91" (L12), "Runs 92 to 99" (L13) and "Runs 100 to 113" (L14 and L15).
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +284,25 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11) and "Runs 85 to
        take larger drives, with only those cells moved and routed again.
      - flat timing (run 97: the outputs at -1.2 ps or better, open on the
        pending list), sign-off slack (whole run 98)
+   * - L14
+     - The top's IR check read 3.14% on VDD and 2.13% on VSS against 1.8%
+       (sign-off runs 60 to 98). It draws a partition's current at the
+       middle of each supply pin, and the top's M7 straps met the
+       partitions at the core's phase: on ``u_part1`` the middle lay 4.6
+       and 6.2 um from the nearest VDD straps, along 0.288 um M6.
+     - Over each partition the M7 pairs follow the partition's own
+       pattern at the same pitch, with one pair astride its centre line.
+     - sign-off IR (IR check alone on run 100, whole run 112)
+   * - L15
+     - On the layout of the new grid (run 100) sign-off read the L2 return
+       pins -14.6 ps short on 182 endpoints where the flow read them met:
+       its reference register for the port budgets was clocked about
+       9 ps later, and the paths carried 8 ps more hold padding than the
+       mode files ask, which sign-off did not need (hold 16.7 ps and more).
+     - After its repairs the final round speeds the paths from the texture
+       clock's inputs up to 20 ps in hand (faster flavours, then larger
+       drives, hold kept 5 ps above the mode files), sizes the fill bus
+       paths that it still reads short, and takes a hold buffer out of an
+       L2 return path where the mode files' hold can spare it.
+     - sign-off slack (run 111: +0.14 ps, hold +7.55 ps; whole run 112),
+       flat timing (-0.2 ps on one endpoint)

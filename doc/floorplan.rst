@@ -23,7 +23,7 @@ most 45,700 um2 for the partition and 288,500 um2 for the top).
 .. figure:: ../runs/pcf_top.png
    :width: 100%
 
-   Routed top of run 97. The cells of the hub strip and the cache control
+   Routed top of run 111. The cells of the hub strip and the cache control
    fill the space under the column's macros; the hold buffers (orange)
    stand mostly between the L2 return pins and the cache's return
    registers.

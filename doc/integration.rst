@@ -325,18 +325,19 @@ from the sign-off configuration's pending list and the runs named there.
    * - Item
      - Figure
      - Run
+   * - Port registers' clock skew (sign-off's clock check)
+     - ten L2 return registers clocked 42.1 ps after the registers' mean at
+       SS, against 34.7 ps; setup and hold at the ports pass
+     - run 111, sign-off run 112
    * - Flat timing, functional mode at SS
-     - -7.3 ps on 5 endpoints (TNS -9.1 ps): 4 fill registers inside
-       ``u_part3``, and ``l2_req_valid`` at -1.2 ps, whose budget flat
-       timing counts from the mean of all registers; sign-off, which
-       times the partitions by their views, passes setup (+0.3 ps) and
-       hold (+2.1 ps)
-     - runs 97 and 98
-   * - Top static drop
-     - 3.14% on VDD and 2.13% on VSS in sign-off, which draws each
-       partition's current at the middle of its supply pins; 1.68% and
-       1.75% in our estimate with it spread along them, against 1.8%
-     - sign-off runs 92 and 98, ``make ir-estimate`` on run 97
+     - -0.2 ps on 1 endpoint, a register inside ``u_part3`` whose input
+       pin sign-off reads met through the partition's view; sign-off
+       passes setup (+0.14 ps) and hold (+7.55 ps)
+     - run 111, sign-off run 112
+   * - Residual skew, partitions against the top (flat timing)
+     - ``u_part2`` and ``u_part3`` 33.7 and 33.2 ps after the top's
+       registers at FF, against 30 ps; flat hold at FF passes (+7.8 ps)
+     - run 111
    * - 4-probe quads in runs to one tile
      - 3.888 quad-probes per cycle for runs of four quads to one tile and
        3.398 for runs of eight, against 3.96; runs of three and the
@@ -346,9 +347,9 @@ from the sign-off configuration's pending list and the runs named there.
      - 67.0% in the outline fixed at freeze, against 62%
      - run 35
    * - Hand-off views
-     - Liberty port timing within +19.3 and -14.7 ps of flat timing at
-       SS, against 2 ps
-     - runs 35 and 88
+     - Liberty port timing within +13.6 and -8.9 ps of flat timing at
+       SS at the top, against 2 ps optimistic
+     - runs 35 and 111
    * - Unconstrained inputs
      - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
      - runs 57 and 88

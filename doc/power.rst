@@ -120,7 +120,11 @@ Top grid and bumps
 
 The strip and the cache column have the partition's grid of M1, M2, M5 and
 M6. M7 straps run vertically over the whole die and meet the partitions'
-M6 pins and the strip's M6 straps. M8 and M9 straps, the widest that the
+M6 pins and the strip's M6 straps. Over each partition they follow the
+partition's own pattern: pairs at the same 10.8 um pitch, counted from its
+edge, with one pair astride its centre line (VSS 0.69 um left of it, VDD
+0.14 um right), so that every copy sees the same grid wherever it is
+placed. M8 and M9 straps, the widest that the
 rules allow (2 um at most), run under the bumps. The 8 data macros get
 M5 straps over their M4 bars like the banks. The tag macros are only 6 um
 tall, so one M6 strap of the core grid crossed each of them and their
@@ -153,7 +157,9 @@ the last sign-off run on this grid.
      - as in the partition, in the strip and the column
    * - M7 straps
      - 0.544 um wide, 0.288 um between the rails, 10.8 um pitch per rail,
-       offset 2.0 um
+       offset 2.0 um; over each partition, offset 3.335 um from its edge
+       (the first strap's centre), so that a pair stands astride the
+       centre line at 68.8 um
    * - M8 and M9 straps
      - 1.96 um wide, 1.165 um between the rails, 6.25 um pitch per rail,
        offset 3.0 um
@@ -171,27 +177,24 @@ the last sign-off run on this grid.
    * - Bump points (run 36)
      - 112 VDD bumps with 864 feed points, 112 VSS bumps with 1,344
    * - Static drop, VDD
-     - 3.14% (22.0 mV), at ``u_part1``'s middle (226.1, 235.4 um)
+     - 1.68% (11.8 mV), at tag macro 1 (330.9, 211.4 um)
    * - Static drop, VSS
-     - 2.13% (14.9 mV), at ``u_part1`` (226.1, 253.9 um)
+     - 1.46% (10.2 mV), at the reorder buffer's read clock buffer (378.7, 220.3 um)
    * - Run
-     - sign-off runs 60, 83, 89 and 98 on the layouts of runs 57, 82, 88
-       and 97 (the same grid), against the 1.8% share
+     - sign-off run 112 on run 111's layout, against the 1.8% share
 
-Sign-off runs 28 and 39 read the top at 2.75% and 1.67%, but these were
-runs of some checks only, in which each partition drew no current (0 W in
-the analysis). The grid changes of runs 31 and 32 were judged on them, and
-so was our own estimate, which matched them. The whole run 60 counts each
-partition at its own run's 169.9 mW. The analysis draws a partition's
-current at the middle of each of its M6 supply pins, along the
-partition's centre line, and the top's M7 straps at 10.8 um then carry it
-there from the M8 and M9 straps. The worst drop is at the middle of
-``u_part1``. In the partition itself the cells draw the current along the
-whole 137.7 um of each strap. Our IR estimate (``make ir-estimate``)
-reads a layout with a sign-off run's instance powers, and the same
-resistances and bumps, with OpenROAD. On run 57's layout it reproduced
-sign-off's 3.14% and 2.12% with the pins whole. On run 97's layout, with
-sign-off run 98's powers, it reads 1.68% (11.8 mV, at tag macro 1) on
-VDD and 1.75% (12.2 mV) on VSS with the current entering each pin at 16
-points along it, as it did on runs 82 and 88. The block then drops
-2.06% and 2.08% with the partition's 0.38% and 0.33%, against 2.4%.
+The IR analysis draws each partition's current at the middle of each of its
+M6 supply pins. Until run 97 the top's M7 straps met the partitions at the
+core's phase, and the middle of ``u_part1``'s pins lay 4.6 and 6.2 um from
+the nearest VDD straps; each pin's current ran that far along its 0.288 um
+M6, and the top read 3.14% on VDD and 2.13% on VSS (sign-off runs 60 to
+98). With a pair of straps on every partition's centre line the check reads
+1.68% and 1.46% on run 111's layout (sign-off run 112, run record "Runs 100
+to 113"). Our IR estimate (``make ir-estimate``) reads a layout with a
+sign-off run's instance powers, and the same resistances and bumps, with
+OpenROAD, with the partitions' current entering each pin at 16 points along
+it, as the partition's cells draw it: on run 111's layout with run 112's
+powers it reads 1.69% (11.8 mV) and 1.46% (10.2 mV), as sign-off does,
+since the pair on each centre line now takes the current where it enters.
+With the partition's 0.38% and 0.33% the block drops 2.06% and 1.79%
+against 2.4%.

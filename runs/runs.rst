@@ -965,3 +965,163 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_92_99.rst
+   * - 100
+     - pcf_top
+     - final (grid with the partitions' own M7 pattern, rebuilt from the floorplan)
+     - -12.9
+     - -0.02
+     - +1.3
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 101
+     - pcf_top
+     - final round trial (leaf clock buffer one size up)
+     - -72.5
+     - -0.78
+     - +5.4
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 102
+     - pcf_top
+     - final round trial (clock pin up the tree)
+     - -51.8
+     - -1.18
+     - +6.4
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 103
+     - pcf_top
+     - final round trial (faster clock branch)
+     - -67.3
+     - -2.44
+     - +5.1
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 104
+     - pcf_top
+     - final round trial (skew guard, tree repair target 20 ps)
+     - -51.7
+     - -1.09
+     - +6.6
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 105
+     - pcf_top
+     - final round trial (L2 return hold as the mode files)
+     - -51.7
+     - -1.06
+     - +6.6
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 106
+     - pcf_top
+     - final round trial (skew guard at 30 ps)
+     - -51.7
+     - -1.09
+     - +6.6
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 107
+     - pcf_top
+     - final round trial (SLVT hold buffers out)
+     - -12.9
+     - -0.02
+     - -3.7 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 108
+     - pcf_top
+     - final round trial (any BUFx2 hold buffer out)
+     - -12.9
+     - -0.02
+     - -6.8 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 109
+     - pcf_top
+     - final round trial (any hold buffer out)
+     - -12.9
+     - -0.02
+     - -8.8 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 110
+     - pcf_top
+     - final round trial (input paths faster)
+     - -12.9
+     - -0.02
+     - -8.8 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 111
+     - pcf_top
+     - final (commit 9573af9); sign-off slack alone +0.14, hold +7.55
+     - -0.21
+     - -0.0004
+     - -6.3 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,144
+     - closure_100_113.rst
+   * - 112
+     - pcf_top
+     - whole sign-off run (run 111 layout, commit 998d420): SIGNOFF FAIL on the clock check's port skew
+     - +0.14
+     - 0
+     - +7.55
+     - 0
+     - 0 (clean)
+     - 11,144
+     - closure_100_113.rst
+   * - 113
+     - pcf_part
+     - whole sign-off run (run 35 layout, commit 998d420)
+     - +5.5
+     - -
+     - +9.7
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 114
+     - pcf_top
+     - final round trial (66 port registers one clock buffer earlier); sign-off slack alone passes
+     - -1.6
+     - -0.01
+     - -3.4 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst
+   * - 115
+     - pcf_top
+     - final round trial (9 port registers one clock buffer earlier); sign-off slack alone -7.6
+     - -7.3
+     - -0.02
+     - -6.9 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_100_113.rst

@@ -31,16 +31,16 @@ pcf_top,bench_quad_probes_per_cycle_bursts,1.101
 pcf_top,bench_quad_probes_per_cycle_minified,2.542
 pcf_top,bench_workload_window_end_ns,2387.3
 pcf_top,bench_workload_window_start_ns,2042.9
-pcf_top,cell_area_um2,11042.8
+pcf_top,cell_area_um2,11149.3
 pcf_top,core_area_um2,283035
 pcf_top,die_area_um2,285595
 pcf_top,excepted_endpoints,2009
 pcf_top,exceptions,30
-pcf_top,hold_slack_ns,0.002065
+pcf_top,hold_slack_ns,0.007554
 pcf_top,max_delays_ns,25.9444
 pcf_top,period_ns,0.6944
-pcf_top,power_mw,802.154
-pcf_top,setup_slack_ns,0.000305
+pcf_top,power_mw,802.232
+pcf_top,setup_slack_ns,0.000141
 pcf_top,synth_cells,32204
 pcf_top,timed_endpoints,87877
-pcf_top,wire_length_um,1.5536e+06
+pcf_top,wire_length_um,1.54109e+06
