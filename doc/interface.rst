@@ -527,4 +527,7 @@ After ``tex_rst_n`` ends, ``req_ready`` stays low while the cache drains
 the L2: for ``L2_MAX_LATENCY + 64`` = 576 cycles it accepts and drops
 every return and sends no request, and meanwhile it writes ``valid = 0``
 into every set of the tag macros, because the valid bits live in the
-SRAMs. The first request can be accepted in the cycle after that.
+SRAMs. ``req_ready`` rises one cycle after the drain, so the first
+request is accepted 578 cycles after the reset ends. An invalidate written
+during the drain is carried out as usual and may hold ``req_ready`` low
+until its clear ends.
