@@ -367,13 +367,18 @@ zero-wait OKAY. Writes to read-only registers are ignored with OKAY.
      - INVALIDATE
      - WO
      - 0
-     - Writing 1 to bit 0 starts an invalidate. Reads return 0
+     - Writing 1 to bit 0 starts an invalidate. A write while one is
+       pending joins it. Reads return 0
    * - 0x008
      - STATUS
      - RO
      - 0
      - Bit 0: invalidate pending. Bit 1: reset drain active. Bits 5:2:
-       partitions whose tile has a fill error
+       the tile error flags of the dispatcher's entries for ``u_part0`` to
+       ``u_part3``. A flag is set when a sector of the tile load that its
+       entry describes arrives with an error. It is cleared once the
+       partition has no command left, when a new tile load is sent to the
+       partition, and by an invalidate or a texture reset
    * - 0x010
      - PERF_RESULTS
      - RO
@@ -405,9 +410,11 @@ zero-wait OKAY. Writes to read-only registers are ignored with OKAY.
      - 0
      - Second copies of a tile loaded
 
-Counters are 32 bits and wrap. A read in the first few cycles after
-``fab_rst_n`` or ``tex_rst_n`` ends can get ERROR, until the texture
-side's reset state has crossed to ``fab_clk``.
+Bits not listed read 0, and writes to them are ignored. Counters are 32
+bits and wrap. The texture side's reset state reaches ``fab_clk`` through
+a two-stage synchronizer, so a transfer whose address phase ends within
+three ``fab_clk`` cycles after ``tex_rst_n`` ends can get ERROR. A fabric
+reset alone causes none.
 
 Test access port
 ----------------
