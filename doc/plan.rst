@@ -644,14 +644,15 @@ macro's read would not yet see it.
 Invalidate
 ~~~~~~~~~~
 
-Writing the invalidate register drops ``req_ready``. Once no quad, tile
-load or miss is in flight, the cache writes ``valid = 0`` into every set
-of the four tag macros (64 cycles) and the tile table is cleared. Then
-``req_ready`` rises again. A status bit shows the invalidate pending.
-Quads accepted before the write are still dispatched and complete against
-the old map, and the invalidate waits for them. CTRL.enable holds back
-only new dispatches, so with enable at 0 and nothing in flight an
-invalidate completes at once.
+Writing the invalidate register drops ``req_ready``. Quads accepted while
+``req_ready`` was high, those still in the request stage included, are
+dispatched before the clear and complete against the old map, so while
+the ROB is full the invalidate waits for results to leave. Once no quad,
+tile load or miss is in flight, the cache writes ``valid = 0`` into every
+set of the four tag macros (64 cycles) and the tile table is cleared.
+Then ``req_ready`` rises again. A status bit shows the invalidate
+pending. CTRL.enable holds back only new dispatches, so with enable at 0
+and nothing in flight an invalidate completes at once.
 
 Performance
 -----------

@@ -242,8 +242,7 @@ specification must follow.
        queued, in the pipeline or loading), the walk is idle and the miss
        table is empty. Results already in the ROB do not hold it. It
        clears the valid bits and every tile-table entry but keeps the
-       counts. A quad held in the request register is dispatched after
-       the clear and sees the new map
+       counts
    * - Reset drain
      - The tag clear (one set per cycle, 64 cycles) runs in the first
        cycles of the 576-cycle drain. The cache takes no tile request
