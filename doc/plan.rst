@@ -659,14 +659,23 @@ Performance
 
 With ``LANES`` = 4 an N-probe quad holds its partition for N cycles, so
 four partitions sustain four quad-probes per cycle on quads of four or
-more probes with the tiles resident. The request port takes one quad per
-cycle, so 4-probe quads are the limiting case. A one-probe quad returns
-at most 36 cycles after the edge that accepts its request, plus one cycle
-per further probe, without contention. The budget is 36 cycles: 3 for the
-request stage and dispatch, 1 for the top's command registers, 28 in the
-partition, 2 from the partition's result to the ROB and 2 for the ROB
-bypass and the result register. It uses the two spare cycles of the first
-plan, so no further stage can be added on this path.
+more probes. The request port takes one quad per cycle, so 4-probe quads
+are the limiting case. The rate holds for a stream of quads of one probe
+count over four resident tiles, sent in runs of up to eight quads to one
+tile. A stream that mixes 4- to 16-probe quads round-robin over the four
+tiles gives 3.73 to 3.98 quad-probes per cycle, because quads are
+dispatched in order and a partition still busy with long quads holds back
+the quads for the others. A partition counts at most 16 commands, so
+2-probe quads to one tile give 0.97 quad-probes per cycle.
+
+A one-probe quad returns at most 36 cycles after the edge that accepts its
+request, plus one cycle per further probe and per replay, without
+contention. The budget is 36 cycles: 3 for the request stage and
+dispatch, 1 for the top's command registers, 28 in the partition, 2 from
+the partition's result to the ROB and 2 for the ROB bypass and the result
+register. It uses the two spare cycles of the first plan, so no further
+stage can be added on this path. Latency and rates are given for
+``LANES`` = 4, and with fewer lanes they are free.
 
 .. include:: floorplan.rst
 
