@@ -3,7 +3,8 @@ Clocking
 
 The block has three clock roots, all entering on the top's west edge, and
 they are asynchronous to each other in the functional and MBIST modes.
-The partitions see ``tex_clk`` alone.
+In those modes ``fab_clk`` may run at any frequency up to 800 MHz, at any
+phase and ratio to ``tex_clk``. The partitions see ``tex_clk`` alone.
 
 .. list-table::
    :header-rows: 1

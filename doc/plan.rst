@@ -572,6 +572,8 @@ partition's queue is full at 16 commands.
 A tile load is a command in the partition's queue. When a sector of the
 load that an entry describes arrives on the fill bus with its error flag,
 the entry's error flag is set at once, so later quads no longer match it.
+A quad accepted more than 16 cycles after the L2 return beat with the
+error is never sent to the errored tile.
 An errored entry becomes empty once its partition's count falls to zero;
 a held entry without error stays held. The count rises by one for every
 command sent and falls by one for every result taken from the partition
@@ -597,9 +599,9 @@ valid bit (bit 27) and the 27-bit tag. The data macros
 Replacement is tree pseudo-LRU per set, in flip-flops: bit b0 chooses
 between ways 0-1 and 2-3, b1 between ways 0 and 1, and b2 between ways 2
 and 3 (0 picks the lower). An access points the bits away from the way.
-A way that is in flight or queued for streaming is skipped, and an
-invalid way is not preferred. Reset and every tag clear zero the bits.
-The tag is written when the last beat of a line arrives.
+A way that is in flight or queued for streaming is skipped, and the
+valid bit plays no part in the choice. Reset and every tag clear zero the
+bits. The tag is written when the last beat of a line arrives.
 
 The cache serves one tile load at a time, taking ``win_`` requests from
 the partitions round-robin. The requests are registered at the cache
@@ -639,7 +641,9 @@ The ROB has 64 slots, allocated in request order at dispatch. Coverage is
 stored in a ``fakeregfile_64x64``, tag and status in flip-flops. The head
 slot leaves on ``res_`` as soon as its result is written. A result written
 in the last two cycles is forwarded from a bypass register, because the
-macro's read would not yet see it.
+macro's read would not yet see it. While ``res_ready`` stays low the port
+takes 71 quads (64 in the ROB's slots, four results in its output stages
+and three quads in the request stage) and then holds ``req_ready`` low.
 
 Invalidate
 ~~~~~~~~~~
