@@ -402,6 +402,11 @@ the read (done) and 0 in every other compared cycle. Writing MBIST_CTRL
 as 00 afterwards (17 cycles) or asserting ``trst_n`` returns the macros to
 their functional ports, and done then reads 0 until the next run.
 
+Send no quad while MBIST_CTRL bit 0 is set. After a run, and once bit 0 is
+clear again, reset the texture side or write INVALIDATE before the next
+quad, because March C- overwrites every macro while the tile table still
+names the tiles that the depth banks held.
+
 ``make mbist-replay-netlist`` replays this sequence cycle by cycle on the
 final netlists (``tb/pcf_mbist_replay_tb.sv``) and compares every listed
 TDO bit. On run 28's netlists it passed with the 100-cycle wait and with a
