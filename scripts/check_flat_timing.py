@@ -15,9 +15,13 @@ SKEW_PS = 30.0
 # Physical-only cells have no timing model and stand in the final netlists
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 INPUTS = ["top_netlist", "top_spef", "part_netlist", "part_spef", "sdc"]
-SECTIONS = ["inputs", "netlist", "parasitics", "partition_constraints", "slack", "clock tex_clk", "end"]
+SECTIONS = ["inputs", "netlist", "parasitics", "partition_constraints", "slack", "clock tex_clk", "reset_paths", "end"]
 CHECKS = {"ss": "setup", "ff": "hold"}
 ITEMS = ["setup", "hold", "skew"]
+# Each reset pin and the neighbours' handshakes that its port gates; every pair must be timed against the
+# reset's own clock as an output budget
+RESET_PATHS = {"tex_rst_n": ("tex_clk", ["l2_req_valid", "l2_rsp_ready", "req_ready", "res_valid"]),
+               "fab_rst_n": ("fab_clk", ["ahb_hreadyout", "ahb_hresp"])}
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -42,6 +46,10 @@ LINES = {
         ("arrival", re.compile(rf"  arrival (\S+) registers (\d+) mean_ps {NUMBER} min_ps {NUMBER} max_ps {NUMBER}")),
         ("clock_pin", re.compile(rf"  clock_pin (\S+) arrival_ps {NUMBER}")),
     ],
+    "reset_paths": [
+        ("reset_none", re.compile(r"  (\S+) (\S+) none")),
+        ("reset_path", re.compile(rf"  (\S+) (\S+) from (\S+) to (\S+) (\S+) slack_ps {NUMBER}")),
+    ],
     "end": [],
 }
 
@@ -58,7 +66,7 @@ def read_report(path, corner):
     if not lines or lines[0] != f"corner {corner}":
         raise Failed(f"{path}: first line is not 'corner {corner}'")
     report = {"inputs": {}, "partitions": {}, "no_model": {}, "arrivals": {}, "clock_pins": {},
-              "partition_constraints": {}}
+              "partition_constraints": {}, "reset_paths": {}}
     sections = []
     for number, line in enumerate(lines[1:], start=2):
         if not line.startswith("  "):
@@ -94,6 +102,10 @@ def read_report(path, corner):
             report["partition_constraints"][match.group(1)] = tuple(int(match.group(n)) for n in (2, 3, 4))
         elif kind == "clock_pin":
             report["clock_pins"][match.group(1)] = float(match.group(2))
+        elif kind == "reset_none":
+            report["reset_paths"][(match.group(1), match.group(2))] = None
+        elif kind == "reset_path":
+            report["reset_paths"][(match.group(1), match.group(2))] = match.group(3, 4, 5)
     if sections != SECTIONS:
         raise Failed(f"{path}: sections {', '.join(sections)}; expected {', '.join(SECTIONS)}")
     for key in ("undriven", "unannotated", "wns", "tns", "failing"):
@@ -135,6 +147,18 @@ def check_inputs(reports):
             failures.append(f"{corner}: no tex_clk registers found in {', '.join(absent)}")
         if sorted(report["clock_pins"]) != PARTITIONS:
             failures.append(f"{corner}: clock pin arrivals for {', '.join(sorted(report['clock_pins'])) or 'no partition'}")
+        for reset, (clock, outputs) in RESET_PATHS.items():
+            for output in outputs:
+                if (reset, output) not in report["reset_paths"]:
+                    failures.append(f"{corner}: no line for the path from {reset} to {output}")
+                    continue
+                path = report["reset_paths"][(reset, output)]
+                if path is None:
+                    failures.append(f"{corner}: no timed path from {reset} to {output}")
+                elif path != (clock, clock, "output_delay"):
+                    failures.append(f"{corner}: the path from {reset} to {output} runs from {path[0]} to {path[1]} "
+                                    f"as a {path[2]} check, where {clock} to {clock} against the output budget "
+                                    f"is required")
     return failures
 
 

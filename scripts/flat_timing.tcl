@@ -229,6 +229,30 @@ foreach partition $partitions {
   puts $report [format "  clock_pin %s arrival_ps %.1f" $name [expr {($early + $late) / 2.0}]]
 }
 
+# Resets to the neighbours' handshakes
+# A reset changes just after an edge of its own clock, so each path from its
+# pin through a port's reset gate must be timed against that clock.
+puts $report "reset_paths"
+foreach {reset outputs} {
+  tex_rst_n {l2_req_valid l2_rsp_ready req_ready res_valid}
+  fab_rst_n {ahb_hreadyout ahb_hresp}
+} {
+  foreach output $outputs {
+    set ends [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay $side]
+    if {[llength $ends] == 0} {
+      puts $report "  $reset $output none"
+      continue
+    }
+    set end [lindex $ends 0]
+    set from_clock [get_property $end startpoint_clock]
+    set to_clock [get_property $end endpoint_clock]
+    set kind [expr {[$end is_path_delay] ? "max_delay" : ([$end is_output_delay] ? "output_delay" : "other")}]
+    puts $report [format "  %s %s from %s to %s %s slack_ps %.1f" $reset $output \
+      [expr {$from_clock eq "" ? "none" : [get_name $from_clock]}] \
+      [expr {$to_clock eq "" ? "none" : [get_name $to_clock]}] $kind [get_property $end slack]]
+  }
+}
+
 puts $report "end"
 close $report
 file rename -force $report_path.part $report_path

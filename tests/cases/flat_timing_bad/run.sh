@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The flat timing check must fail on this hand-made two-level design, on a missing input and on broken reports
+# The flat timing check must fail on this hand-made two-level design, on an untimed reset path, on a missing input
+# and on broken reports
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -55,8 +56,8 @@ EOF
 
 write_spef pcf_top "$work/pcf_top.spef" << 'EOF'
 tex_clk tex_clk source:CLK sink:CLK u_part0:tex_clk u_part1:tex_clk u_part2:tex_clk u_part3:tex_clk
-d_in d_in source:D
-source_q source:QN hop_buffer_0:A
+d_in d_in source:D fab_source:D
+source_q source:QN hop_buffer_0:A gate_l2_req_valid:B gate_l2_rsp_ready:B gate_req_ready:B gate_res_valid:B
 hop_0 hop_buffer_0:Y hop_buffer_1:A
 hop_1 hop_buffer_1:Y hop_buffer_2:A
 hop_2 hop_buffer_2:Y hop_buffer_3:A
@@ -74,6 +75,16 @@ pair_low pair_0:Y pair_2:A
 pair_high pair_1:Y pair_2:B
 sink_d pair_2:Y sink:D
 q_out sink:QN q_out
+tex_rst_n tex_rst_n gate_l2_req_valid:A gate_l2_rsp_ready:A gate_req_ready:A gate_res_valid:A
+fab_clk fab_clk fab_source:CLK
+fab_rst_n fab_rst_n gate_ahb_hreadyout:A gate_ahb_hresp:A
+fab_q fab_source:QN gate_ahb_hreadyout:B gate_ahb_hresp:B
+l2_req_valid gate_l2_req_valid:Y l2_req_valid
+l2_rsp_ready gate_l2_rsp_ready:Y l2_rsp_ready
+req_ready gate_req_ready:Y req_ready
+res_valid gate_res_valid:Y res_valid
+ahb_hreadyout gate_ahb_hreadyout:Y ahb_hreadyout
+ahb_hresp gate_ahb_hresp:Y ahb_hresp
 EOF
 
 # The check as make runs it, on this case's inputs
@@ -156,7 +167,18 @@ status=$?
 cat "$log"
 expect "$status" "unparsed line" "an unparsed line was not reported"
 
+# The fabric reset without its input budget, so that nothing times it to the AHB-Lite handshakes
+grep -v 'fab_rst_n' "$here/func.sdc" > "$work/untimed_reset.sdc"
+echo 'set_input_delay 30 -clock fab_clk [get_ports d_in] -add_delay' >> "$work/untimed_reset.sdc"
+make -s -C "$root" flat-timing THREADS=1 FLAT_SDC="$work/untimed_reset.sdc" FLAT_PENDING="$here/pending" \
+  FLAT_TOP_NETLIST="$here/pcf_top.v" FLAT_TOP_SPEF="$work/pcf_top.spef" \
+  FLAT_PART_NETLIST="$here/pcf_part.v" FLAT_PART_SPEF="$work/pcf_part.spef" \
+  FLAT_REPORTS="$work/untimed_reset" FLAT_LOGS="$work/untimed_reset/logs" > "$log" 2>&1
+status=$?
+cat "$log"
+expect "$status" "no timed path from fab_rst_n to ahb_hresp" "an untimed reset path was not reported"
+
 if [ "$missed" -ne 0 ]; then
   exit 1
 fi
-echo "the flat timing check failed on the bad design, on a missing input and on broken reports, as it must"
+echo "the flat timing check failed on the bad design, on an untimed reset path, on a missing input and on broken reports, as it must"
