@@ -181,10 +181,6 @@ unchecked because the clocks are unrelated.
      - To
      - Kind
      - Bound
-   * - ``tex_rst_n``, ``fab_rst_n``
-     - Their own reset synchronizers (``u_reset``)
-     - Asserted asynchronously, released through two stages
-     - One period of the reset's own clock from the port
    * - ``trst_n``
      - TAP and MBIST_CTRL, directly
      - Asynchronous reset, as IEEE 1149.1 requires
@@ -230,9 +226,11 @@ one-period bound and no hold check.
 Resets
 ~~~~~~
 
-Each reset port reaches only its own two-stage synchronizer, or for
-``trst_n`` the TAP, so an assertion lands within one cycle everywhere and
-a release is seen at the second rising edge. The texture reset reaches each
+``tex_rst_n`` and ``fab_rst_n`` change just after an edge of their own
+clock and are timed as inputs of that clock, so they are no crossing. Each
+clears its own two-stage synchronizer and gates the neighbours' valid and
+ready pins, and a release is seen at the second rising edge. ``trst_n``
+reaches only the TAP. The texture reset reaches each
 partition through two more stages placed beside it, so the partitions
 enter reset with the top and leave it two cycles later. The partition
 takes its reset as a synchronous input, timed like any other port. Every

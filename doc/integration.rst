@@ -211,12 +211,17 @@ The figures are the Liberty views' clock-tree paths of run 28, from the pin
 to the earliest and latest register at a sharp input edge.
 
 The resets and their minimum lengths are in NANTES-PCF interface, Resets.
-Each reset may be asserted at any time and is released inside the block
-through its own synchronizer, so the chip needs no timing on the release.
-Its clock must run while the reset is held, for at least the stated number
-of cycles, or the reset does not clear the pipelines. The reset ports are
-bounded by one period of their own clock from the pin, so a chip's reset
-tree must deliver its assertion within that period.
+``tex_rst_n`` and ``fab_rst_n`` must be asserted and released
+synchronously to their own clock, from a register of the chip's reset
+controller, say, within the input budget below. The block gates the
+neighbours' valid and ready pins with the reset pin itself, so these
+signals fall within the cycle in which the reset is asserted, on a timed
+path, and the L2 slice and the fabric, which the reset leaves running, see
+them stable at their clock edges. The release passes a two-stage
+synchronizer inside the block. Each clock must run while its reset is
+held, for at least the stated number of cycles, or the reset does not
+clear the pipelines. ``trst_n`` is asynchronous and bounded by one ``tck``
+period from the pin.
 
 Port budgets
 ------------
@@ -255,6 +260,16 @@ output delays are 0 in every mode. Inputs are driven by a
      - 50%
      - 625.0
      - 2,000
+   * - ``tex_rst_n``
+     - ``tex_clk``
+     - 20%
+     - 138.9
+     - 800
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 20%
+     - 250.0
+     - 800
    * - ``tap_*``
      - ``tck``
      - 45%

@@ -27,8 +27,9 @@ Top-level ports (pcf_top)
    * - tex_rst_n
      - in
      - 1
-     - async
-     - Texture reset, asserted asynchronously, synchronised inside
+     - tex_clk
+     - Texture reset, changed just after a rising edge of ``tex_clk``,
+       synchronised inside
    * - fab_clk
      - in
      - 1
@@ -37,8 +38,8 @@ Top-level ports (pcf_top)
    * - fab_rst_n
      - in
      - 1
-     - async
-     - Fabric reset
+     - fab_clk
+     - Fabric reset, changed just after a rising edge of ``fab_clk``
    * - tck
      - in
      - 1
@@ -490,8 +491,11 @@ MBIST are given in the test description (NANTES-PCF test description).
 Resets
 ------
 
-Each clock has its own active-low reset, asserted asynchronously and
-released synchronously inside the block.
+Each clock has its own active-low reset. ``tex_rst_n`` and ``fab_rst_n``
+must change only just after a rising edge of their own clock, within the
+input budget of NANTES-PCF integration notes, Port budgets, and are
+released inside the block through a two-stage synchronizer. ``trst_n`` is
+asynchronous, as IEEE 1149.1 allows.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +525,8 @@ released synchronously inside the block.
      - ``tap_tdo_en`` low
 
 A reset is asserted at once, and every ready or valid output that ends a
-transfer falls in the same cycle. It is released through a two-stage
+transfer falls in the same cycle, on a path from the reset pin that the
+constraints time against the reset's own clock. It is released through a two-stage
 synchronizer, so the logic leaves reset at the second rising edge of its
 clock after the pin rises. That edge is where a reset ends: the first
 access (an AHB-Lite transfer, say) may start in the cycle after it. Until

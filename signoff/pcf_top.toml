@@ -96,11 +96,6 @@ lib = { slow = "$part_views/pcf_part_ss.lib", typical = "$part_views/pcf_part_tt
 
 # Crossings
 [[crossing]]
-scheme = "reset"
-from = ["tex_rst_n", "fab_rst_n"]
-reason = "each reset port is asserted asynchronously and released through its own reset synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "as IEEE 1149.1 requires, trst_n resets the TAP and MBIST_CTRL and releases them directly (NANTES-PCF interface, Resets); the controller stays in Test-Logic-Reset while TMS is high, and the bench's resets run releases trst_n and shifts through the TAP right after"

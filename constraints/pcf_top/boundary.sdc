@@ -53,6 +53,14 @@ set_input_delay {*}$fab -min 0 $ahb_inputs
 set_output_delay {*}$fab -max [expr {0.50 * $fab_period}] $ahb_outputs
 set_output_delay {*}$fab -min 0 $ahb_outputs
 
+# Resets
+# tex_rst_n and fab_rst_n change only just after an edge of their own clock, as any input does. Their
+# paths through the reset gates to the neighbours' valid and ready pins are timed like the ports'.
+set_input_delay {*}$tex -max [expr {0.20 * $tex_period}] [get_ports tex_rst_n]
+set_input_delay {*}$tex -min 0 [get_ports tex_rst_n]
+set_input_delay {*}$fab -max [expr {0.20 * $fab_period}] [get_ports fab_rst_n]
+set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
+
 # TAP
 # tap_tdo and tap_tdo_en leave on the falling edge of tck and are taken by the next device on the rising one.
 set_input_delay {*}$jtag -max [expr {0.45 * $tck_period}] [get_ports {tap_tdi tap_tms}]

@@ -1,10 +1,8 @@
 # Clock-domain crossings and asynchronous inputs
 
-# Resets
-# Each reset is asserted asynchronously and reaches only its own reset synchronizer, or for trst_n the TAP.
-# Its bound is one period of its own clock, so that assertion lands everywhere within a cycle.
-set_max_delay -ignore_clock_latency $tex_period -from [get_ports tex_rst_n]
-set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]
+# TAP reset
+# trst_n is asserted asynchronously and reaches only the TAP. Its bound is one tck period, so that assertion
+# lands everywhere within a cycle.
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
 
 # tck and tex_clk

@@ -56,9 +56,9 @@ module pcf_ahb_slave (
   logic   hreadyout_q;
   logic   hresp_q;
 
-  // The response pins are gated with the port copy of the synchronised
-  // reset, which asserts asynchronously, so a fabric reset shows HREADYOUT high and OKAY in the
-  // cycle it begins.
+  // The response pins are gated with the reset pin and the port copy of the
+  // synchronised reset, so a fabric reset shows HREADYOUT high and OKAY in
+  // the cycle it begins.
   assign ahb_hreadyout = hreadyout_q || !port_rst_n;
   assign ahb_hresp = hresp_q && port_rst_n;
 

@@ -11,6 +11,7 @@ module pcf_cache
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      port_rst_n,
+  input  logic                      pin_rst_n,
   input  logic                      scan_en,
 
   // Tile windows from the partitions
@@ -104,15 +105,16 @@ module pcf_cache
   assign drain_active = draining || (clear_active && clear_after_reset);
 
   // Port handshakes
-  // Each ready and valid that ends a transfer is gated with the port copy of
-  // the synchronised reset, which asserts asynchronously, so it falls in the
-  // cycle the reset is asserted rather than at the next edge.
+  // The L2 handshakes are gated with the reset pin as well as the port copy
+  // of the synchronised reset, so they fall in the cycle the reset is
+  // asserted rather than at the next edge. The fill bus and window handshakes
+  // inside the block keep the port copy alone.
   // The return port is ready whenever the cache is out of reset, from the
   // first edge after the reset ends; the reset copy is itself a register.
   logic req_valid_q;
 
-  assign l2_rsp_ready = port_rst_n;
-  assign l2_req_valid = req_valid_q && port_rst_n;
+  assign l2_rsp_ready = pin_rst_n;
+  assign l2_req_valid = req_valid_q && pin_rst_n;
 
   // Window arbitration, round-robin
   // The requests are registered at the cache, because the far partition's

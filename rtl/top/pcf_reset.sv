@@ -11,11 +11,14 @@ module pcf_reset
   output logic             fab_rst_sync_n,
   output logic [PARTS-1:0] part_rst_n,
   output logic             tex_port_rst_n,
-  output logic             fab_port_rst_n
+  output logic             tex_pin_rst_n,
+  output logic             fab_pin_rst_n
 );
 
   // Ready and valid pins are gated with the rst_port_n nets, which keep the
   // reset nets' large fan-out off the port paths.
+  logic fab_port_rst_n;
+
   pcf_reset_sync u_tex (
     .clk        (tex_clk),
     .rst_in_n   (tex_rst_n),
@@ -29,6 +32,13 @@ module pcf_reset
     .rst_out_n  (fab_rst_sync_n),
     .rst_port_n (fab_port_rst_n)
   );
+
+  // Handshakes with the neighbours
+  // Their gates also take the reset pin itself, so that a valid or ready
+  // falls on a timed path from the pin in the cycle the reset is asserted.
+  // The timer does not trace the clear pin to the synchronizer's output.
+  assign tex_pin_rst_n = tex_port_rst_n && tex_rst_n;
+  assign fab_pin_rst_n = fab_port_rst_n && fab_rst_n;
 
   // Two more stages per partition, placed beside it. They clear together with
   // the first synchronizer, so the partitions enter reset at once and leave it

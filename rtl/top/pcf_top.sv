@@ -55,6 +55,7 @@ module pcf_top
   logic             fab_sync_n;
   logic [PARTS-1:0] part_rst_n;
   logic             port_rst_n;
+  logic             pin_rst_n;
   logic             fab_port_n;
 
   pcf_reset u_reset (
@@ -66,7 +67,8 @@ module pcf_top
     .fab_rst_sync_n (fab_sync_n),
     .part_rst_n     (part_rst_n),
     .tex_port_rst_n (port_rst_n),
-    .fab_port_rst_n (fab_port_n)
+    .tex_pin_rst_n  (pin_rst_n),
+    .fab_pin_rst_n  (fab_port_n)
   );
 
   // Request stage
@@ -84,7 +86,7 @@ module pcf_top
   pcf_req_stage u_req (
     .clk        (tex_clk),
     .rst_n      (rst_n),
-    .port_rst_n (port_rst_n),
+    .port_rst_n (pin_rst_n),
     .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_ready  (req_ready),
@@ -175,6 +177,7 @@ module pcf_top
     .clk          (tex_clk),
     .rst_n        (rst_n),
     .port_rst_n   (port_rst_n),
+    .pin_rst_n    (pin_rst_n),
     .scan_en      (scan_en),
     .win_valid    (win_valid),
     .win_ready    (win_ready),
@@ -359,7 +362,7 @@ module pcf_top
   pcf_rob u_rob (
     .clk          (tex_clk),
     .rst_n        (rst_n),
-    .port_rst_n   (port_rst_n),
+    .port_rst_n   (pin_rst_n),
     .scan_en      (scan_en),
     .alloc        (rob_alloc),
     .alloc_tag    (rob_tag),
