@@ -943,23 +943,33 @@ module pcf_tb;
 
   // Resets
 
-  // Asserted between edges and held for exactly the given number of rising edges
+  // tex_rst_n and fab_rst_n are synchronous inputs: each changes a fixed share of its own
+  // clock's period after a rising edge of that clock. trst_n alone may change at any time.
+  localparam real RESET_INPUT_SHARE = 0.125;
+
+  task automatic drive_tex_reset(logic level);
+    @(posedge tex_clk);
+    #(RESET_INPUT_SHARE * tex_period);
+    tex_rst_n = level;
+  endtask
+
+  task automatic drive_fab_reset(logic level);
+    @(posedge fab_clk);
+    #(RESET_INPUT_SHARE * FAB_PERIOD);
+    fab_rst_n = level;
+  endtask
+
+  // Held for exactly the given number of rising edges
   task automatic pulse_tex_reset(int length);
-    @(negedge tex_clk);
-    #(tex_period / 8.0);
-    tex_rst_n = 1'b0;
-    repeat (length) @(posedge tex_clk);
-    #(tex_period / 8.0);
-    tex_rst_n = 1'b1;
+    drive_tex_reset(1'b0);
+    repeat (length - 1) @(posedge tex_clk);
+    drive_tex_reset(1'b1);
   endtask
 
   task automatic pulse_fab_reset(int length);
-    @(negedge fab_clk);
-    #(FAB_PERIOD / 8.0);
-    fab_rst_n = 1'b0;
-    repeat (length) @(posedge fab_clk);
-    #(FAB_PERIOD / 8.0);
-    fab_rst_n = 1'b1;
+    drive_fab_reset(1'b0);
+    repeat (length - 1) @(posedge fab_clk);
+    drive_fab_reset(1'b1);
   endtask
 
   task automatic pulse_tap_reset(int length);
@@ -971,7 +981,8 @@ module pcf_tb;
     trst_n = 1'b1;
   endtask
 
-  // All three resets at their minimum lengths, together, from whatever state the design starts in
+  // All three resets at their minimum lengths, together, from whatever state the design
+  // starts in. They fall before the first rising edge of any clock.
   task automatic power_on();
     #0.05;
     tex_rst_n = 1'b0;
@@ -979,14 +990,12 @@ module pcf_tb;
     trst_n = 1'b0;
     fork
       begin
-        repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
-        #(tex_period / 8.0);
-        tex_rst_n = 1'b1;
+        repeat (TEX_RESET_CYCLES - 1) @(posedge tex_clk);
+        drive_tex_reset(1'b1);
       end
       begin
-        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
-        #(FAB_PERIOD / 8.0);
-        fab_rst_n = 1'b1;
+        repeat (FAB_RESET_CYCLES - 1) @(posedge fab_clk);
+        drive_fab_reset(1'b1);
       end
       begin
         repeat (TAP_RESET_CYCLES) @(posedge tck);
@@ -1606,12 +1615,7 @@ module pcf_tb;
 
     // An access while tex_rst_n is held gets ERROR
     fork
-      begin
-        @(negedge tex_clk);
-        tex_rst_n = 1'b0;
-        repeat (200) @(posedge tex_clk);
-        tex_rst_n = 1'b1;
-      end
+      pulse_tex_reset(200);
       begin
         repeat (8) @(posedge fab_clk);
         u_ahb.write(REG_CTRL, 32'h0, error);
@@ -1658,25 +1662,16 @@ module pcf_tb;
       u_ahb.read(REG_PERF_PROBES, data, error);
       mbist_status(status);
       begin
-        // Resets fall between edges, as in the single-reset pulses
-        repeat (3) @(posedge fab_clk);
-        #(FAB_PERIOD / 8.0);
-        u_tap.stop = 1'b1;
-        tex_rst_n = 1'b0;
-        fab_rst_n = 1'b0;
-        trst_n = 1'b0;
+        // Each reset falls after an edge of its own clock, all within one fab_clk cycle
+        repeat (2) @(posedge fab_clk);
         fork
+          pulse_tex_reset(TEX_RESET_CYCLES);
+          pulse_fab_reset(FAB_RESET_CYCLES);
           begin
-            repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
-            #(tex_period / 8.0);
-            tex_rst_n = 1'b1;
-          end
-          begin
-            repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
-            #(FAB_PERIOD / 8.0);
-            fab_rst_n = 1'b1;
-          end
-          begin
+            @(posedge fab_clk);
+            #(RESET_INPUT_SHARE * FAB_PERIOD);
+            u_tap.stop = 1'b1;
+            trst_n = 1'b0;
             repeat (TAP_RESET_CYCLES) @(posedge tck);
             #(TCK_PERIOD / 8.0);
             trst_n = 1'b1;
