@@ -1384,11 +1384,39 @@ module pcf_tb;
     return "u_rob.u_rob_rf.u_macro";
   endfunction
 
+  // A TMS reset ends MBIST mode as trst_n does. The tile is loaded first, so that quads
+  // after the reset read banks that a collar left in MBIST mode would still hold.
+  task automatic tms_reset_ends_mbist_mode();
+    map_s map;
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    map = make_map(28'h0004_200, 32, 32);
+    send_queue.push_back(make_quad(map, 16 * 4096, 16 * 4096, FP_ISO, 1));
+    drain("tile before MBIST mode");
+
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b01, data_out);
+    u_tap.reset_by_tms();
+    for (int n = 0; n < 8; n++) begin
+      int probes;
+      probes = $urandom_range(1, 0) ? 4 : 1;
+      send_queue.push_back(make_quad(map, 16 * 4096 + signed_range(3 * 4096), 16 * 4096 + signed_range(3 * 4096),
+                                     (probes == 1) ? FP_ISO : FP_ANISO, probes));
+    end
+    drain("quads after a TMS reset");
+
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b00, data_out);
+    if (data_out[1:0] !== 2'b00)
+      fail($sformatf("MBIST_CTRL captured %b after a TMS reset, want 00", data_out[1:0]));
+  endtask
+
   task automatic run_mbist(bit with_fault);
     int macros[4] = '{53, 74, 67, 76};
     int addresses[4] = '{167, 44, 201, 63};
     int bits[4] = '{17, 27, 100, 40};
     tap_check_idcode();
+    tms_reset_ends_mbist_mode();
 
     // Some traffic first, so that the macros hold data
     load_tiles(2);
@@ -1431,7 +1459,7 @@ module pcf_tb;
       end
     end
 
-    // MBIST mode again, which only trst_n ends; after a texture reset the block filters again
+    // MBIST mode again, ended by trst_n this time; after a texture reset the block filters again
     begin
       logic [3:0] captured;
       logic [127:0] data_out;
