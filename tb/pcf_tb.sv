@@ -1441,6 +1441,18 @@ module pcf_tb;
         if (status[0] !== 1'b0)
           fail("MBIST reports done after a stopped run");
         mbist_run(1'b0, 0, 0);
+
+        // A single update from 00 to 11 starts nothing, even after longer than a March C- pass
+        u_tap.shift_ir(IR_MBIST_CTRL, captured);
+        u_tap.shift_dr(2, 128'b11, data_out);
+        if (data_out[1:0] !== 2'b00)
+          fail($sformatf("MBIST_CTRL captured %b before the update to 11, want 00", data_out[1:0]));
+        u_tap.idle(int'($ceil(MARCH_CYCLES * tex_period / TCK_PERIOD)) + 10);
+        mbist_status(status);
+        if (status[0] !== 1'b0)
+          fail("MBIST ran after a single update from 00 to 11");
+        u_tap.shift_ir(IR_MBIST_CTRL, captured);
+        u_tap.shift_dr(2, 128'b00, data_out);
       end
     end else begin
       foreach (macros[i]) begin
