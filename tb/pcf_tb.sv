@@ -478,6 +478,11 @@ module pcf_tb;
   int     record_probes[$];
   int     last_latency = 0;
 
+  // Request record, for rates counted at the request port
+  bit     recording_requests = 1'b0;
+  longint request_cycle[$];
+  int     request_probes[$];
+
   // Port and reset state, as seen at the last rising edge of tex_clk
   longint cycle = 0;
   int     reset_edges = 0;
@@ -648,6 +653,10 @@ module pcf_tb;
       if (reset_seen && first_taken_after_drain < 0)
         first_taken_after_drain = since_release - RELEASE_EDGES - L2_DRAIN_CYCLES;
       accept(quad_t'(req_quad));
+      if (recording_requests) begin
+        request_cycle.push_back(cycle);
+        request_probes.push_back(expected[$].probes);
+      end
     end
 
     // Result handshake, in request order
@@ -1177,9 +1186,13 @@ module pcf_tb;
       $display("FIGURE workload_window_start_ns %0.1f", real'(first) * tex_period);
       $display("FIGURE workload_window_end_ns %0.1f", real'(last) * tex_period);
     end
-    if (probes == 4)
+    if (probes == 4) begin
       run_tile_runs(probes, 240);
-    check_counters(test_name, 4, 4);
+      run_map_runs();
+      check_counters(test_name, 8, 8);
+    end else begin
+      check_counters(test_name, 4, 4);
+    end
   endtask
 
   // Neighbouring quads mostly fall in one tile, so the stream comes again in runs of
@@ -1209,6 +1222,105 @@ module pcf_tb;
     if (rate < RATE_MARGIN * SUSTAINED_RATE)
       fail($sformatf("stream in runs of %0d: %0.3f quad-probes per cycle, want at least %0.2f",
                      TILE_RUN, rate, RATE_MARGIN * SUSTAINED_RATE));
+  endtask
+
+  // Runs of eight 4-probe quads to one tile, over four maps of one tile each that are loaded
+  // into the four partitions. A run is 32 cycles of work for its partition but arrives in
+  // eight, so the partitions must take the next runs while the last one is still busy. The
+  // major axis is 3.6 texels per pixel and the limit 4, so probe steps stay under a texel and
+  // no quad replays. The rate is counted at the request port, from the 400th quad taken.
+  localparam int MAP_RUN = 8;
+  localparam int MAP_RUN_QUADS = 1600;
+  localparam int MAP_RUN_SKIP = 400;
+  localparam longint MAP_RUN_MAJOR = 14746;
+  localparam longint MAP_RUN_MINOR = 1843;
+
+  function automatic quad_t map_run_quad(map_s map);
+    quad_t q;
+    longint cu;
+    longint cv;
+    longint major;
+    longint minor;
+    longint u0;
+    longint v0;
+    cu = 16 * 4096 + signed_range(4096);
+    cv = 16 * 4096 + signed_range(4096);
+    q = make_quad(map, cu, cv, FP_ISO, 1);
+    major = $urandom_range(1, 0) ? MAP_RUN_MAJOR : -MAP_RUN_MAJOR;
+    minor = $urandom_range(1, 0) ? MAP_RUN_MINOR : -MAP_RUN_MINOR;
+
+    // The major vector lies along u or v, on either screen axis
+    q.dudx = '0;
+    q.dvdx = '0;
+    q.dudy = '0;
+    q.dvdy = '0;
+    case ($urandom_range(3, 0))
+      0: begin
+        q.dudx = 25'(major);
+        q.dvdy = 25'(minor);
+      end
+      1: begin
+        q.dvdx = 25'(major);
+        q.dudy = 25'(minor);
+      end
+      2: begin
+        q.dudy = 25'(major);
+        q.dvdx = 25'(minor);
+      end
+      default: begin
+        q.dvdy = 25'(major);
+        q.dudx = 25'(minor);
+      end
+    endcase
+    q.limit = 5'd4;
+
+    u0 = cu - (longint'(q.dudx) + longint'(q.dudy)) / 2;
+    v0 = cv - (longint'(q.dvdx) + longint'(q.dvdy)) / 2;
+    for (int i = 0; i < 4; i++) begin
+      q.pix[i].u = 24'(u0 + (i & 1) * longint'(q.dudx) + (i >> 1) * longint'(q.dudy));
+      q.pix[i].v = 24'(v0 + (i & 1) * longint'(q.dvdx) + (i >> 1) * longint'(q.dvdy));
+    end
+    if (setup(q).probes != 4)
+      fail($sformatf("bench generator aimed at 4 probes and got %0d", setup(q).probes));
+    return q;
+  endfunction
+
+  task automatic run_map_runs();
+    map_s maps[4];
+    longint probes;
+    longint first;
+    longint last;
+    longint replays_before;
+    real rate;
+    for (int m = 0; m < 4; m++) begin
+      maps[m] = make_map(28'h0002_000 + 28'(2 * m), 32, 32);
+      send_queue.push_back(make_quad(maps[m], 16 * 4096, 16 * 4096, FP_ISO, 1));
+    end
+    drain("one-tile maps");
+
+    replays_before = replays_sum;
+    request_cycle.delete();
+    request_probes.delete();
+    recording_requests = 1'b1;
+    for (int n = 0; n < MAP_RUN_QUADS; n++)
+      send_queue.push_back(map_run_quad(maps[(n / MAP_RUN) % 4]));
+    drain("stream in runs of eight");
+    recording_requests = 1'b0;
+
+    probes = 0;
+    for (int i = MAP_RUN_SKIP; i < request_cycle.size(); i++)
+      probes += request_probes[i];
+    first = request_cycle[MAP_RUN_SKIP - 1];
+    last = request_cycle[request_cycle.size() - 1];
+    rate = real'(probes) / real'(last - first);
+    $display("stream of %0d 4-probe quads in runs of %0d, quads %0d to %0d taken in cycles %0d to %0d",
+             MAP_RUN_QUADS, MAP_RUN, MAP_RUN_SKIP, request_cycle.size(), first, last);
+    $display("FIGURE quad_probes_per_cycle_4probe_runs8 %0.3f", rate);
+    if (replays_sum != replays_before)
+      fail($sformatf("stream in runs of %0d: %0d replays in the model, want 0", MAP_RUN, replays_sum - replays_before));
+    if (rate < RATE_MARGIN * SUSTAINED_RATE)
+      fail($sformatf("stream in runs of %0d: %0.3f quad-probes per cycle, want at least %0.2f",
+                     MAP_RUN, rate, RATE_MARGIN * SUSTAINED_RATE));
   endtask
 
   task automatic run_minified();
