@@ -1198,8 +1198,7 @@ module pcf_tb;
   // Neighbouring quads mostly fall in one tile, so the stream comes again in runs of
   // TILE_RUN quads per tile. A held partition takes a quad in every cycle, so each run
   // leaves the dispatcher back to back and the rate must stay at four per cycle, less 1%
-  // for the ends of the window. Runs of four or more fill the partition's command credit
-  // and lose cycles, so they are not used here.
+  // for the ends of the window. Runs of eight follow on four maps of their own.
   localparam int TILE_RUN = 3;
   localparam real SUSTAINED_RATE = 4.0;
   localparam real RATE_MARGIN = 0.99;
