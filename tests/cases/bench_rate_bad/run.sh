@@ -29,8 +29,8 @@ if ! grep -q "^+test=probe4: BENCH FAIL" "$work/bench.log"; then
   echo "FAIL: make bench did not print the failing run's last line"
   exit 1
 fi
-if ! grep -q "quad-probes per cycle, want at least" "$work/build/bench/test=probe4.log"; then
-  echo "FAIL: the probe4 run failed, but not on the rate of the stream in runs"
+if ! grep -q "stream in runs of 3: .* quad-probes per cycle, want at least" "$work/build/bench/test=probe4.log"; then
+  echo "FAIL: the probe4 run failed, but not on the rate of the stream in runs of three"
   exit 1
 fi
 echo "make bench failed on the planted dispatcher fault, as it must"
