@@ -478,6 +478,11 @@ module pcf_tb;
   int     record_probes[$];
   int     last_latency = 0;
 
+  // Request record, for rates counted at the request port
+  bit     recording_requests = 1'b0;
+  longint request_cycle[$];
+  int     request_probes[$];
+
   // Port and reset state, as seen at the last rising edge of tex_clk
   longint cycle = 0;
   int     reset_edges = 0;
@@ -648,6 +653,10 @@ module pcf_tb;
       if (reset_seen && first_taken_after_drain < 0)
         first_taken_after_drain = since_release - RELEASE_EDGES - L2_DRAIN_CYCLES;
       accept(quad_t'(req_quad));
+      if (recording_requests) begin
+        request_cycle.push_back(cycle);
+        request_probes.push_back(expected[$].probes);
+      end
     end
 
     // Result handshake, in request order
@@ -943,23 +952,33 @@ module pcf_tb;
 
   // Resets
 
-  // Asserted between edges and held for exactly the given number of rising edges
+  // tex_rst_n and fab_rst_n are synchronous inputs: each changes a fixed share of its own
+  // clock's period after a rising edge of that clock. trst_n alone may change at any time.
+  localparam real RESET_INPUT_SHARE = 0.125;
+
+  task automatic drive_tex_reset(logic level);
+    @(posedge tex_clk);
+    #(RESET_INPUT_SHARE * tex_period);
+    tex_rst_n = level;
+  endtask
+
+  task automatic drive_fab_reset(logic level);
+    @(posedge fab_clk);
+    #(RESET_INPUT_SHARE * FAB_PERIOD);
+    fab_rst_n = level;
+  endtask
+
+  // Held for exactly the given number of rising edges
   task automatic pulse_tex_reset(int length);
-    @(negedge tex_clk);
-    #(tex_period / 8.0);
-    tex_rst_n = 1'b0;
-    repeat (length) @(posedge tex_clk);
-    #(tex_period / 8.0);
-    tex_rst_n = 1'b1;
+    drive_tex_reset(1'b0);
+    repeat (length - 1) @(posedge tex_clk);
+    drive_tex_reset(1'b1);
   endtask
 
   task automatic pulse_fab_reset(int length);
-    @(negedge fab_clk);
-    #(FAB_PERIOD / 8.0);
-    fab_rst_n = 1'b0;
-    repeat (length) @(posedge fab_clk);
-    #(FAB_PERIOD / 8.0);
-    fab_rst_n = 1'b1;
+    drive_fab_reset(1'b0);
+    repeat (length - 1) @(posedge fab_clk);
+    drive_fab_reset(1'b1);
   endtask
 
   task automatic pulse_tap_reset(int length);
@@ -971,7 +990,8 @@ module pcf_tb;
     trst_n = 1'b1;
   endtask
 
-  // All three resets at their minimum lengths, together, from whatever state the design starts in
+  // All three resets at their minimum lengths, together, from whatever state the design
+  // starts in. They fall before the first rising edge of any clock.
   task automatic power_on();
     #0.05;
     tex_rst_n = 1'b0;
@@ -979,14 +999,12 @@ module pcf_tb;
     trst_n = 1'b0;
     fork
       begin
-        repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
-        #(tex_period / 8.0);
-        tex_rst_n = 1'b1;
+        repeat (TEX_RESET_CYCLES - 1) @(posedge tex_clk);
+        drive_tex_reset(1'b1);
       end
       begin
-        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
-        #(FAB_PERIOD / 8.0);
-        fab_rst_n = 1'b1;
+        repeat (FAB_RESET_CYCLES - 1) @(posedge fab_clk);
+        drive_fab_reset(1'b1);
       end
       begin
         repeat (TAP_RESET_CYCLES) @(posedge tck);
@@ -1168,16 +1186,19 @@ module pcf_tb;
       $display("FIGURE workload_window_start_ns %0.1f", real'(first) * tex_period);
       $display("FIGURE workload_window_end_ns %0.1f", real'(last) * tex_period);
     end
-    if (probes == 4)
+    if (probes == 4) begin
       run_tile_runs(probes, 240);
-    check_counters(test_name, 4, 4);
+      run_map_runs();
+      check_counters(test_name, 8, 8);
+    end else begin
+      check_counters(test_name, 4, 4);
+    end
   endtask
 
   // Neighbouring quads mostly fall in one tile, so the stream comes again in runs of
   // TILE_RUN quads per tile. A held partition takes a quad in every cycle, so each run
   // leaves the dispatcher back to back and the rate must stay at four per cycle, less 1%
-  // for the ends of the window. Runs of four or more fill the partition's command credit
-  // and lose cycles, so they are not used here.
+  // for the ends of the window. Runs of eight follow on four maps of their own.
   localparam int TILE_RUN = 3;
   localparam real SUSTAINED_RATE = 4.0;
   localparam real RATE_MARGIN = 0.99;
@@ -1200,6 +1221,105 @@ module pcf_tb;
     if (rate < RATE_MARGIN * SUSTAINED_RATE)
       fail($sformatf("stream in runs of %0d: %0.3f quad-probes per cycle, want at least %0.2f",
                      TILE_RUN, rate, RATE_MARGIN * SUSTAINED_RATE));
+  endtask
+
+  // Runs of eight 4-probe quads to one tile, over four maps of one tile each that are loaded
+  // into the four partitions. A run is 32 cycles of work for its partition but arrives in
+  // eight, so the partitions must take the next runs while the last one is still busy. The
+  // major axis is 3.6 texels per pixel and the limit 4, so probe steps stay under a texel and
+  // no quad replays. The rate is counted at the request port, from the 400th quad taken.
+  localparam int MAP_RUN = 8;
+  localparam int MAP_RUN_QUADS = 1600;
+  localparam int MAP_RUN_SKIP = 400;
+  localparam longint MAP_RUN_MAJOR = 14746;
+  localparam longint MAP_RUN_MINOR = 1843;
+
+  function automatic quad_t map_run_quad(map_s map);
+    quad_t q;
+    longint cu;
+    longint cv;
+    longint major;
+    longint minor;
+    longint u0;
+    longint v0;
+    cu = 16 * 4096 + signed_range(4096);
+    cv = 16 * 4096 + signed_range(4096);
+    q = make_quad(map, cu, cv, FP_ISO, 1);
+    major = $urandom_range(1, 0) ? MAP_RUN_MAJOR : -MAP_RUN_MAJOR;
+    minor = $urandom_range(1, 0) ? MAP_RUN_MINOR : -MAP_RUN_MINOR;
+
+    // The major vector lies along u or v, on either screen axis
+    q.dudx = '0;
+    q.dvdx = '0;
+    q.dudy = '0;
+    q.dvdy = '0;
+    case ($urandom_range(3, 0))
+      0: begin
+        q.dudx = 25'(major);
+        q.dvdy = 25'(minor);
+      end
+      1: begin
+        q.dvdx = 25'(major);
+        q.dudy = 25'(minor);
+      end
+      2: begin
+        q.dudy = 25'(major);
+        q.dvdx = 25'(minor);
+      end
+      default: begin
+        q.dvdy = 25'(major);
+        q.dudx = 25'(minor);
+      end
+    endcase
+    q.limit = 5'd4;
+
+    u0 = cu - (longint'(q.dudx) + longint'(q.dudy)) / 2;
+    v0 = cv - (longint'(q.dvdx) + longint'(q.dvdy)) / 2;
+    for (int i = 0; i < 4; i++) begin
+      q.pix[i].u = 24'(u0 + (i & 1) * longint'(q.dudx) + (i >> 1) * longint'(q.dudy));
+      q.pix[i].v = 24'(v0 + (i & 1) * longint'(q.dvdx) + (i >> 1) * longint'(q.dvdy));
+    end
+    if (setup(q).probes != 4)
+      fail($sformatf("bench generator aimed at 4 probes and got %0d", setup(q).probes));
+    return q;
+  endfunction
+
+  task automatic run_map_runs();
+    map_s maps[4];
+    longint probes;
+    longint first;
+    longint last;
+    longint replays_before;
+    real rate;
+    for (int m = 0; m < 4; m++) begin
+      maps[m] = make_map(28'h0002_000 + 28'(2 * m), 32, 32);
+      send_queue.push_back(make_quad(maps[m], 16 * 4096, 16 * 4096, FP_ISO, 1));
+    end
+    drain("one-tile maps");
+
+    replays_before = replays_sum;
+    request_cycle.delete();
+    request_probes.delete();
+    recording_requests = 1'b1;
+    for (int n = 0; n < MAP_RUN_QUADS; n++)
+      send_queue.push_back(map_run_quad(maps[(n / MAP_RUN) % 4]));
+    drain("stream in runs of eight");
+    recording_requests = 1'b0;
+
+    probes = 0;
+    for (int i = MAP_RUN_SKIP; i < request_cycle.size(); i++)
+      probes += request_probes[i];
+    first = request_cycle[MAP_RUN_SKIP - 1];
+    last = request_cycle[request_cycle.size() - 1];
+    rate = real'(probes) / real'(last - first);
+    $display("stream of %0d 4-probe quads in runs of %0d, quads %0d to %0d taken in cycles %0d to %0d",
+             MAP_RUN_QUADS, MAP_RUN, MAP_RUN_SKIP, request_cycle.size(), first, last);
+    $display("FIGURE quad_probes_per_cycle_4probe_runs8 %0.3f", rate);
+    if (replays_sum != replays_before)
+      fail($sformatf("stream in runs of %0d: %0d replays in the model, want 0", MAP_RUN, replays_sum - replays_before));
+    if (rate < RATE_MARGIN * SUSTAINED_RATE)
+      fail($sformatf("stream in runs of %0d: %0.3f quad-probes per cycle, want at least %0.2f",
+                     MAP_RUN, rate, RATE_MARGIN * SUSTAINED_RATE));
   endtask
 
   task automatic run_minified();
@@ -1375,11 +1495,39 @@ module pcf_tb;
     return "u_rob.u_rob_rf.u_macro";
   endfunction
 
+  // A TMS reset ends MBIST mode as trst_n does. The tile is loaded first, so that quads
+  // after the reset read banks that a collar left in MBIST mode would still hold.
+  task automatic tms_reset_ends_mbist_mode();
+    map_s map;
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    map = make_map(28'h0004_200, 32, 32);
+    send_queue.push_back(make_quad(map, 16 * 4096, 16 * 4096, FP_ISO, 1));
+    drain("tile before MBIST mode");
+
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b01, data_out);
+    u_tap.reset_by_tms();
+    for (int n = 0; n < 8; n++) begin
+      int probes;
+      probes = $urandom_range(1, 0) ? 4 : 1;
+      send_queue.push_back(make_quad(map, 16 * 4096 + signed_range(3 * 4096), 16 * 4096 + signed_range(3 * 4096),
+                                     (probes == 1) ? FP_ISO : FP_ANISO, probes));
+    end
+    drain("quads after a TMS reset");
+
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b00, data_out);
+    if (data_out[1:0] !== 2'b00)
+      fail($sformatf("MBIST_CTRL captured %b after a TMS reset, want 00", data_out[1:0]));
+  endtask
+
   task automatic run_mbist(bit with_fault);
     int macros[4] = '{53, 74, 67, 76};
     int addresses[4] = '{167, 44, 201, 63};
     int bits[4] = '{17, 27, 100, 40};
     tap_check_idcode();
+    tms_reset_ends_mbist_mode();
 
     // Some traffic first, so that the macros hold data
     load_tiles(2);
@@ -1404,6 +1552,18 @@ module pcf_tb;
         if (status[0] !== 1'b0)
           fail("MBIST reports done after a stopped run");
         mbist_run(1'b0, 0, 0);
+
+        // A single update from 00 to 11 starts nothing, even after longer than a March C- pass
+        u_tap.shift_ir(IR_MBIST_CTRL, captured);
+        u_tap.shift_dr(2, 128'b11, data_out);
+        if (data_out[1:0] !== 2'b00)
+          fail($sformatf("MBIST_CTRL captured %b before the update to 11, want 00", data_out[1:0]));
+        u_tap.idle(int'($ceil(MARCH_CYCLES * tex_period / TCK_PERIOD)) + 10);
+        mbist_status(status);
+        if (status[0] !== 1'b0)
+          fail("MBIST ran after a single update from 00 to 11");
+        u_tap.shift_ir(IR_MBIST_CTRL, captured);
+        u_tap.shift_dr(2, 128'b00, data_out);
       end
     end else begin
       foreach (macros[i]) begin
@@ -1422,7 +1582,7 @@ module pcf_tb;
       end
     end
 
-    // MBIST mode again, which only trst_n ends; after a texture reset the block filters again
+    // MBIST mode again, ended by trst_n this time; after a texture reset the block filters again
     begin
       logic [3:0] captured;
       logic [127:0] data_out;
@@ -1606,12 +1766,7 @@ module pcf_tb;
 
     // An access while tex_rst_n is held gets ERROR
     fork
-      begin
-        @(negedge tex_clk);
-        tex_rst_n = 1'b0;
-        repeat (200) @(posedge tex_clk);
-        tex_rst_n = 1'b1;
-      end
+      pulse_tex_reset(200);
       begin
         repeat (8) @(posedge fab_clk);
         u_ahb.write(REG_CTRL, 32'h0, error);
@@ -1658,25 +1813,16 @@ module pcf_tb;
       u_ahb.read(REG_PERF_PROBES, data, error);
       mbist_status(status);
       begin
-        // Resets fall between edges, as in the single-reset pulses
-        repeat (3) @(posedge fab_clk);
-        #(FAB_PERIOD / 8.0);
-        u_tap.stop = 1'b1;
-        tex_rst_n = 1'b0;
-        fab_rst_n = 1'b0;
-        trst_n = 1'b0;
+        // Each reset falls after an edge of its own clock, all within one fab_clk cycle
+        repeat (2) @(posedge fab_clk);
         fork
+          pulse_tex_reset(TEX_RESET_CYCLES);
+          pulse_fab_reset(FAB_RESET_CYCLES);
           begin
-            repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
-            #(tex_period / 8.0);
-            tex_rst_n = 1'b1;
-          end
-          begin
-            repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
-            #(FAB_PERIOD / 8.0);
-            fab_rst_n = 1'b1;
-          end
-          begin
+            @(posedge fab_clk);
+            #(RESET_INPUT_SHARE * FAB_PERIOD);
+            u_tap.stop = 1'b1;
+            trst_n = 1'b0;
             repeat (TAP_RESET_CYCLES) @(posedge tck);
             #(TCK_PERIOD / 8.0);
             trst_n = 1'b1;
