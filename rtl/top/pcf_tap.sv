@@ -165,6 +165,23 @@ module pcf_tap
   assign mbist_mode = ctrl[0];
   assign mbist_start = start_toggle;
 
+  // Crossing bits
+  // The mode bit and the start toggle cross to tex_clk through flops of their
+  // own, so one update may change only one of them.
+  logic mode_before;
+  logic start_before;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mode_before <= 1'b0;
+      start_before <= 1'b0;
+    end else begin
+      mode_before <= ctrl[0];
+      start_before <= start_toggle;
+      assert (!(ctrl[0] != mode_before && start_toggle != start_before));
+    end
+  end
+
   // Test data out on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
