@@ -521,7 +521,7 @@ asynchronous, as IEEE 1149.1 allows.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - The TAP (Test-Logic-Reset, IDCODE selected) and MBIST_CTRL, which
-       ends MBIST mode
+       ends MBIST mode. Five ``tck`` cycles with TMS high do the same
      - ``tap_tdo_en`` low
 
 A reset is asserted at once, and every ready or valid output that ends a

@@ -247,7 +247,8 @@ The TAP follows IEEE 1149.1 on ``tck`` (50 MHz) with a 4-bit instruction
 register, which captures 0001. ``tap_tdo`` changes on the falling edge of
 ``tck``, and the tester strobes it at the rising edge. ``trst_n`` resets
 the controller at once, and five ``tck`` cycles with TMS high do the same.
-After either reset IDCODE is selected. The instructions and registers are
+After either reset IDCODE is selected and MBIST_CTRL reads 00, so MBIST
+mode is off. The instructions and registers are
 specified in the interface description (NANTES-PCF interface, section Test
 access port). For a tester they come to this:
 
@@ -297,10 +298,10 @@ bit 1 as 1, after an earlier update has set bit 0, starts one March C-
 pass on all 77 macros in parallel at ``tex_clk``:
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}`` over
 addresses 0 to 255, with all-zero and all-one data. A 64-word macro acts
-only on addresses 0 to 63. Note that in the RTL a single update from 00
-to 11 starts nothing: the controller sees the start in the same
-``tex_clk`` cycle as the mode bit, and it acts on a start only once the
-mode bit has arrived.
+only on addresses 0 to 63. A single update from 00 to 11 sets the mode
+bit and starts nothing, because the TAP passes a start only when bit 0
+was already set, so no update changes both bits that cross to
+``tex_clk``.
 
 Run time
 ~~~~~~~~
