@@ -150,10 +150,14 @@ module pcf_tap
   end
 
   // MBIST control, loaded at Update-DR
+  // Test-Logic-Reset ends MBIST mode as trst_n does. It leaves the start toggle
+  // alone, because the controller takes a toggle as a start only while mode is set.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl <= 2'b00;
       start_toggle <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ctrl <= 2'b00;
     end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL) begin
       ctrl <= dr_shift[1:0];
       if (dr_shift[1] && dr_shift[0]) begin
