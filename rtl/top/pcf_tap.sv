@@ -152,6 +152,8 @@ module pcf_tap
   // MBIST control, loaded at Update-DR
   // Test-Logic-Reset ends MBIST mode as trst_n does. It leaves the start toggle
   // alone, because the controller takes a toggle as a start only while mode is set.
+  // Start toggles only when an earlier update has set mode, so that no update
+  // changes both of the bits that cross to tex_clk.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl <= 2'b00;
@@ -160,7 +162,7 @@ module pcf_tap
       ctrl <= 2'b00;
     end else if (state == UPDATE_DR && ir == IR_MBIST_CTRL) begin
       ctrl <= dr_shift[1:0];
-      if (dr_shift[1] && dr_shift[0]) begin
+      if (dr_shift[1] && dr_shift[0] && ctrl[0]) begin
         start_toggle <= !start_toggle;
       end
     end
