@@ -30,9 +30,9 @@ module pcf_cmd_queue
   output logic              fill_open
 );
 
-  // Queue behind the head register, deep enough for the two commands that the top sends before it
-  // sees cmd_ready fall
-  localparam int FIFO_DEPTH = 5;
+  // Queue behind the head register. Two of its entries take the commands that the top sends before
+  // it sees cmd_ready fall, and the rest hold a run of 4-probe quads to one tile while setup is full.
+  localparam int FIFO_DEPTH = 6;
   // Quads between setup and the output queue, which has room for as many results
   localparam int MAX_QUADS = 16;
   localparam int COUNT_W = $clog2(FIFO_DEPTH) + 1;
