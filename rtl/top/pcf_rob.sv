@@ -43,10 +43,7 @@ module pcf_rob
   logic [6:0] read_ptr;
   logic [5:0] tag_ptr;
 
-  always_comb begin
-    alloc_slot = write_ptr[5:0];
-    full = (write_ptr - read_ptr) == 7'd64;
-  end
+  assign alloc_slot = write_ptr[5:0];
 
   // Write port, round-robin over the queues, through a register stage
   // rr_pop is a copy of rr_next for the pop bits, so the wide data mux below
@@ -205,6 +202,10 @@ module pcf_rob
     head_ready = (read_ptr != write_ptr) && (done[head] || write_hit);
     issue = head_ready && (out_count + 3'(s1_valid) + 3'(s2_valid) < 3'(OUT_DEPTH));
   end
+
+  // The head slot, read out in this cycle, may be allocated again at once: its
+  // tag lands a cycle later and its result many cycles later.
+  assign full = ((write_ptr - read_ptr) == 7'd64) && !issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
