@@ -1,6 +1,7 @@
 // Reorder buffer: 64 slots allocated in request order, results leave in that order.
 // Coverage goes into the two-port register file, tag and status into flops. The
-// head is read as soon as its result is written; a result written in this cycle
+// head leaves straight from the queue pick when that holds its result, and is
+// otherwise read as soon as its result is written; a result written in this cycle
 // or the two before is taken from the write register or a bypass register instead
 // of the macro. A buffer behind the res_ pin register absorbs the read pipeline
 // when res_ready falls.
@@ -79,13 +80,18 @@ module pcf_rob
     end
   end
 
+  // A result picked for the head slot leaves from the pick and is not written
+  logic [PARTS-1:0] head_match;
+  logic             pick_hit;
+  logic             issue;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_next <= 2'd0;
       rr_pop <= 2'd0;
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= pick_valid;
+      wr_valid <= pick_valid && !(pick_hit && issue);
       if (pick_valid) begin
         rr_next <= pick + 2'd1;
         rr_pop <= pick + 2'd1;
@@ -180,7 +186,6 @@ module pcf_rob
   logic [2:0][5:0] status_copy;
   logic        head_ready;
   logic        write_hit;
-  logic        issue;
   logic        s1_valid;
   logic        s1_bypass;
   logic [63:0] s1_data;
@@ -199,7 +204,11 @@ module pcf_rob
   always_comb begin
     head = read_ptr[5:0];
     write_hit = wr_valid && (wr_slot == head);
-    head_ready = (read_ptr != write_ptr) && (done[head] || write_hit);
+    for (int p = 0; p < PARTS; p++) begin
+      head_match[p] = queue_slot[p] == head;
+    end
+    pick_hit = pick_valid && head_match[pick];
+    head_ready = (read_ptr != write_ptr) && (done[head] || write_hit || pick_hit);
     issue = head_ready && (out_count + 3'(s1_valid) + 3'(s2_valid) < 3'(OUT_DEPTH));
   end
 
@@ -249,7 +258,11 @@ module pcf_rob
 
   always_ff @(posedge clk) begin
     s1_tag <= tags[head_copy];
-    if (write_hit) begin
+    if (pick_hit) begin
+      s1_bypass <= 1'b1;
+      s1_data <= queue_data[pick];
+      s1_status <= queue_status[pick];
+    end else if (write_hit) begin
       s1_bypass <= 1'b1;
       s1_data <= wr_data;
       s1_status <= wr_status;
