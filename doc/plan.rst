@@ -637,9 +637,11 @@ Reorder buffer
 
 The ROB has 64 slots, allocated in request order at dispatch. Coverage is
 stored in a ``fakeregfile_64x64``, tag and status in flip-flops. The head
-slot leaves on ``res_`` as soon as its result is written. A result written
-in the last two cycles is forwarded from a bypass register, because the
-macro's read would not yet see it.
+slot's result leaves in the cycle it is picked from its result queue,
+without a write. Any other result is written, and the head leaves as soon
+as its result is there. A result written in the last two cycles is
+forwarded from a bypass register, because the macro's read would not yet
+see it.
 
 Invalidate
 ~~~~~~~~~~
@@ -661,11 +663,10 @@ four partitions sustain four quad-probes per cycle on quads of four or
 more probes with the tiles resident. The request port takes one quad per
 cycle, so 4-probe quads are the limiting case. A one-probe quad returns
 at most 36 cycles after the edge that accepts its request, plus one cycle
-per further probe, without contention. The budget is 36 cycles: 3 for the
+per further probe, without contention. The path takes 35 cycles: 3 for the
 request stage and dispatch, 1 for the top's command registers, 28 in the
-partition, 2 from the partition's result to the ROB and 2 for the ROB
-bypass and the result register. It uses the two spare cycles of the first
-plan, so no further stage can be added on this path.
+partition, 1 for the result queue and 2 for the ROB bypass and the result
+register. One cycle of the budget is spare.
 
 .. include:: floorplan.rst
 
