@@ -639,11 +639,13 @@ Reorder buffer
 
 The ROB has 64 slots, allocated in request order at dispatch. Coverage is
 stored in a ``fakeregfile_64x64``, tag and status in flip-flops. The head
-slot leaves on ``res_`` as soon as its result is written. A result written
-in the last two cycles is forwarded from a bypass register, because the
-macro's read would not yet see it. While ``res_ready`` stays low the port
-takes 71 quads (64 in the ROB's slots, four results in its output stages
-and three quads in the request stage) and then holds ``req_ready`` low.
+slot's result leaves in the cycle it is picked from its result queue,
+without a write. Any other result is written, and the head leaves as soon
+as its result is there. A result written in the last two cycles is
+forwarded from a bypass register, because the macro's read would not yet
+see it. While ``res_ready`` stays low the port takes 71 quads (64 in the
+ROB's slots, four results in its output stages and three quads in the
+request stage) and then holds ``req_ready`` low.
 
 Invalidate
 ~~~~~~~~~~
@@ -674,12 +676,11 @@ the quads for the others. A partition counts at most 16 commands, so
 
 A one-probe quad returns at most 36 cycles after the edge that accepts its
 request, plus one cycle per further probe and per replay, without
-contention. The budget is 36 cycles: 3 for the request stage and
-dispatch, 1 for the top's command registers, 28 in the partition, 2 from
-the partition's result to the ROB and 2 for the ROB bypass and the result
-register. It uses the two spare cycles of the first plan, so no further
-stage can be added on this path. Latency and rates are given for
-``LANES`` = 4, and with fewer lanes they are free.
+contention. The path takes 35 cycles: 3 for the request stage and
+dispatch, 1 for the top's command registers, 28 in the partition, 1 for
+the result queue and 2 for the ROB bypass and the result register. One
+cycle of the budget is spare. Latency and rates are given for ``LANES`` =
+4, and with fewer lanes they are free.
 
 .. include:: floorplan.rst
 
