@@ -353,11 +353,6 @@ from the sign-off configuration's pending list and the runs named there.
      - ``u_part2`` and ``u_part3`` 33.7 and 33.2 ps after the top's
        registers at FF, against 30 ps; flat hold at FF passes (+7.8 ps)
      - run 111
-   * - 4-probe quads in runs to one tile
-     - 3.888 quad-probes per cycle for runs of four quads to one tile and
-       3.398 for runs of eight, against 3.96; runs of three and the
-       specification's streams give 4.000
-     - run record "Mutants, fourth pass"
    * - Partition utilization
      - 67.0% in the outline fixed at freeze, against 62%
      - run 35

@@ -495,7 +495,7 @@ Internal interfaces
      - ``res_valid``, ``res_slot``, ``res_cov`` (64 bits), ``res_status``
      - no backpressure
 
-The command queue holds the head command and five more. It takes every
+The command queue holds the head command and six more. It takes every
 command that arrives with ``cmd_valid``, and ``cmd_ready`` tells the top
 whether at least three entries will be free after this edge. The top
 registers ``cmd_ready`` before its dispatcher reads it, so when it chooses
