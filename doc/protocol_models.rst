@@ -238,9 +238,12 @@ specification must follow.
        error does not drop a newer tile. Setting it on any fill error of
        the partition was also checked and is safe, only more conservative
    * - Invalidate drain
-     - The clear waits until every partition's count is zero (nothing
-       queued, in the pipeline or loading), the walk is idle and the miss
-       table is empty. Results already in the ROB do not hold it. It
+     - The request port closes when invalidate is written. A quad
+       already in the request stage is dispatched against the old map,
+       and the clear waits until the request stage is empty, every
+       partition's count is zero (nothing queued, in the pipeline or
+       loading), the walk is idle and the miss table is empty. Results
+       already in the ROB do not hold it. It
        clears the valid bits and every tile-table entry but keeps the
        counts
    * - Reset drain

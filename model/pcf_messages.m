@@ -44,6 +44,7 @@ type
   port_t: record
     valid: boolean;
     key: key_t;
+    fresh: boolean;
   end;
 
   -- partition
@@ -317,13 +318,14 @@ begin
   c.stage := S_QUEUED;
   c.key := port.key;
   c.slot := s;
-  c.fresh := true;
+  c.fresh := port.fresh;
   Append(p, c);
 
   disp[p].count := disp[p].count + 1;
   Touch(p);
   port.valid := false;
   undefine port.key;
+  undefine port.fresh;
 end;
 
 
@@ -469,6 +471,9 @@ begin
       end;
     end;
   end;
+  if port.valid then
+    port.fresh := false;
+  end;
 end;
 
 
@@ -553,23 +558,24 @@ end;
 
 ruleset k: key_t do
   rule "quad arrives"
-    !port.valid
+    !port.valid & !inval_pending
   ==>
   begin
     port.valid := true;
     port.key := k;
+    port.fresh := true;
   end;
 end;
 
 rule "dispatch quad to a holder"
-  port.valid & !inval_pending & rob_count < SLOTS & Target(port.key) != PARTS
+  port.valid & rob_count < SLOTS & Target(port.key) != PARTS
 ==>
 begin
   SendQuad(Target(port.key));
 end;
 
 rule "dispatch tile load"
-  port.valid & !inval_pending & !HasHolder(port.key)
+  port.valid & !HasHolder(port.key)
   & disp[Victim()].count < QDEPTH
 ==>
 begin
@@ -579,7 +585,7 @@ end;
 -- The copy rule may fire whenever its partition is empty, which stands for
 -- COPY_DEMAND and COPY_IDLE running out at any moment.
 rule "dispatch second copy"
-  port.valid & !inval_pending & HasHolder(port.key) & Target(port.key) = PARTS
+  port.valid & HasHolder(port.key) & Target(port.key) = PARTS
   & CopyTarget() != PARTS
 ==>
 begin
@@ -814,7 +820,7 @@ begin
 end;
 
 rule "invalidate clears"
-  inval_pending & !draining & (Quiet() | FAULT = 9)
+  inval_pending & !draining & ((!port.valid & Quiet()) | FAULT = 9)
 ==>
 begin
   ClearTags();
