@@ -2,11 +2,12 @@
 """Holds a placed level and the flow's settings to the floorplan and scan targets."""
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
 from pathlib import Path
+
+from pending_rows import PendingError, read_rows
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -51,35 +52,54 @@ class Failed(Exception):
 
 
 class Report:
-    """Items, each passed or failed. A failure listed in signoff/pending as floorplan/LEVEL/ITEM stays open
-    and fails nothing, but a listed item that passes fails, so that its row is removed."""
+    """Items, each passed or failed. A failed item stays open where signoff/pending has a row
+    floorplan/LEVEL/ITEM whose figure this one meets or betters, but a listed item that passes fails, so that
+    its row is removed."""
 
-    def __init__(self, level, pending):
-        self.level, self.pending, self.passed, self.failed, self.open = level, pending, 0, 0, 0
+    def __init__(self, level, rows):
+        self.level, self.passed, self.failed, self.open = level, 0, 0, 0
+        self.rows = {row.item: row for row in rows.values() if row.level == level}
+        self.names = set()
 
-    def item(self, name, ok, text):
-        key = f"floorplan/{self.level}/{name}"
-        listed = any(fnmatch.fnmatchcase(key, pattern) for pattern in self.pending)
-        if ok and listed:
-            print(f"FAIL {self.level} {name}: {text}; passes, so its row in signoff/pending must go")
-            self.failed += 1
+    def item(self, name, ok, text, figure=None, bound="<="):
+        """figure: the item's number that a pending row bounds, None where no row can hold the item open;
+        bound: how a row bounds it, <= where a larger figure is worse and >= where a smaller one is."""
+        self.names.add(name)
+        row = self.rows.get(name)
+        limit = row.bounds[None] if row else None
+        if ok and row:
+            self.fail(f"{name}: {text}; passes, so its row in signoff/pending must go")
         elif ok:
             print(f"pass {self.level} {name}: {text}")
             self.passed += 1
-        elif listed:
-            print(f"open {self.level} {name}: {text} (listed in signoff/pending)")
-            self.open += 1
+        elif row is None:
+            self.fail(f"{name}: {text}")
+        elif figure is None:
+            self.fail(f"{name}: {text}; a pending row can't hold this item open")
+        elif limit.operator != bound:
+            self.fail(f"{name}: {text}; its pending row gives {limit}, where this figure is bounded with {bound}")
+        elif not limit.holds(figure):
+            self.fail(f"{name}: {text}; {figure:g} is worse than its pending row's {limit}")
         else:
-            print(f"FAIL {self.level} {name}: {text}")
-            self.failed += 1
+            print(f"open {self.level} {name}: {text} (listed at {limit} in signoff/pending)")
+            self.open += 1
+
+    def fail(self, text):
+        print(f"FAIL {self.level} {text}")
+        self.failed += 1
+
+    def unused_rows(self):
+        for name, row in sorted(self.rows.items()):
+            if name not in self.names:
+                self.fail(f"{name}: the row {row.key} in signoff/pending names no item of this check")
 
 
 def read_pending(path):
-    """The keys of signoff/pending that belong to this script."""
-    if not path.is_file():
-        return []
-    keys = [line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.lstrip().startswith("#")]
-    return [key for key in keys if key.startswith("floorplan/")]
+    """The rows of signoff/pending that belong to this script."""
+    try:
+        return read_rows(path, "floorplan")
+    except PendingError as error:
+        raise Failed(str(error))
 
 
 def need(path, what):
@@ -260,7 +280,8 @@ def check_level(level, args):
     if missing:
         raise Failed(f"no LEF for {', '.join(missing[:5])}")
     unplaced = [component["name"] for component in design["components"] if component["at"] is None]
-    report.item("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""))
+    report.item("placed", not unplaced, f"{len(unplaced)} instances unplaced" + (f", first {unplaced[0]}" if unplaced else ""),
+                len(unplaced))
 
     kinds = {name: master["class"] for name, master in masters.items()}
     macros = [component for component in design["components"] if kinds[component["master"]].startswith("BLOCK") and component["at"]]
@@ -296,7 +317,8 @@ def check_level(level, args):
         report.item("utilization/setting", abs(setting - UTILIZATION) < 0.01, f"the floorplan sizes the core at {setting:g}% (target {UTILIZATION:g}%)")
         report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
                     f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}; "
-                    f"target {UTILIZATION:g}% within {UTILIZATION_BAND:g} points)")
+                    f"target {UTILIZATION:g}% within {UTILIZATION_BAND:g} points)",
+                    round(utilization, 1), "<=" if utilization > UTILIZATION else ">=")
     else:
         print(f"note {level} utilization: {utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}), not a target")
 
@@ -306,21 +328,23 @@ def check_level(level, args):
     halos = [(macro["name"], grown(outline, MACRO_HALO - 0.001)) for macro, outline in boxes]
     intruders = [(name, macro) for name, outline in cell_boxes for macro, halo in halos if overlap(outline, halo)]
     report.item("keepout/halo", not intruders, f"{len(intruders)} cells within {MACRO_HALO} um of a macro"
-                + (f", first {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
+                + (f", first {intruders[0][0]} at {intruders[0][1]}" if intruders else ""), len(intruders))
     outside = [name for name, outline in cell_boxes if not (core[0] - 0.001 <= outline[0] and outline[2] <= core[2] + 0.001
                                                              and core[1] - 0.001 <= outline[1] and outline[3] <= core[3] + 0.001)]
-    report.item("keepout/core", not outside, f"{len(outside)} cells outside the core" + (f", first {outside[0]}" if outside else ""))
+    report.item("keepout/core", not outside, f"{len(outside)} cells outside the core" + (f", first {outside[0]}" if outside else ""),
+                len(outside))
     if level == "pcf_top":
         partitions = sorted((outline for component, outline in boxes if component["master"] == "pcf_part"), key=lambda rect: rect[0])
         covered = [any(block[0] <= part[0] and block[1] <= part[1] and block[2] >= part[2] and block[3] >= part[3]
                        for block in design["blockages"]) for part in partitions]
         report.item("keepout/partitions", partitions and all(covered), f"{sum(covered)} of {len(partitions)} partitions under a placement blockage"
-                    + ("" if all(covered) else " (is the partition LEF the one that the top was placed with?)"))
+                    + ("" if all(covered) else " (is the partition LEF the one that the top was placed with?)"),
+                    len(covered) - sum(covered) if partitions else None)
         if partitions:
             strip_top = min(part[1] for part in partitions) - 10.0
             low = [component["name"] for component, outline in boxes if component["master"] != "pcf_part" and outline[1] < strip_top]
             report.item("keepout/hub_strip", not low, f"{len(low)} macros reach below {strip_top:.1f} um into the hub strip"
-                        + (f", first {low[0]}" if low else ""))
+                        + (f", first {low[0]}" if low else ""), len(low))
 
     # Channels between partitions and along the die's edges
     if level == "pcf_top":
@@ -334,9 +358,11 @@ def check_level(level, args):
             if not between:
                 gaps.append((f"partitions at {one[0]:.1f} and {two[0]:.1f}", two[0] - one[2]))
         wide = [f"{name} {gap:.2f} um" for name, gap in gaps if gap > CHANNEL + 0.001]
+        widest = max((gap for _, gap in gaps), default=0)
         report.item("channels", len(partitions) == 4 and len(gaps) == 5 and not wide,
-                    f"{len(gaps)} channels, widest {max((gap for _, gap in gaps), default=0):.2f} um (at most {CHANNEL:g})"
-                    + (f"; too wide: {', '.join(wide)}" if wide else ""))
+                    f"{len(gaps)} channels, widest {widest:.2f} um (at most {CHANNEL:g})"
+                    + (f"; too wide: {', '.join(wide)}" if wide else ""),
+                    round(widest, 2) if len(partitions) == 4 and len(gaps) == 5 else None)
 
     # Macro orientation: facing pairs that share a pin channel
     for master in target["pairs"]:
@@ -356,12 +382,12 @@ def check_level(level, args):
                 unpaired.append(f"{component['name']} ({component['orient']}, pins {side})")
         report.item(f"orientation/{master}", placed and not unpaired,
                     f"{len(placed) - len(unpaired)} of {len(placed)} in facing pairs with a {PIN_CHANNEL:g} um pin channel"
-                    + (f"; unpaired: {', '.join(unpaired[:4])}" if unpaired else ""))
+                    + (f"; unpaired: {', '.join(unpaired[:4])}" if unpaired else ""), len(unpaired) if placed else None)
 
     # Pins: sides, layers and the pin file's order
     signal_pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
     unplaced_pins = [pin["name"] for pin in signal_pins if pin["at"] is None]
-    report.item("pins/placed", not unplaced_pins, f"{len(unplaced_pins)} signal pins unplaced")
+    report.item("pins/placed", not unplaced_pins, f"{len(unplaced_pins)} signal pins unplaced", len(unplaced_pins))
 
     def edge_of(pin):
         x, y = pin["at"]
@@ -371,14 +397,14 @@ def check_level(level, args):
     if level == "pcf_part":
         wrong = [f"{pin['name']} ({edge_of(pin)}, {pin['layer']})" for pin in placed_pins if edge_of(pin) != "south" or pin["layer"] not in ("M3", "M5")]
         report.item("pins/sides", not wrong, f"{len(placed_pins) - len(wrong)} of {len(placed_pins)} signal pins on the south edge on M3 or M5"
-                    + (f"; others: {', '.join(wrong[:4])}" if wrong else ""))
+                    + (f"; others: {', '.join(wrong[:4])}" if wrong else ""), len(wrong))
     else:
         def group(name, prefixes):
             return next((prefix for prefix in prefixes if name == prefix or prefix.endswith("_") and name.startswith(prefix)), None)
         wrong = [f"{pin['name']} ({edge_of(pin)})" for pin in placed_pins
                  if not (edge_of(pin) == "south" and group(pin["name"], TOP_SOUTH) or edge_of(pin) == "west" and group(pin["name"], TOP_WEST))]
         report.item("pins/sides", not wrong, f"{len(placed_pins) - len(wrong)} of {len(placed_pins)} signal pins on their planned edge"
-                    + (f"; others: {', '.join(wrong[:4])}" if wrong else ""))
+                    + (f"; others: {', '.join(wrong[:4])}" if wrong else ""), len(wrong))
         south = sorted((pin for pin in placed_pins if edge_of(pin) == "south"), key=lambda pin: pin["at"][0])
         groups = [group(pin["name"], TOP_SOUTH) for pin in south]
         runs = [name for index, name in enumerate(groups) if index == 0 or groups[index - 1] != name]
@@ -389,10 +415,14 @@ def check_level(level, args):
         along = sorted((pin for pin in placed_pins if edge_of(pin) == edge), key=lambda pin: pin["at"][0] if edge in ("south", "north") else pin["at"][1])
         names = [pin["name"] for pin in along]
         first = next((index for index, (one, two) in enumerate(zip(names, ports)) if one != two), None)
+        if first is None and len(names) != len(ports):
+            first = min(len(names), len(ports))
         same = names == ports
+        misplaced = sum(one != two for one, two in zip(names, ports)) + abs(len(names) - len(ports))
         report.item(f"pins/order/{edge}", same, f"{len(names)} pins in the pin file's order" if same else
-                    f"{len(names)} pins against {len(ports)} in the pin file, first difference at {first}: "
-                    f"{names[first] if first is not None and first < len(names) else '-'} for {ports[first] if first is not None and first < len(ports) else '-'}")
+                    f"{len(names)} pins against {len(ports)} in the pin file, {misplaced} out of place, first difference at {first}: "
+                    f"{names[first] if first < len(names) else '-'} for {ports[first] if first < len(ports) else '-'}",
+                    misplaced)
 
     # Routing layers: the flow's settings, and any signal wiring already in the DEF
     for key in ("signal_layers", "clock_layers"):
@@ -404,7 +434,7 @@ def check_level(level, args):
                     f"{value} (signals from M2, at most {target['top_layer']}; M8 and M9 carry the grid alone)")
     above = sorted(layer for layer in design["wires"] if layer_index(layer) > layer_index(target["top_layer"]))
     report.item("layers/wires", not above, f"signal wiring on {', '.join(sorted(design['wires'])) or 'no layer yet'}"
-                + (f"; above {target['top_layer']}: {', '.join(above)}" if above else ""))
+                + (f"; above {target['top_layer']}: {', '.join(above)}" if above else ""), len(above))
 
     # Scan chains
     wanted = int(settings.get("scan_chains", -1))
@@ -413,16 +443,19 @@ def check_level(level, args):
     lengths = [length for _, length, _, _ in chains]
     if lengths and min(lengths) > 0:
         spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
-        report.item("chains/balance", spread <= CHAIN_BALANCE, f"lengths {min(lengths)} to {max(lengths)}, {spread:.2f}% apart (at most {CHAIN_BALANCE:g}%)")
+        report.item("chains/balance", spread <= CHAIN_BALANCE, f"lengths {min(lengths)} to {max(lengths)}, {spread:.2f}% apart (at most {CHAIN_BALANCE:g}%)",
+                    round(spread, 2))
     else:
         report.item("chains/balance", False, "a chain is empty or none is listed")
     ends = [name for _, _, first, last in chains for name in (first, last) if re.search(r"sync", name)]
-    report.item("chains/ends", not ends, f"{len(ends)} chains start or end on a synchronizer" + (f", first {ends[0]}" if ends else ""))
+    report.item("chains/ends", not ends, f"{len(ends)} chains start or end on a synchronizer" + (f", first {ends[0]}" if ends else ""),
+                len(ends))
 
     # Threshold flavours and hold buffers
     slvt = sum(component["master"].endswith("_SL") for component in logic)
     share = 100.0 * slvt / max(1, len(logic))
-    report.item("slvt", logic and share <= SLVT_SHARE, f"{slvt} of {len(logic)} cells SLVT, {share:.1f}% (at most {SLVT_SHARE:g}%)")
+    report.item("slvt", logic and share <= SLVT_SHARE, f"{slvt} of {len(logic)} cells SLVT, {share:.1f}% (at most {SLVT_SHARE:g}%)",
+                round(share, 1) if logic else None)
     if level == "pcf_top":
         part_logic = [component for component in read_def(args.part_def)["components"]
                       if component["at"] and kinds.get(component["master"]) == "CORE"
@@ -435,12 +468,14 @@ def check_level(level, args):
         report.item("slvt_block", part_logic and copies == 4 and block_share <= SLVT_SHARE,
                     f"whole block (top and {copies} partitions of {part_slvt} SLVT in {len(part_logic)} cells, "
                     f"{100.0 * part_slvt / max(1, len(part_logic)):.1f}%): {block_slvt} of {block_cells} cells SLVT, "
-                    f"{block_share:.1f}% (at most {SLVT_SHARE:g}%)")
+                    f"{block_share:.1f}% (at most {SLVT_SHARE:g}%)", round(block_share, 1) if part_logic and copies == 4 else None)
     hold = sum(area(component) for component in logic if re.search(r"(^|[./])hold\d+$", component["name"]))
     logic_area = sum(map(area, logic))
     hold_share = 100.0 * hold / max(1e-9, logic_area)
     report.item("hold_buffers", logic and hold_share < HOLD_AREA_SHARE,
-                f"{hold:.1f} um2 of {logic_area:.0f} um2 cell area, {hold_share:.2f}% (under {HOLD_AREA_SHARE:g}%)")
+                f"{hold:.1f} um2 of {logic_area:.0f} um2 cell area, {hold_share:.2f}% (under {HOLD_AREA_SHARE:g}%)",
+                round(hold_share, 2) if logic else None)
+    report.unused_rows()
     return report
 
 
