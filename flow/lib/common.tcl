@@ -324,12 +324,7 @@ proc write_gate {stage items} {
   set figures {}
 
   if {"unconstrained" in $items} {
-    sta::redirect_string_begin
-    check_setup -unconstrained_endpoints
-    set text [sta::redirect_string_end]
-    set unconstrained 0
-    regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
-    dict set figures unconstrained $unconstrained
+    dict set figures unconstrained [unconstrained_endpoints $level_dir/reports/${stage}_unconstrained.txt]
   }
 
   if {"macros" in $items} {
@@ -387,6 +382,63 @@ proc write_gate {stage items} {
     puts $handle "$level:flow:$item $value"
   }
   close $handle
+}
+
+# Unconstrained endpoints that a path can end at: input pins of registers,
+# latches, clock gates and macros, and output ports. The timer also lists
+# input ports and cell outputs that drive nothing, and those go to the
+# report uncounted.
+proc unconstrained_endpoints {report} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
+
+  set listed 0
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.?$} $line -> listed]} {
+      continue
+    }
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend names $name
+    } elseif {[regexp {^\[(WARNING|INFO) [A-Z]+-\d+\]} $line]} {
+      puts $line
+    } elseif {[string trim $line] ne ""} {
+      error "unconstrained endpoints: unparsed line '$line'"
+    }
+  }
+  if {[llength $names] != $listed} {
+    error "unconstrained endpoints: $listed counted, [llength $names] listed"
+  }
+
+  set counted 0
+  set handle [open $report w]
+  foreach name $names {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set term [$block findBTerm $name]
+      if {$term eq "NULL"} {
+        error "unconstrained endpoints: no port $name"
+      }
+      set net [$term getNet]
+      set read [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+      set endpoint [expr {[$term getIoType] ne "INPUT" || $read}]
+      set kind "port [string tolower [$term getIoType]]"
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+      if {$term eq "NULL"} {
+        error "unconstrained endpoints: no pin $name"
+      }
+      set endpoint [expr {[$term getIoType] ne "OUTPUT"}]
+      set kind "pin [string tolower [$term getIoType]] of [[$inst getMaster] getName]"
+    }
+    puts $handle "[expr {$endpoint ? {endpoint} : {drives nothing}}] $name ($kind)"
+    incr counted $endpoint
+  }
+  close $handle
+  return $counted
 }
 
 # Macros that are unfixed, outside the die, off the grid or overlapping
