@@ -22,9 +22,10 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins flat-timing ir-estimate bumps check-bumps clean-part clean-top \
+.PHONY: FORCE all ci model bench signoff pins flat-timing ir-estimate bumps check-bumps clean-part clean-top flow-gate \
   gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist \
-  scan-chains chain-file check-chain-file mbist-replay-netlist
+  scan-chains chain-file check-chain-file mbist-replay-netlist check-floorplan-pcf_part check-floorplan-pcf_top \
+  signoff-pcf_part signoff-pcf_top
 
 all: final-pcf_top
 
@@ -364,8 +365,20 @@ else
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) $(PART)/abstract/pcf_part.lef
 	$(MAKE) PART_ABSTRACT_STAGE=$(CI_ABSTRACT) PART_VIEWS=$(PART)/abstract $(CI_STAGE)-pcf_top
 endif
-	python3 scripts/flow_gate.py signoff/pending $(GATE_STAGES_$(CI_STAGE)) $(PART) $(TOP)
+	$(MAKE) flow-gate
 	$(MAKE) check-bumps
+
+# The stage figures of both levels up to CI_STAGE held to the gate
+flow-gate:
+	python3 scripts/flow_gate.py signoff/pending $(GATE_STAGES_$(CI_STAGE)) $(PART) $(TOP)
+
+# Floorplan and scan targets on each level's routed DEF
+check-floorplan-pcf_part:
+	python3 scripts/check_floorplan.py pcf_part --def $(PART)/6_final.def --chains $(PART)/scan_chains.txt
+
+check-floorplan-pcf_top:
+	python3 scripts/check_floorplan.py pcf_top --def $(TOP)/6_final.def --chains $(TOP)/scan_chains.txt \
+	  --lef $(PART_VIEWS)/pcf_part.lef --part-def $(PART)/6_final.def
 
 model:
 	$(MAKE) -C model
@@ -389,11 +402,26 @@ bench:
 	done; \
 	exit $$failed
 
-signoff: final-pcf_part
-	$(MAKE) final-pcf_top
-	signoff run signoff/pcf_part.toml
-	signoff run signoff/pcf_top.toml
-	$(MAKE) gate-sims
+# Sign-off: both levels built, the sign-off command on each, then every own
+# check that stands for a target. Each step runs in a make of its own and
+# every step runs before the verdict, so that one failure hides no other.
+SIGNOFF_STEPS := signoff-pcf_part signoff-pcf_top flow-gate flat-timing check-floorplan-pcf_part \
+  check-floorplan-pcf_top check-chain-file check-bumps ir-estimate gate-sims
+SIGNOFF_MAKE ?= $(MAKE)
+
+signoff-pcf_part signoff-pcf_top: signoff-%:
+	signoff run signoff/$*.toml
+
+signoff:
+	$(SIGNOFF_MAKE) final-pcf_part
+	$(SIGNOFF_MAKE) final-pcf_top
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(SIGNOFF_MAKE) $$step IR_POWER=build/signoff/pcf_top/power/instances.tsv || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both sign-off runs and every own check passed"
 
 clean-part:
 	rm -rf $(PART)
