@@ -362,6 +362,3 @@ from the sign-off configuration's pending list and the runs named there.
      - Liberty port timing within +13.6 and -8.9 ps of flat timing at
        SS at the top, against 2 ps optimistic
      - runs 35 and 111
-   * - Unconstrained inputs
-     - 32 (``ahb_hwdata[31:1]``, ``ahb_htrans[0]``), see above
-     - runs 57 and 88
