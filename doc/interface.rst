@@ -524,11 +524,20 @@ asynchronous, as IEEE 1149.1 allows.
        ends MBIST mode. Five ``tck`` cycles with TMS high do the same
      - ``tap_tdo_en`` low
 
-A reset is asserted at once, and every ready or valid output that ends a
-transfer falls in the same cycle, on a path from the reset pin that the
-constraints time against the reset's own clock. It is released through a two-stage
+``tex_rst_n`` is sampled at each rising edge of ``tex_clk`` like any
+other input. The texture side enters reset at the next rising edge, and
+``req_ready``, ``res_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` fall
+just after the sampling edge, so no transfer completes at or after the
+edge at which the logic behind them enters reset. A transfer at the
+sampling edge itself completes, and its quad or beat is lost with the
+rest of the pipeline. From power-on these outputs are low from the first
+rising edge of ``tex_clk`` with ``tex_rst_n`` low. ``fab_rst_n`` is
+asserted at once: ``ahb_hreadyout`` and ``ahb_hresp`` take their values
+below in the cycle in which it falls. Both paths are timed against the
+reset's own clock. Each reset is released through a two-stage
 synchronizer, so the logic leaves reset at the second rising edge of its
-clock after the pin rises. That edge is where a reset ends: the first
+clock after ``fab_rst_n`` rises, and at the third after ``tex_rst_n``
+rises, which is sampled first. That edge is where a reset ends: the first
 access (an AHB-Lite transfer, say) may start in the cycle after it. Until
 then ``ahb_hreadyout`` stays high with OKAY and no transfer is taken. The
 TAP is the exception, as IEEE 1149.1 requires: ``trst_n`` resets and

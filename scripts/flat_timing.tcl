@@ -230,15 +230,24 @@ foreach partition $partitions {
 }
 
 # Resets to the neighbours' handshakes
-# A reset changes just after an edge of its own clock, so each path from its
-# pin through a port's reset gate must be timed against that clock.
+# Each path from what clears a reset's synchronizer through a port's reset
+# gate must be timed against the reset's own clock: the texture reset's
+# register, or the fabric reset's pin, which changes just after an edge.
 puts $report "reset_paths"
-foreach {reset outputs} {
-  tex_rst_n {l2_req_valid l2_rsp_ready req_ready res_valid}
-  fab_rst_n {ahb_hreadyout ahb_hresp}
+foreach {reset source outputs} {
+  tex_rst_n {u_reset.tex_rst_q*} {l2_req_valid l2_rsp_ready req_ready res_valid}
+  fab_rst_n {} {ahb_hreadyout ahb_hresp}
 } {
+  if {$source eq ""} {
+    set from [get_ports $reset]
+  } else {
+    set from [get_cells -quiet $source]
+  }
   foreach output $outputs {
-    set ends [find_timing_paths -from [get_ports $reset] -to [get_ports $output] -path_delay $side]
+    set ends {}
+    if {[llength $from] == 1} {
+      set ends [find_timing_paths -from $from -to [get_ports $output] -path_delay $side]
+    }
     if {[llength $ends] == 0} {
       puts $report "  $reset $output none"
       continue

@@ -54,11 +54,10 @@ set_output_delay {*}$fab -max [expr {0.50 * $fab_period}] $ahb_outputs
 set_output_delay {*}$fab -min 0 $ahb_outputs
 
 # Resets
-# tex_rst_n and fab_rst_n change only just after an edge of their own clock, as any input does. Their
-# paths through the reset gates to the neighbours' valid and ready pins are timed like the ports'.
-# tex_rst_n gets 5% of its period, because it enters at the die's corner and must cross the die to the
-# L2 pins within what their own 55% leaves.
-set_input_delay {*}$tex -max [expr {0.05 * $tex_period}] [get_ports tex_rst_n]
+# tex_rst_n and fab_rst_n change only just after an edge of their own clock, as any input does. tex_rst_n
+# is registered before it reaches the reset gates, and fab_rst_n's paths through them to the AHB-Lite
+# handshakes are timed like the ports'.
+set_input_delay {*}$tex -max [expr {0.20 * $tex_period}] [get_ports tex_rst_n]
 set_input_delay {*}$tex -min 0 [get_ports tex_rst_n]
 set_input_delay {*}$fab -max [expr {0.20 * $fab_period}] [get_ports fab_rst_n]
 set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]

@@ -55,7 +55,7 @@ q_out launch:QN q_out
 EOF
 
 write_spef pcf_top "$work/pcf_top.spef" << 'EOF'
-tex_clk tex_clk source:CLK sink:CLK u_part0:tex_clk u_part1:tex_clk u_part2:tex_clk u_part3:tex_clk
+tex_clk tex_clk source:CLK sink:CLK u_part0:tex_clk u_part1:tex_clk u_part2:tex_clk u_part3:tex_clk u_reset.tex_rst_q:CLK
 d_in d_in source:D fab_source:D
 source_q source:QN hop_buffer_0:A gate_l2_req_valid:B gate_l2_rsp_ready:B gate_req_ready:B gate_res_valid:B
 hop_0 hop_buffer_0:Y hop_buffer_1:A
@@ -75,7 +75,8 @@ pair_low pair_0:Y pair_2:A
 pair_high pair_1:Y pair_2:B
 sink_d pair_2:Y sink:D
 q_out sink:QN q_out
-tex_rst_n tex_rst_n gate_l2_req_valid:A gate_l2_rsp_ready:A gate_req_ready:A gate_res_valid:A
+tex_rst_n tex_rst_n u_reset.tex_rst_q:D
+tex_rst_q u_reset.tex_rst_q:QN gate_l2_req_valid:A gate_l2_rsp_ready:A gate_req_ready:A gate_res_valid:A
 fab_clk fab_clk fab_source:CLK
 fab_rst_n fab_rst_n gate_ahb_hreadyout:A gate_ahb_hresp:A
 fab_q fab_source:QN gate_ahb_hreadyout:B gate_ahb_hresp:B
