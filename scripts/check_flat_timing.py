@@ -2,10 +2,11 @@
 """Judges the flat timing of pcf_top: setup at SS, hold at FF and the residual clock skew between the levels."""
 
 import argparse
-import fnmatch
 import re
 import sys
 from pathlib import Path
+
+from pending_rows import PendingError, read_rows
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -163,10 +164,11 @@ def check_inputs(reports):
 
 
 def read_pending(path):
-    if not path.is_file():
-        raise Failed(f"pending list {path} is missing")
-    keys = [line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.lstrip().startswith("#")]
-    return [key for key in keys if key.startswith("flat/")]
+    """Rows flat/pcf_top/ITEM with the worst figure each excuses: >=WNS for setup and hold, <=PS for skew"""
+    try:
+        return read_rows(path, "flat")
+    except PendingError as error:
+        raise Failed(str(error))
 
 
 def main():
@@ -206,7 +208,7 @@ def main():
         report = reports[corner]
         text = (f"WNS {report['wns']:.1f} ps, TNS {report['tns']:.1f} ps, {report['failing']:.0f} failing endpoints "
                 f"at {corner.upper()}")
-        results[check] = (report["wns"] >= 0, text)
+        results[check] = (report["wns"] >= 0, text, report["wns"])
     spreads = []
     for corner, report in reports.items():
         arrivals = report["arrivals"]
@@ -219,31 +221,37 @@ def main():
     text = "; ".join(f"{corner.upper()} " + ", ".join(f"{partition} {spread:+.1f}" for other, partition, spread in spreads
                                                      if other == corner) for corner in CHECKS)
     results["skew"] = (abs(worst[2]) <= SKEW_PS, f"partition mean clock arrival against the top's, ps: {text} "
-                                                 f"(at most {SKEW_PS:g} either way)")
+                                                 f"(at most {SKEW_PS:g} either way)", abs(worst[2]))
 
     passed = 0
     failed = len(failures)
     opened = 0
     for item in ITEMS:
-        ok, text = results[item]
-        key = f"flat/pcf_top/{item}"
-        listed = any(fnmatch.fnmatchcase(key, pattern) for pattern in pending)
-        if ok and listed:
+        ok, text, value = results[item]
+        row = pending.get(f"pcf_top/{item}")
+        if ok and row:
             print(f"FAIL {item}: {text}; passes, so its row in signoff/pending must go")
             failed += 1
         elif ok:
             print(f"pass {item}: {text}")
             passed += 1
-        elif listed:
-            print(f"open {item}: {text} (listed in signoff/pending)")
+        elif row and row.bounds[None].holds(value):
+            print(f"open {item}: {text} (listed in signoff/pending at {row.bounds[None]})")
             opened += 1
+        elif row:
+            print(f"FAIL {item}: {text}; worse than its row in signoff/pending ({row.bounds[None]})")
+            failed += 1
         else:
             print(f"FAIL {item}: {text}")
             failed += 1
-    known = [f"flat/pcf_top/{item}" for item in ITEMS]
-    for pattern in pending:
-        if not any(fnmatch.fnmatchcase(key, pattern) for key in known):
-            print(f"FAIL pending row {pattern} names no item of the flat timing ({', '.join(ITEMS)})")
+    wanted = {"setup": ">=", "hold": ">=", "skew": "<="}
+    for name, row in pending.items():
+        if row.level != "pcf_top" or row.item not in ITEMS:
+            print(f"FAIL pending row {row.key} names no item of the flat timing ({', '.join(ITEMS)})")
+            failed += 1
+        elif row.bounds[None].operator != wanted[row.item]:
+            print(f"FAIL pending row {row.key} gives {row.bounds[None]}, where {row.item} is bounded by "
+                  f"{wanted[row.item]}")
             failed += 1
     print(f"{passed} passed, {failed} failed, {opened} open")
     return 1 if failed else 0

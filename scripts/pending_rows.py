@@ -1,4 +1,4 @@
-"""Rows of signoff/pending that excuse a miss of the flow gate or the floorplan check."""
+"""Rows of signoff/pending that excuse a miss of the flow gate, the floorplan check or flat timing."""
 
 import re
 from pathlib import Path
@@ -8,7 +8,7 @@ STAGES = ("2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "6_final")
 NUMBER = r"-?\d+(?:\.\d+)?"
 BOUND = re.compile(rf"(>=|<=)({NUMBER})")
 STAGE_BOUND = re.compile(rf"({'|'.join(STAGES)})(>=|<=)({NUMBER})")
-KEY = re.compile(r"(flow|floorplan)/([^/\s]+)/(\S+)")
+KEY = re.compile(r"(flow|floorplan|flat)/([^/\s]+)/(\S+)")
 
 
 class PendingError(Exception):
@@ -37,7 +37,7 @@ class Row:
 
 
 def read_rows(path, check):
-    """The rows of one check, 'flow' or 'floorplan', keyed by LEVEL/ITEM. Every row whose key starts with the
+    """The rows of one check, 'flow', 'floorplan' or 'flat', keyed by LEVEL/ITEM. Every row whose key starts with the
     check's name must parse; rows of sign-off and of the other own checks are left alone."""
     path = Path(path)
     if not path.is_file():

@@ -124,7 +124,7 @@ expect "$status" "^FAIL skew:" "the partitions' late clock was not reported"
 expect "$status" "^FAIL hold:.*must go" "a listed item that passes was not reported"
 
 # A listed miss stays open
-printf 'flat/pcf_top/setup  hand-made miss\nflat/pcf_top/skew  hand-made miss\n' > "$work/pending_open"
+printf 'flat/pcf_top/setup  >=-200  hand-made miss\nflat/pcf_top/skew  <=150  hand-made miss\n' > "$work/pending_open"
 judge "$work/bad" "$work/pending_open"
 status=$?
 cat "$log"
@@ -132,6 +132,19 @@ if [ "$status" -ne 0 ] || ! grep -q "^open setup:" "$log" || ! grep -q "^open sk
   echo "FAIL: listed misses were not left open (exit $status)"
   missed=1
 fi
+
+# Listed misses that have grown past their rows' figures, and rows that do not parse
+printf 'flat/pcf_top/setup  >=-100  hand-made miss\nflat/pcf_top/skew  <=100  hand-made miss\n' > "$work/pending_worse"
+judge "$work/bad" "$work/pending_worse"
+status=$?
+cat "$log"
+expect "$status" "^FAIL setup:.*worse than its row" "a setup miss worse than its row was left open"
+expect "$status" "^FAIL skew:.*worse than its row" "a skew miss worse than its row was left open"
+printf 'flat/pcf_top/setup  hand-made miss without a figure\n' > "$work/pending_unparsed"
+judge "$work/bad" "$work/pending_unparsed"
+status=$?
+cat "$log"
+expect "$status" "is not >=FIGURE or <=FIGURE" "a row without a figure was accepted"
 
 # Partition parasitics of its clock nets alone
 write_spef pcf_part "$work/clock_only.spef" << 'EOF'
