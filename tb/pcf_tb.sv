@@ -17,9 +17,10 @@ module pcf_tb;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int TAP_RESET_CYCLES = 2;
 
-  // A reset acts at once on the ports and ends at the second rising edge after the pin rises
-  localparam int RESET_ACT_EDGES = 0;
-  localparam int RELEASE_EDGES = 2;
+  // The texture reset ends at the third rising edge after tex_rst_n rises, and the fabric
+  // reset at the second after fab_rst_n rises
+  localparam int TEX_RELEASE_EDGES = 3;
+  localparam int FAB_RELEASE_EDGES = 2;
   localparam int DRAIN_SLACK = 12;
 
   // Longest latency the specification allows for one probe, plus one per further probe
@@ -488,6 +489,8 @@ module pcf_tb;
   int     reset_edges = 0;
   int     since_release = 0;
   bit     reset_seen = 1'b0;
+  bit     ports_closed = 1'b0;
+  bit     ports_open = 1'b0;
   bit     ready_after_drain = 1'b0;
   bit     drain_checked = 1'b1;
   longint invalidate_written = -1;
@@ -579,14 +582,21 @@ module pcf_tb;
     bit settled;
     cycle++;
 
+    // Port state decided at the last edge
+    in_reset = ports_closed;
+    settled = ports_open;
+
+    // The logic enters reset at the edge after the one that first samples tex_rst_n low,
+    // which reset_edges still counts here. A transfer at the sampling edge completed, and
+    // its quad or beat is lost only now.
+    if (reset_edges == 1)
+      flush_after_reset();
+
     // Reset tracking
     if (!tex_rst_n) begin
       reset_edges++;
       since_release = 0;
-      if (reset_edges == RESET_ACT_EDGES + 1) begin
-        reset_seen = 1'b1;
-        flush_after_reset();
-      end
+      reset_seen = 1'b1;
     end else begin
       if (reset_edges > 0) begin
         ready_after_drain = 1'b0;
@@ -596,13 +606,16 @@ module pcf_tb;
       if (since_release < 1000000000)
         since_release++;
     end
-    in_reset = !tex_rst_n && reset_edges > RESET_ACT_EDGES;
-    settled = tex_rst_n && reset_seen && since_release > RELEASE_EDGES;
 
-    // Ports while tex_rst_n is asserted
+    // The ports stay closed from the edge after the sampling edge to the edge where the
+    // reset ends, and open just after it. They are still open at the sampling edge.
+    ports_closed = reset_seen && since_release < TEX_RELEASE_EDGES;
+    ports_open = reset_seen && since_release >= TEX_RELEASE_EDGES;
+
+    // Ports while the texture logic is in reset
     if (in_reset && (req_ready !== 1'b0 || res_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_rsp_ready !== 1'b0))
-      fail($sformatf("ports not idle during tex_rst_n: req_ready %b res_valid %b l2_req_valid %b l2_rsp_ready %b",
-                     req_ready, res_valid, l2_req_valid, l2_rsp_ready));
+      fail($sformatf("ports not idle in texture reset (tex_rst_n %b, %0d edges low, %0d high): req_ready %b res_valid %b l2_req_valid %b l2_rsp_ready %b",
+                     tex_rst_n, reset_edges, since_release, req_ready, res_valid, l2_req_valid, l2_rsp_ready));
 
     // Known outputs, and the cache always takes L2 returns outside reset
     if (settled) begin
@@ -614,13 +627,14 @@ module pcf_tb;
         fail("L2 request unknown while l2_req_valid");
       if (l2_rsp_ready !== 1'b1) begin
         if (rsp_ready_low == 0)
-          fail($sformatf("l2_rsp_ready low %0d cycles after tex_rst_n rose", since_release));
+          fail($sformatf("l2_rsp_ready low outside the texture reset (tex_rst_n %b, %0d edges since it rose)",
+                         tex_rst_n, since_release));
         rsp_ready_low++;
       end
     end
 
     // Drain after tex_rst_n: no request taken and no L2 request sent
-    if (tex_rst_n && reset_seen && since_release <= RELEASE_EDGES + L2_DRAIN_CYCLES) begin
+    if (tex_rst_n && reset_seen && since_release <= TEX_RELEASE_EDGES + L2_DRAIN_CYCLES) begin
       if (req_ready === 1'b1)
         fail($sformatf("req_ready high %0d cycles after tex_rst_n, inside the drain", since_release));
       if (l2_req_valid === 1'b1)
@@ -628,20 +642,20 @@ module pcf_tb;
     end
     if (tex_rst_n && req_ready === 1'b1)
       ready_after_drain = 1'b1;
-    if (tex_rst_n && reset_seen && !drain_checked && since_release == RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK) begin
+    if (tex_rst_n && reset_seen && !drain_checked && since_release == TEX_RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK) begin
       drain_checked = 1'b1;
       if (!ready_after_drain && ctrl_enabled && ctrl_known && !invalidate_open)
         fail("req_ready still low after the reset drain");
     end
 
     // Valid held and payload stable until the handshake, on both outputs
-    if (tex_rst_n && held_l2_valid && (l2_req_valid !== 1'b1 || {l2_req_addr, l2_req_id} !== held_l2_request))
+    if (!in_reset && held_l2_valid && (l2_req_valid !== 1'b1 || {l2_req_addr, l2_req_id} !== held_l2_request))
       fail("L2 request dropped or changed before its handshake");
-    if (tex_rst_n && held_res_valid && (res_valid !== 1'b1 || res_data !== held_res_data))
+    if (!in_reset && held_res_valid && (res_valid !== 1'b1 || res_data !== held_res_data))
       fail("result dropped or changed before its handshake");
-    held_l2_valid = tex_rst_n && l2_req_valid === 1'b1 && l2_req_ready !== 1'b1;
+    held_l2_valid = !in_reset && l2_req_valid === 1'b1 && l2_req_ready !== 1'b1;
     held_l2_request = {l2_req_addr, l2_req_id};
-    held_res_valid = tex_rst_n && res_valid === 1'b1 && res_ready !== 1'b1;
+    held_res_valid = !in_reset && res_valid === 1'b1 && res_ready !== 1'b1;
     held_res_data = res_data;
 
     // Request handshake
@@ -651,7 +665,7 @@ module pcf_tb;
       if (ctrl_known && !ctrl_enabled)
         fail("request accepted while CTRL.enable was 0");
       if (reset_seen && first_taken_after_drain < 0)
-        first_taken_after_drain = since_release - RELEASE_EDGES - L2_DRAIN_CYCLES;
+        first_taken_after_drain = since_release - TEX_RELEASE_EDGES - L2_DRAIN_CYCLES;
       accept(quad_t'(req_quad));
       if (recording_requests) begin
         request_cycle.push_back(cycle);
@@ -680,7 +694,7 @@ module pcf_tb;
     end
 
     // L2 returns free their line at the last beat
-    if (tex_rst_n && l2_rsp_valid && l2_rsp_ready === 1'b1 && l2_rsp_last)
+    if (!in_reset && l2_rsp_valid && l2_rsp_ready === 1'b1 && l2_rsp_last)
       id_busy[l2_rsp_id] = 1'b0;
 
     // L2 requests lie inside a tile that some quad asked for. A line in flight keeps its
@@ -717,7 +731,7 @@ module pcf_tb;
 
     // Request driver: valid stays up with a stable quad until taken
     if (!req_valid || req_ready === 1'b1) begin
-      if (open_after_drain && tex_rst_n && since_release >= RELEASE_EDGES + L2_DRAIN_CYCLES) begin
+      if (open_after_drain && tex_rst_n && since_release >= TEX_RELEASE_EDGES + L2_DRAIN_CYCLES) begin
         send_enable = 1'b1;
         open_after_drain = 1'b0;
       end
@@ -834,7 +848,7 @@ module pcf_tb;
         taken_count++;
       end
 
-      if (copy_settle > RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK && !(ctrl_known && !ctrl_enabled)) begin
+      if (copy_settle > TEX_RELEASE_EDGES + L2_DRAIN_CYCLES + DRAIN_SLACK && !(ctrl_known && !ctrl_enabled)) begin
         longint first;
         longint last;
         wait_clock++;
@@ -1027,13 +1041,13 @@ module pcf_tb;
       fail("request port did not open after the reset drain");
   endtask
 
-  // Accesses in the first cycle after a reset ends, which is the second rising edge of the
-  // reset's own clock after the pin rises. A register read there may still get ERROR while
-  // the texture side's reset state crosses to fab_clk.
+  // Accesses in the first cycle after a reset ends, which is the third rising edge of
+  // tex_clk after tex_rst_n rises, or the second of fab_clk after fab_rst_n rises. A register
+  // read there may still get ERROR while the texture side's reset state crosses to fab_clk.
   task automatic first_access_after_tex_reset();
     logic [31:0] data;
     bit error;
-    repeat (RELEASE_EDGES) @(posedge tex_clk);
+    repeat (TEX_RELEASE_EDGES) @(posedge tex_clk);
     #0.01;
     u_ahb.start_now = 1'b1;
     u_ahb.read(REG_STATUS, data, error);
@@ -1043,7 +1057,7 @@ module pcf_tb;
 
   task automatic first_access_after_fab_reset(bit is_write, logic [31:0] wdata, output logic [31:0] rdata,
                                               output bit error);
-    repeat (RELEASE_EDGES) @(posedge fab_clk);
+    repeat (FAB_RELEASE_EDGES) @(posedge fab_clk);
     #0.01;
     u_ahb.start_now = 1'b1;
     u_ahb.access(is_write, REG_CTRL, wdata, 3'd2, rdata, error);
@@ -1752,7 +1766,7 @@ module pcf_tb;
         okay_count++;
       if (!write_access && !error && data[0] !== 1'b1)
         fail($sformatf("CTRL read 0x%08h with OKAY around tex_rst_n", data));
-      cycles(RELEASE_EDGES + 6);
+      cycles(TEX_RELEASE_EDGES + 6);
 
       // The reset cleared CTRL, and a write answered with ERROR never acts later
       expect_reg(REG_CTRL, 32'h1, 32'h1);
