@@ -498,6 +498,10 @@ module pcf_tb;
   bit     ctrl_enabled = 1'b1;
   bit     ctrl_known = 1'b1;
 
+  // Transfers at an edge that first samples tex_rst_n low: requests, results, L2 requests
+  // and L2 beats
+  int     sampling_edge_transfers[4] = '{0, 0, 0, 0};
+
   logic                   held_l2_valid = 1'b0;
   logic [LINE_ADDR_W+3:0] held_l2_request;
   logic                   held_res_valid = 1'b0;
@@ -611,6 +615,12 @@ module pcf_tb;
     // reset ends, and open just after it. They are still open at the sampling edge.
     ports_closed = reset_seen && since_release < TEX_RELEASE_EDGES;
     ports_open = reset_seen && since_release >= TEX_RELEASE_EDGES;
+    if (reset_edges == 1 && settled) begin
+      sampling_edge_transfers[0] += int'(req_valid && req_ready === 1'b1);
+      sampling_edge_transfers[1] += int'(res_valid === 1'b1 && res_ready);
+      sampling_edge_transfers[2] += int'(l2_req_valid === 1'b1 && l2_req_ready);
+      sampling_edge_transfers[3] += int'(l2_rsp_valid && l2_rsp_ready === 1'b1);
+    end
 
     // Ports while the texture logic is in reset
     if (in_reset && (req_ready !== 1'b0 || res_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_rsp_ready !== 1'b0))
@@ -1622,6 +1632,7 @@ module pcf_tb;
     int okay_count;
     int error_count;
     int taken_count;
+    int transfers_before[4];
     logic [MBIST_STATUS_BITS-1:0] status;
 
     // Reset values after the power-on resets
@@ -1776,7 +1787,44 @@ module pcf_tb;
     $display("tex_rst_n sweep: %0d OKAY, %0d ERROR", okay_count, error_count);
     if (okay_count == 0 || error_count == 0)
       fail("tex_rst_n sweep did not straddle the register transfer");
+
+    // tex_rst_n sampled low in each of the first cycles of a tile load, from the edge that
+    // accepts the quad, and at an edge that takes a result. The transfer at the sampling
+    // edge completes, and its quad or beat is lost with the rest of the pipeline.
+    $display("tex_rst_n quad sweep at cycle %0d", cycle);
+    transfers_before = sampling_edge_transfers;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    for (int delay = 0; delay < 32; delay++) begin
+      wait_drain_end();
+      #(tex_period / 4.0);
+      send_queue.push_back(block_quad(map_main, 11, 11, FP_ISO, 1));
+      repeat (delay) @(posedge tex_clk);
+      pulse_tex_reset(TEX_RESET_CYCLES);
+    end
+
+    // The result waits for res_ready, which rises just in time for the sampling edge
     wait_drain_end();
+    res_stall_pct = 100;
+    send_queue.push_back(block_quad(map_main, 11, 11, FP_ISO, 1));
+    do
+      @(posedge tex_clk);
+    while (res_valid !== 1'b1);
+    #(RESET_INPUT_SHARE * tex_period);
+    tex_rst_n = 1'b0;
+    res_ready = 1'b1;
+    res_stall_pct = 0;
+    repeat (TEX_RESET_CYCLES - 1) @(posedge tex_clk);
+    drive_tex_reset(1'b1);
+    wait_drain_end();
+    $display("tex_rst_n quad sweep: %0d requests, %0d results, %0d L2 requests and %0d L2 beats at the sampling edge",
+             sampling_edge_transfers[0] - transfers_before[0], sampling_edge_transfers[1] - transfers_before[1],
+             sampling_edge_transfers[2] - transfers_before[2], sampling_edge_transfers[3] - transfers_before[3]);
+    foreach (transfers_before[k])
+      if (sampling_edge_transfers[k] == transfers_before[k])
+        fail("tex_rst_n quad sweep missed a kind of transfer at the sampling edge");
+    u_l2.latency_min = 8;
+    u_l2.latency_max = 40;
 
     // An access while tex_rst_n is held gets ERROR
     fork
