@@ -10,6 +10,10 @@ module pcf_mbist_replay_tb;
   localparam real FAB_PERIOD = 1.25;
   localparam real TCK_PERIOD = 20.0;
 
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int TEX_RESET_CYCLES = 16;
+  localparam int FAB_RESET_CYCLES = 16;
+
   logic                   tex_clk = 1'b0;
   logic                   fab_clk = 1'b0;
   logic                   tck = 1'b0;
@@ -119,11 +123,23 @@ module pcf_mbist_replay_tb;
     step("wait", repeated("0", wait_cycles), repeated("0", wait_cycles), repeated("x", wait_cycles));
     step("read status", {"100", repeated("0", 93), "110"}, repeated("0", 99), {"xxx", status, "xx"});
 
-    // Resets at their minimum lengths, then the sequence from the first falling edge of tck
-    repeat (16) @(posedge tex_clk);
-    tex_rst_n = 1'b1;
-    fab_rst_n = 1'b1;
-    trst_n = 1'b1;
+    // Resets at their minimum lengths, then the sequence from the first falling edge of tck.
+    // tex_rst_n and fab_rst_n rise an eighth of a period after an edge of their own clock,
+    // because a change at the edge itself races the flops that sample them, the texture
+    // reset register first.
+    fork
+      begin
+        repeat (TEX_RESET_CYCLES) @(posedge tex_clk);
+        #(tex_period / 8.0);
+        tex_rst_n = 1'b1;
+        trst_n = 1'b1;
+      end
+      begin
+        repeat (FAB_RESET_CYCLES) @(posedge fab_clk);
+        #(FAB_PERIOD / 8.0);
+        fab_rst_n = 1'b1;
+      end
+    join
     repeat (4) @(posedge tck);
 
     for (int cycle = 0; cycle < tms.len(); cycle++) begin
