@@ -34,14 +34,15 @@ write_spef $level_dir/5_route.spef
 read_spef $level_dir/5_route.spef
 report_stage 5_route_extracted
 
-# Useful skew at the partitions' clock pins, judged on the routed wires.
 # The L2 return paths lose their delay cells and are padded again for hold
 # with SLVT buffers alone, which cost about 2 ps at SS for each ps at FF;
 # the rest of the final round may use LVT and RVT again. The new cells and
-# every net they touch are routed again.
+# every net they touch are routed again. The partitions' clock pins take no
+# delay: one clock buffer on u_part3's put its registers 39 to 42 ps after
+# the top's at FF, against the 30 ps that the budgets allow (runs 119 and
+# 121).
 source flow/pcf_top/skew.tcl
 source flow/lib/recovery.tcl
-set delays [balance_partition_clocks BUFx4f_ASAP7_75t_L 20.0]
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -50,14 +51,18 @@ foreach inst [$block getInsts] {
 strip_return_hold_cells {u_cache.p_*}
 global_route -start_incremental
 # Delay cells that early repairs used as buffers on late paths become
-# buffers, and registers whose outputs are late while their inputs have
-# slack launch one clock buffer earlier (run record Runs 85 to 91)
+# buffers, registers whose outputs are late while their inputs have slack
+# launch one clock buffer earlier (run record Runs 85 to 91), and registers
+# whose inputs are late while their outputs have slack capture one buffer
+# later. The port registers keep their clocks.
 set widened [delay_cells_to_buffers $touchup_setup_margin [expr {$eco_hold_margin + 30}]]
 set wide [dict create]
 foreach inst $widened {
   dict set wide [$inst getName] 1
 }
-set early_nets [launch_earlier $touchup_setup_margin $eco_hold_margin 6]
+set ports [port_registers]
+set early_nets [launch_earlier $touchup_setup_margin $eco_hold_margin 6 $ports]
+set delays [capture_later $touchup_setup_margin $eco_hold_margin 15.0 BUFx2_ASAP7_75t_L $ports]
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}
@@ -69,9 +74,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-foreach inst $delays {
-  [$block findInst [get_full_name $inst]] setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst $locked {
@@ -88,7 +90,7 @@ foreach inst [$block getInsts] {
   }
 }
 set nets [concat [return_path_nets {u_cache.p_*}] $early_nets]
-foreach db_inst [concat $clock_cells $new_cells $widened] {
+foreach db_inst [concat $new_cells $widened] {
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -96,6 +98,7 @@ foreach db_inst [concat $clock_cells $new_cells $widened] {
     }
   }
 }
+# The capture buffers belong to the clock tree from now on
 foreach db_inst $clock_cells {
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
@@ -148,9 +151,15 @@ set tex_inputs [get_ports {req_valid req_quad[*] res_ready l2_req_ready l2_rsp_v
   l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
 speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] 3
 set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] $touchup_setup_margin]]
-# The fill bus paths that the flow still reads short take larger drives too
-set grown [concat $grown [size_up_port_paths -to [get_pins {u_part*/fill_data[*]}] 0.0 $eco_hold_margin \
-  $touchup_setup_margin]]
+# The paths into the partitions that the flow still reads short take larger
+# drives too, and so do those to any other endpoint still short
+set grown [concat $grown [size_up_port_paths -to [get_pins {u_part*/fill_data[*] u_part*/cmd_data[*]
+  u_part*/cmd_valid u_part*/mbist_cmd[*]}] 0.0 $eco_hold_margin $touchup_setup_margin]]
+set short [lsort -unique [lmap path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100] {
+  get_full_name [get_property $path endpoint]}]]
+if {[llength $short] > 0} {
+  set grown [concat $grown [size_up_port_paths -to [get_pins $short] 0.0 $eco_hold_margin $touchup_setup_margin]]
+}
 if {[llength $grown] > 0} {
   global_route -start_incremental
   set block [ord::get_db_block]

@@ -19,12 +19,11 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -verbose -congestion_report_file $level_dir/reports/5_1_grt_congestion.rpt
 
 # Repair on global-route wires, then legalize and mend the touched routes.
-# The trunks to far sinks are slower on these wires than placement
-# estimated, so the tree is evened out again first.
+# The tree stays as it was built: evened out again on these wires, it left
+# the L2 return registers 46 ps after the registers' mean once routed, where
+# the tree as built leaves them within 20 ps (runs 119 and 121).
 estimate_parasitics -global_routing
 global_route -start_incremental
-flow_hook clock_balance
-estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

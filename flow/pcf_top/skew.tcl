@@ -1,60 +1,22 @@
-# Useful skew at the partitions' clock pins, on the routed top
-#
-# Each partition's ports are timed through its Liberty view. Where the worst
-# setup slack into a partition's input pins lies below that out of its output
-# pins, its registers are clocked too early for the top's registers around
-# it, and the reverse where the outputs are worse. The step moves the
-# partition's clock pin later by one clock buffer at a time (about 20 ps at
-# SS) while that raises the worse of the two, and keeps the buffers at the
-# pin, fixed, so that no later repair takes them out.
+# Clock and drive adjustments of the top's final round
 
-proc partition_port_slacks {part} {
-  set outputs {}
-  set inputs {}
-  foreach pin [get_pins $part/*] {
-    set name [get_property $pin lib_pin_name]
-    if {$name in {tex_clk scan_en} || [string match scan_* $name]} {
+# The top's registers on paths from or to a texture-clock port, by name
+proc port_registers {} {
+  set inputs [get_ports {tex_rst_n req_valid req_quad[*] res_ready l2_req_ready l2_rsp_valid l2_rsp_id[*]
+    l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
+  set outputs [get_ports {req_ready res_valid res_data[*] l2_req_valid l2_req_addr[*] l2_req_id[*] l2_rsp_ready}]
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
       continue
     }
-    if {[get_property $pin direction] eq "output"} {
-      lappend outputs $pin
-    } else {
-      lappend inputs $pin
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential]} {
+      dict set names [[sta::sta_to_db_inst $cell] getName] 1
     }
   }
-  set in [get_property [find_timing_paths -to $inputs -path_delay max] slack]
-  set out [get_property [find_timing_paths -through $outputs -path_delay max] slack]
-  return [list $in $out]
-}
-
-proc balance_partition_clocks {cell step_ps} {
-  set inserted {}
-  set parts {}
-  foreach inst [get_cells -filter "ref_name == pcf_part"] {
-    lappend parts [get_full_name $inst]
-  }
-  foreach part [lsort $parts] {
-    lassign [partition_port_slacks $part] in out
-    # One step moves the inputs' slack up and the outputs' down by about
-    # step_ps; take it while the worse of the two gains
-    set steps 0
-    while {$in < 0 && $in + $step_ps < $out - $step_ps && $steps < 3} {
-      incr steps
-      set in [expr {$in + $step_ps}]
-      set out [expr {$out - $step_ps}]
-    }
-    puts [format "%s: inputs %.1f ps, outputs %.1f ps: %d clock buffers" $part {*}[partition_port_slacks $part] $steps]
-    set pin [[ord::get_db_block] findITerm $part/tex_clk]
-    lassign [$pin getAvgXY] ok x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set i 0} {$i < $steps} {incr i} {
-      set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $part/tex_clk] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2.0 - 1.5 * $i}]] \
-        -buffer_name ${part}_clock_delay -net_name ${part}_clock_delay]
-      lappend inserted $inst
-    }
-  }
-  return $inserted
+  puts "port_registers: [dict size $names]"
+  return $names
 }
 
 # The single-fanout buffers between each L2 return register's D pin and its
@@ -132,8 +94,10 @@ proc return_path_nets {pattern} {
 # a register moves only where both stay above their margins after the step,
 # the hold of the next register in its scan chain included, so that few
 # move. At most max_per_net registers join one net, whose driver then
-# carries them. Returns the clock nets that changed.
-proc launch_earlier {setup_margin hold_margin max_per_net} {
+# carries them. The port registers in skip stay, because their clocks must
+# stay near the registers' mean for the port budgets. Returns the clock nets
+# that changed.
+proc launch_earlier {setup_margin hold_margin max_per_net skip} {
   set block [ord::get_db_block]
   set joined [dict create]
   set changed {}
@@ -141,7 +105,7 @@ proc launch_earlier {setup_margin hold_margin max_per_net} {
   foreach inst [$block getInsts] {
     set clk [$inst findITerm CLK]
     if {$clk eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
-        [string match ICG* [[$inst getMaster] getName]]} {
+        [string match ICG* [[$inst getMaster] getName]] || [dict exists $skip [$inst getName]]} {
       continue
     }
     set leaf [$clk getNet]
@@ -193,6 +157,63 @@ proc launch_earlier {setup_margin hold_margin max_per_net} {
   }
   puts "launch_earlier: $moved registers moved to their leaf buffer's input net"
   return [lsort -unique $changed]
+}
+
+# Useful skew at the capture: a top register whose inputs miss setup while
+# its outputs have slack to spare takes a clock buffer of its own in front
+# of its clock pin, so that it captures about step_ps later. Its outputs
+# lose what its inputs gain, and its inputs' hold loses the same: a register
+# takes the buffer only where both stay above their margins after the step.
+# The port registers in skip keep their clocks. Returns the new buffers.
+proc capture_later {setup_margin hold_margin step_ps cell skip} {
+  set block [ord::get_db_block]
+  set inserted {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
+        [string match ICG* [[$inst getMaster] getName]] || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set in 1e30
+    set hold 1e30
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+        set input [get_pins $name/[[$iterm getMTerm] getName]]
+        set slack [get_property $input slack_max]
+        if {$slack ne "" && $slack < $in} {
+          set in $slack
+        }
+        set slack [get_property $input slack_min]
+        if {$slack ne "" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+    set out [worst_setup_slack $inst]
+    if {$out - $step_ps < $setup_margin || $in + $step_ps > $out - $step_ps || $hold - $step_ps < $hold_margin} {
+      continue
+    }
+    lassign [$clk getAvgXY] ok x y
+    set dbu [$block getDbUnitsPerMicron]
+    set index [llength $inserted]
+    lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name capture_delay_$index -net_name capture_delay_$index]
+    puts [format "capture_later: %s (inputs %.1f ps, outputs %.1f ps, hold %.1f ps)" $name $in $out $hold]
+  }
+  puts "capture_later: [llength $inserted] registers capture later"
+  return $inserted
 }
 
 # Delay cells that repair once used as buffers, where setup is short and
