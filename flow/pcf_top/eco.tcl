@@ -133,12 +133,13 @@ source flow/lib/recovery.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 recover_lvt $eco_setup_margin {150 100 60 40 25 15}
 speed_up_paths $touchup_setup_margin $eco_hold_margin 3
-# The result and L2 request outputs keep 55 ps in hand for the whole
+# The result, request-ready and L2 outputs keep 55 ps in hand for the whole
 # block's reference register, which flat timing of run 88 read up to 52 ps
 # later than the flow's; where faster flavours leave an output short, its
 # gates take larger drives, and only they move and are routed again (run
-# record Runs 92 to 99)
-set outputs [get_ports {res_valid res_data[*] l2_req_valid l2_req_addr[*] l2_req_id[*]}]
+# record Runs 92 to 99). req_ready and l2_rsp_ready joined them once the
+# texture reset's gates put them on paths across the die (run 123).
+set outputs [get_ports {res_valid res_data[*] req_ready l2_req_valid l2_req_addr[*] l2_req_id[*] l2_rsp_ready}]
 speed_up_outputs $outputs 55 $eco_hold_margin 3
 set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
 # The texture clock's inputs keep 20 ps in hand, by faster flavours and
