@@ -103,17 +103,11 @@ reached the partition pins at about 392 ps and its own registers at about
 tree, about its own tree builder's figure of 312 to 329 ps.
 
 The tree meets a sink's target delay only as an aim, and the paths across
-a partition's pins need not be balanced by the mean. The top's final
-round therefore looks at each partition's ports on the routed wires, as
-the partition's Liberty view times them. Where the worst setup slack into
-its input pins lies below that out of its output pins, the partition is
-clocked too early for the top's registers around it. The round then moves
-the partition's clock pin later by one BUFx4f (about 20 ps at SS) at a
-time, while that raises the worse of the two sides, and fixes these
-buffers in place. In runs 57, 82 and 88 it put two buffers on ``u_part3``'s
-pin and one on ``u_part2``'s, where the inputs read -72.5 and -19.2 ps and the
-outputs +11.7 and +61.7 ps before the round's repairs. On run 100's tree it put one on ``u_part2``'s pin
-and none on ``u_part3``'s, whose outputs read worse than its inputs.
+a partition's pins need not be balanced by the mean. The partitions' clock
+pins take no delay of their own, because the skew budget below leaves no
+room for one: one BUFx4f (about 20 ps at SS) on ``u_part3``'s pin put its
+registers 39 to 42 ps after the top's at FF (runs 119 and 121). The final
+round sizes the paths into the partitions instead.
 
 The port budgets allow 30 ps of residual skew between a partition's mean
 register arrival and the top's (Partition port budgets, Clock insertion

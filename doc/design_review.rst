@@ -155,6 +155,52 @@ and the test or run that covers it. A run named here is a testbench run
      - A probe limit above 1 is rounded down to an even number before it
        is applied.
      - review (limit 5 acts as 4)
+   * - S7
+     - Four 4-probe tiles resident, quads in runs of eight to one tile. A
+       run is 32 cycles of work for one partition but arrives in eight.
+       The partition's command queue fills after about five of them, and
+       the in-order dispatcher then holds the quads for the idle
+       partitions too: 3.31 quad-probes per cycle. With a deeper queue
+       the 64-slot reorder buffer fills instead (3.91).
+     - high
+     - The command queue holds the head and six more commands, and the
+       reorder buffer's head leaves in the cycle its result is picked from
+       its result queue, without a write, so a slot is free again one
+       cycle sooner. Runs of eight give 4.000, and the latency falls by a
+       cycle (35 and 50).
+     - probe4 (runs of eight, ``quad_probes_per_cycle_4probe_runs8``),
+       latency
+   * - S8
+     - MBIST_CTRL set to 01, then five ``tck`` cycles with TMS high. The
+       TAP returns to Test-Logic-Reset but MBIST mode stays on, and quads
+       then read the macros through their collars and return wrong
+       coverage with no status bit.
+     - high
+     - Test-Logic-Reset clears MBIST_CTRL as ``trst_n`` does.
+     - mbist, mbist_flip (TMS reset, then eight quads checked exactly)
+   * - S9
+     - One update of MBIST_CTRL from 00 to 11 changes the mode bit and the
+       start toggle at the same ``tck`` edge. They cross to ``tex_clk``
+       through separate flops, so the start can land a cycle after the
+       mode bit and March C- runs.
+     - medium
+     - The start toggles only on an update with bit 0 already set, and an
+       assertion at the TAP fails any update that changes both bits.
+     - mbist (single update from 00 to 11)
+   * - S10
+     - ``tex_rst_n`` falls late in a cycle while the L2 hands over a
+       request. ``l2_req_valid`` fell through the synchronizer's clear pin,
+       on no timed path, tens of picoseconds before the L2's edge, towards
+       an L2 that the reset leaves running. ``fab_rst_n`` did the same to
+       the AHB-Lite response.
+     - high
+     - Both resets are synchronous inputs with a 20% budget. The texture
+       reset is registered, and the register clears the synchronizer and
+       gates the request, result and L2 handshakes, so they close on timed
+       paths at the edge at which the logic enters reset. The fabric
+       response pins are gated from ``fab_rst_n`` itself.
+     - resets (a reset sampled on a quad, a result, an L2 request and an
+       L2 beat), flat timing's reset paths
    * - C1
      - Change after the first synthesis: the partition's units came to
        about 104,000 cells against a plan of 68,000 instances, most of it
@@ -174,7 +220,8 @@ Closure
 These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
 L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
-91" (L12), "Runs 92 to 99" (L13) and "Runs 100 to 113" (L14 and L15).
+91" (L12), "Runs 92 to 99" (L13), "Runs 100 to 113" (L14 and L15) and
+"Runs 116 to 125" (L16 and L17).
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +287,9 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
      - ``u_part3``'s and ``u_part2``'s input pins missed setup by 33 and
        18 ps while their outputs held +8 and +31 ps (run 52): their
        registers were clocked early for the top's.
-     - The final round moves such a partition's clock pin later by whole
-       clock buffers while that raises the worse side.
+     - The final round sizes the paths into the partitions. Until run 119
+       it moved such a partition's clock pin later by whole clock buffers,
+       which L17 ended.
      - run 55 (sign-off run 56, -7.4 ps), flat timing skew check
    * - L10
      - Sign-off read the L2 return pins' hold at -5.6 and -7.2 ps at FF

@@ -22,6 +22,9 @@ class Bound:
         self.operator, self.text, self.figure = operator, figure, float(figure)
 
     def holds(self, value):
+        # the figure is compared at the precision that the row writes it
+        places = len(self.text.split(".")[1]) if "." in self.text else 0
+        value = round(value, places)
         return value >= self.figure if self.operator == ">=" else value <= self.figure
 
     def __str__(self):
