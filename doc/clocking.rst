@@ -222,11 +222,11 @@ Resets
 
 ``tex_rst_n`` and ``fab_rst_n`` change just after an edge of their own
 clock and are timed as inputs of that clock, so they are no crossing.
-``tex_rst_n`` is registered first (``u_reset.tex_rst_q``), and the
-register, or ``fab_rst_n`` itself, clears its own two-stage synchronizer
-and gates the neighbours' valid and ready pins. A release is seen at the
-third rising edge after ``tex_rst_n`` rises and the second after
-``fab_rst_n`` rises. ``trst_n`` reaches only the TAP. The texture reset reaches each
+Each is registered first (``u_reset.tex_rst_q`` and
+``u_reset.fab_rst_q``), and the register clears its own two-stage
+synchronizer and gates the neighbours' valid and ready pins. A release is
+seen at the third rising edge after the pin rises. ``trst_n`` reaches
+only the TAP. The texture reset reaches each
 partition through two more stages placed beside it, so the partitions
 enter reset with the top and leave it two cycles later. The partition
 takes its reset as a synchronous input, timed like any other port. Every

@@ -213,12 +213,12 @@ to the earliest and latest register at a sharp input edge.
 The resets and their minimum lengths are in NANTES-PCF interface, Resets.
 ``tex_rst_n`` and ``fab_rst_n`` must be asserted and released
 synchronously to their own clock, from a register of the chip's reset
-controller, say, within the input budget below. The block registers
-``tex_rst_n`` and gates the request, result and L2 valid and ready pins
-with that register, and gates the AHB-Lite response pins with
-``fab_rst_n`` itself, so the L2 slice, the fabric and the other
-neighbours, which the resets leave running, see these pins change on timed
-paths just after a clock edge. The release passes a two-stage
+controller, say, within the input budget below. The block registers each
+reset and gates the request, result, L2 and AHB-Lite handshake pins with
+those registers, so the L2 slice, the fabric and the other neighbours,
+which the resets leave running, see these pins change on timed paths just
+after a clock edge, and the timing views carry these paths as clock-to-
+output arcs. The release passes a two-stage
 synchronizer inside the block. Each clock must run while its reset is
 held, for at least the stated number of cycles, or the reset does not
 clear the pipelines. ``trst_n`` is asynchronous and bounded by one ``tck``

@@ -524,21 +524,19 @@ asynchronous, as IEEE 1149.1 allows.
        ends MBIST mode. Five ``tck`` cycles with TMS high do the same
      - ``tap_tdo_en`` low
 
-``tex_rst_n`` is sampled at each rising edge of ``tex_clk`` like any
-other input. The texture side enters reset at the next rising edge, and
-``req_ready``, ``res_valid``, ``l2_req_valid`` and ``l2_rsp_ready`` fall
-just after the sampling edge, so no transfer completes at or after the
-edge at which the logic behind them enters reset. A transfer at the
-sampling edge itself completes, and its quad or beat is lost with the
-rest of the pipeline. From power-on these outputs are low from the first
-rising edge of ``tex_clk`` with ``tex_rst_n`` low. ``fab_rst_n`` is
-asserted at once: ``ahb_hreadyout`` and ``ahb_hresp`` take their values
-below in the cycle in which it falls. Both paths are timed against the
-reset's own clock. Each reset is released through a two-stage
-synchronizer, so the logic leaves reset at the second rising edge of its
-clock after ``fab_rst_n`` rises, and at the third after ``tex_rst_n``
-rises, which is sampled first. That edge is where a reset ends: the first
-access (an AHB-Lite transfer, say) may start in the cycle after it. Until
+``tex_rst_n`` and ``fab_rst_n`` are sampled at each rising edge of their
+own clock like any other input. The logic behind a reset enters it at the
+next rising edge, and the outputs in the table fall, or for the AHB-Lite
+slave take the values given there, just after the sampling edge, so no
+transfer completes at or after the edge at which the logic behind it
+enters reset. A transfer at the sampling edge itself completes, and a
+texture transfer's quad or beat is lost with the rest of the pipeline.
+From power-on these outputs take their values from the first rising edge
+of the reset's clock with the reset low. Each reset is released through a
+two-stage synchronizer after its sampling register, so the logic leaves
+reset at the third rising edge of its clock after the pin rises. That
+edge is where a reset ends: the first access (an AHB-Lite transfer, say)
+may start in the cycle after it. Until
 then ``ahb_hreadyout`` stays high with OKAY and no transfer is taken. The
 TAP is the exception, as IEEE 1149.1 requires: ``trst_n`` resets and
 releases its controller directly, so the first rising edge of ``tck``

@@ -230,19 +230,14 @@ foreach partition $partitions {
 }
 
 # Resets to the neighbours' handshakes
-# Each path from what clears a reset's synchronizer through a port's reset
-# gate must be timed against the reset's own clock: the texture reset's
-# register, or the fabric reset's pin, which changes just after an edge.
+# Each path from a reset's register, which clears its synchronizer, through
+# a port's reset gate must be timed against the reset's own clock.
 puts $report "reset_paths"
 foreach {reset source outputs} {
   tex_rst_n {u_reset.tex_rst_q*} {l2_req_valid l2_rsp_ready req_ready res_valid}
-  fab_rst_n {} {ahb_hreadyout ahb_hresp}
+  fab_rst_n {u_reset.fab_rst_q*} {ahb_hreadyout ahb_hresp}
 } {
-  if {$source eq ""} {
-    set from [get_ports $reset]
-  } else {
-    set from [get_cells -quiet $source]
-  }
+  set from [get_cells -quiet $source]
   foreach output $outputs {
     set ends {}
     if {[llength $from] == 1} {

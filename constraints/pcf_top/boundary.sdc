@@ -54,9 +54,8 @@ set_output_delay {*}$fab -max [expr {0.50 * $fab_period}] $ahb_outputs
 set_output_delay {*}$fab -min 0 $ahb_outputs
 
 # Resets
-# tex_rst_n and fab_rst_n change only just after an edge of their own clock, as any input does. tex_rst_n
-# is registered before it reaches the reset gates, and fab_rst_n's paths through them to the AHB-Lite
-# handshakes are timed like the ports'.
+# tex_rst_n and fab_rst_n change only just after an edge of their own clock, as any input does, and each
+# is registered before it reaches its synchronizer and the handshakes' reset gates.
 set_input_delay {*}$tex -max [expr {0.20 * $tex_period}] [get_ports tex_rst_n]
 set_input_delay {*}$tex -min 0 [get_ports tex_rst_n]
 set_input_delay {*}$fab -max [expr {0.20 * $fab_period}] [get_ports fab_rst_n]

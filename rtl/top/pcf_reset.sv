@@ -19,16 +19,22 @@ module pcf_reset
   // reset nets' large fan-out off the port paths.
   logic fab_port_rst_n;
 
-  // Texture reset register
-  // tex_rst_n is sampled like any other input, and the synchronizer and the
-  // gates of the neighbours' handshakes take this register, so the ports
-  // close at the edge at which the logic behind them enters reset. A gate
-  // straight from the pin could not reach the L2 pins from the die's corner
+  // Reset registers
+  // Each reset is sampled like any other input, and its synchronizer and
+  // the gates of the neighbours' handshakes take the register, so the ports
+  // close at the edge at which the logic behind them enters reset, on
+  // register-to-pin paths that the timing views carry. A gate straight from
+  // the texture reset pin could not reach the L2 pins from the die's corner
   // within their budget.
   logic tex_rst_q;
+  logic fab_rst_q;
 
   always_ff @(posedge tex_clk) begin
     tex_rst_q <= tex_rst_n;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    fab_rst_q <= fab_rst_n;
   end
 
   pcf_reset_sync u_tex (
@@ -40,17 +46,17 @@ module pcf_reset
 
   pcf_reset_sync u_fab (
     .clk        (fab_clk),
-    .rst_in_n   (fab_rst_n),
+    .rst_in_n   (fab_rst_q),
     .rst_out_n  (fab_rst_sync_n),
     .rst_port_n (fab_port_rst_n)
   );
 
   // Handshakes with the neighbours
-  // Their gates also take what clears the synchronizer, the texture reset
-  // register or the fabric reset pin, so that a valid or ready falls on a
-  // timed path. The timer does not trace a clear pin to its flop's output.
+  // Their gates also take the reset register that clears the synchronizer,
+  // so that a valid or ready falls on a timed path. The timer does not trace
+  // a clear pin to its flop's output.
   assign tex_pin_rst_n = tex_port_rst_n && tex_rst_q;
-  assign fab_pin_rst_n = fab_port_rst_n && fab_rst_n;
+  assign fab_pin_rst_n = fab_port_rst_n && fab_rst_q;
 
   // Two more stages per partition, placed beside it. They clear together with
   // the first synchronizer, so the partitions enter reset at once and leave it

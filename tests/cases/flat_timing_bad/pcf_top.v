@@ -1,7 +1,6 @@
 // Hand-made top that clocks the partition pins as ordinary sinks, with nine
 // buffers between its source register and the partitions, and a gate from
-// each reset to each handshake that it guards, the texture reset through
-// its register
+// each reset's register to each handshake that it guards
 module pcf_top (tex_clk, d_in, q_out, tex_rst_n, fab_clk, fab_rst_n, l2_req_valid, l2_rsp_ready, req_ready,
   res_valid, ahb_hreadyout, ahb_hresp);
   input tex_clk;
@@ -36,6 +35,7 @@ module pcf_top (tex_clk, d_in, q_out, tex_rst_n, fab_clk, fab_rst_n, l2_req_vali
   wire sink_d;
   wire fab_q;
   wire tex_rst_q;
+  wire fab_rst_q;
 
   DFFHQNx1_ASAP7_75t_R source (.CLK(tex_clk), .D(d_in), .QN(source_q));
   BUFx2_ASAP7_75t_R hop_buffer_0 (.A(source_q), .Y(hop_0));
@@ -64,6 +64,7 @@ module pcf_top (tex_clk, d_in, q_out, tex_rst_n, fab_clk, fab_rst_n, l2_req_vali
   AND2x2_ASAP7_75t_R gate_req_ready (.A(tex_rst_q), .B(source_q), .Y(req_ready));
   AND2x2_ASAP7_75t_R gate_res_valid (.A(tex_rst_q), .B(source_q), .Y(res_valid));
   DFFHQNx1_ASAP7_75t_R fab_source (.CLK(fab_clk), .D(d_in), .QN(fab_q));
-  AND2x2_ASAP7_75t_R gate_ahb_hreadyout (.A(fab_rst_n), .B(fab_q), .Y(ahb_hreadyout));
-  AND2x2_ASAP7_75t_R gate_ahb_hresp (.A(fab_rst_n), .B(fab_q), .Y(ahb_hresp));
+  DFFHQNx1_ASAP7_75t_R \u_reset.fab_rst_q  (.CLK(fab_clk), .D(fab_rst_n), .QN(fab_rst_q));
+  AND2x2_ASAP7_75t_R gate_ahb_hreadyout (.A(fab_rst_q), .B(fab_q), .Y(ahb_hreadyout));
+  AND2x2_ASAP7_75t_R gate_ahb_hresp (.A(fab_rst_q), .B(fab_q), .Y(ahb_hresp));
 endmodule

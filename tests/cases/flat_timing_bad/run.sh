@@ -77,8 +77,9 @@ sink_d pair_2:Y sink:D
 q_out sink:QN q_out
 tex_rst_n tex_rst_n u_reset.tex_rst_q:D
 tex_rst_q u_reset.tex_rst_q:QN gate_l2_req_valid:A gate_l2_rsp_ready:A gate_req_ready:A gate_res_valid:A
-fab_clk fab_clk fab_source:CLK
-fab_rst_n fab_rst_n gate_ahb_hreadyout:A gate_ahb_hresp:A
+fab_clk fab_clk fab_source:CLK u_reset.fab_rst_q:CLK
+fab_rst_n fab_rst_n u_reset.fab_rst_q:D
+fab_rst_q u_reset.fab_rst_q:QN gate_ahb_hreadyout:A gate_ahb_hresp:A
 fab_q fab_source:QN gate_ahb_hreadyout:B gate_ahb_hresp:B
 l2_req_valid gate_l2_req_valid:Y l2_req_valid
 l2_rsp_ready gate_l2_rsp_ready:Y l2_rsp_ready
@@ -181,11 +182,10 @@ status=$?
 cat "$log"
 expect "$status" "unparsed line" "an unparsed line was not reported"
 
-# The fabric reset without its input budget, so that nothing times it to the AHB-Lite handshakes
-grep -v 'fab_rst_n' "$here/func.sdc" > "$work/untimed_reset.sdc"
-echo 'set_input_delay 30 -clock fab_clk [get_ports d_in] -add_delay' >> "$work/untimed_reset.sdc"
-make -s -C "$root" flat-timing THREADS=1 FLAT_SDC="$work/untimed_reset.sdc" FLAT_PENDING="$here/pending" \
-  FLAT_TOP_NETLIST="$here/pcf_top.v" FLAT_TOP_SPEF="$work/pcf_top.spef" \
+# The AHB-Lite handshakes gated straight from the fabric reset pin, with no register ahead of them
+sed -e 's/\.A(fab_rst_q)/.A(fab_rst_n)/' "$here/pcf_top.v" > "$work/untimed_reset.v"
+make -s -C "$root" flat-timing THREADS=1 FLAT_SDC="$here/func.sdc" FLAT_PENDING="$here/pending" \
+  FLAT_TOP_NETLIST="$work/untimed_reset.v" FLAT_TOP_SPEF="$work/pcf_top.spef" \
   FLAT_PART_NETLIST="$here/pcf_part.v" FLAT_PART_SPEF="$work/pcf_part.spef" \
   FLAT_REPORTS="$work/untimed_reset" FLAT_LOGS="$work/untimed_reset/logs" > "$log" 2>&1
 status=$?
