@@ -56,9 +56,9 @@ module pcf_ahb_slave (
   logic   hreadyout_q;
   logic   hresp_q;
 
-  // The response pins are gated with the reset pin and the port copy of the
-  // synchronised reset, so a fabric reset shows HREADYOUT high and OKAY in
-  // the cycle it begins.
+  // The response pins are gated with the reset register and the port copy
+  // of the synchronised reset, so a fabric reset shows HREADYOUT high and
+  // OKAY from the edge after the one that samples it.
   assign ahb_hreadyout = hreadyout_q || !port_rst_n;
   assign ahb_hresp = hresp_q && port_rst_n;
 

@@ -105,9 +105,9 @@ module pcf_cache
   assign drain_active = draining || (clear_active && clear_after_reset);
 
   // Port handshakes
-  // The L2 handshakes are gated with the reset pin as well as the port copy
-  // of the synchronised reset, so they fall in the cycle the reset is
-  // asserted rather than at the next edge. The fill bus and window handshakes
+  // The L2 handshakes are gated with the reset register as well as the port
+  // copy of the synchronised reset, so they fall just after the edge that
+  // samples the reset, on a timed path. The fill bus and window handshakes
   // inside the block keep the port copy alone.
   // The return port is ready whenever the cache is out of reset, from the
   // first edge after the reset ends; the reset copy is itself a register.

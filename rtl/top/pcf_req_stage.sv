@@ -254,8 +254,8 @@ module pcf_req_stage
   // Ready, registered
   // A quad may already sit in the pin register and another may be accepted
   // at the next edge, so ready stays high only while the queue keeps room
-  // for both. The port is gated with the reset pin and the port copy of the
-  // synchronised reset, so no quad is taken in the cycle a reset begins.
+  // for both. The port is gated with the reset register and the port copy of
+  // the synchronised reset, so no quad is taken once the reset begins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;

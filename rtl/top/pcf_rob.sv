@@ -364,8 +364,8 @@ module pcf_rob
     end
   end
 
-  // res_valid is gated with the reset pin and the port copy of the
-  // synchronised reset, so no result leaves in the cycle a reset begins.
+  // res_valid is gated with the reset register and the port copy of
+  // the synchronised reset, so no result leaves once the reset begins.
   assign res_valid = out_q_valid && port_rst_n;
   assign res_data = out_q;
   assign result_sent = res_valid && res_ready;
