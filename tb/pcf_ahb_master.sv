@@ -25,9 +25,6 @@ module pcf_ahb_master (
   // Set by the bench to drive the next address phase at once instead of at a falling edge
   bit start_now = 1'b0;
 
-  // Cycles since fab_rst_n was last low, for judging the slave's outputs
-  int released = 0;
-
   initial begin
     ahb_hsel = 1'b0;
     ahb_haddr = '0;
@@ -106,30 +103,60 @@ module pcf_ahb_master (
   endtask
 
   // Slave protocol checks
+  // fab_rst_n is sampled at each rising edge like any other input. The slave still gives its
+  // own response at the sampling edge, shows HREADYOUT high with OKAY from the next edge
+  // through the edge where the reset ends, the third after the pin rises, and takes no
+  // address phase at those edges.
+  localparam int RELEASE_EDGES = 3;
+
   logic previous_readyout = 1'b1;
   logic previous_resp = 1'b0;
-  int reset_cycles = 0;
+  bit   reset_seen = 1'b0;
+  bit   ports_closed = 1'b0;
+  bit   ports_open = 1'b0;
+  bit   data_phase = 1'b0;
+  int   reset_edges = 0;
+  int   since_release = 0;
+
+  // Edge count, the last edge that first sampled fab_rst_n low, and the last data phase to end
+  longint edges = 0;
+  longint sampling_edge = -1;
+  longint completed_edge = -1;
+  int     sampling_edge_transfers = 0;
 
   always @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      released = 0;
-      reset_cycles++;
-    end else begin
-      reset_cycles = 0;
-      if (released < 1000000)
-        released++;
-    end
+    bit closed;
+    bit open;
+    edges++;
+    closed = ports_closed;
+    open = ports_open;
 
-    // Response wires are known once the reset has acted
-    if ((released > 2 || reset_cycles > 2) && $isunknown({ahb_hreadyout, ahb_hresp}))
+    // Reset tracking
+    if (!fab_rst_n) begin
+      reset_edges++;
+      since_release = 0;
+      reset_seen = 1'b1;
+      if (reset_edges == 1)
+        sampling_edge = edges;
+    end else begin
+      reset_edges = 0;
+      if (since_release < 1000000)
+        since_release++;
+    end
+    ports_closed = reset_seen && since_release < RELEASE_EDGES;
+    ports_open = reset_seen && since_release >= RELEASE_EDGES;
+
+    // Response wires are known outside the reset
+    if (open && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail("HREADYOUT or HRESP unknown");
 
-    // While in reset the slave is ready with OKAY, from the first edge
-    if (reset_cycles > 0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-      fail("slave not ready with OKAY during fab_rst_n");
+    // Ready with OKAY while the slave is in reset
+    if (closed && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("slave not ready with OKAY in fabric reset (fab_rst_n %b, %0d edges low, %0d high): HREADYOUT %b HRESP %b",
+                     fab_rst_n, reset_edges, since_release, ahb_hreadyout, ahb_hresp));
 
     // ERROR takes two cycles: HREADYOUT low, then high, HRESP high in both
-    if (released > 2) begin
+    if (open) begin
       if (previous_resp && !previous_readyout && !(ahb_hresp && ahb_hreadyout))
         fail("ERROR response not completed in its second cycle");
       if (ahb_hresp && ahb_hreadyout && !(previous_resp && !previous_readyout))
@@ -137,6 +164,17 @@ module pcf_ahb_master (
     end
     previous_readyout = ahb_hreadyout;
     previous_resp = ahb_hresp;
+
+    // An edge with HREADYOUT high ends the data phase and takes the next address phase. A
+    // transfer ending at the sampling edge completes.
+    if (ahb_hreadyout === 1'b1) begin
+      if (data_phase) begin
+        completed_edge = edges;
+        if (open && reset_edges == 1)
+          sampling_edge_transfers++;
+      end
+      data_phase = ahb_hsel && ahb_htrans == NONSEQ;
+    end
   end
 
 endmodule

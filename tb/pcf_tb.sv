@@ -17,10 +17,9 @@ module pcf_tb;
   localparam int FAB_RESET_CYCLES = 16;
   localparam int TAP_RESET_CYCLES = 2;
 
-  // The texture reset ends at the third rising edge after tex_rst_n rises, and the fabric
-  // reset at the second after fab_rst_n rises
+  // Each functional reset ends at the third rising edge of its clock after the pin rises
   localparam int TEX_RELEASE_EDGES = 3;
-  localparam int FAB_RELEASE_EDGES = 2;
+  localparam int FAB_RELEASE_EDGES = 3;
   localparam int DRAIN_SLACK = 12;
 
   // Longest latency the specification allows for one probe, plus one per further probe
@@ -1051,9 +1050,9 @@ module pcf_tb;
       fail("request port did not open after the reset drain");
   endtask
 
-  // Accesses in the first cycle after a reset ends, which is the third rising edge of
-  // tex_clk after tex_rst_n rises, or the second of fab_clk after fab_rst_n rises. A register
-  // read there may still get ERROR while the texture side's reset state crosses to fab_clk.
+  // Accesses in the first cycle after a reset ends, which is the third rising edge of its
+  // own clock after the pin rises. A register read there may still get ERROR while the
+  // texture side's reset state crosses to fab_clk.
   task automatic first_access_after_tex_reset();
     logic [31:0] data;
     bit error;
@@ -1633,6 +1632,7 @@ module pcf_tb;
     int error_count;
     int taken_count;
     int transfers_before[4];
+    int ahb_transfers_before;
     logic [MBIST_STATUS_BITS-1:0] status;
 
     // Reset values after the power-on resets
@@ -1719,9 +1719,11 @@ module pcf_tb;
     for (int n = 0; n < 48; n++)
       send_queue.push_back(ordinary_quad(n % 2, random_probes()));
     taken_count = 0;
+    ahb_transfers_before = u_ahb.sampling_edge_transfers;
     for (int delay = 0; delay < 12; delay++) begin
       logic [31:0] first_read;
       logic [31:0] settled_value;
+      bit answered;
       ctrl_known = 1'b0;
       fork
         u_ahb.write(REG_CTRL, 32'h0, error);
@@ -1730,6 +1732,9 @@ module pcf_tb;
           pulse_fab_reset(FAB_RESET_CYCLES);
         end
       join
+
+      // A write that the slave itself answered, at the sampling edge or before, has acted
+      answered = u_ahb.completed_edge <= u_ahb.sampling_edge && !error;
       send_queue.push_back(ordinary_quad(0, 2));
       first_access_after_fab_reset(delay % 3 == 0, 32'h1, first_read, error);
       cycles(20);
@@ -1740,14 +1745,19 @@ module pcf_tb;
         fail($sformatf("CTRL read 0x%08h in the first cycle after fab_rst_n, later 0x%08h", first_read, settled_value));
       if (delay % 3 == 0 && !error && settled_value[0] !== 1'b1)
         fail("write in the first cycle after fab_rst_n got OKAY and did not act");
+      if (delay % 3 != 0 && answered && settled_value[0] !== 1'b0)
+        fail("write answered OKAY by the slave before fab_rst_n took effect did not act");
       if (settled_value[0] == 1'b0)
         taken_count++;
       set_enable(1'b1);
       expect_reg(REG_CTRL, 32'h1, 32'h1);
     end
-    $display("fab_rst_n sweep: %0d of 12 interrupted writes took effect", taken_count);
+    $display("fab_rst_n sweep: %0d of 12 interrupted writes took effect, %0d AHB-Lite transfers at the sampling edge",
+             taken_count, u_ahb.sampling_edge_transfers - ahb_transfers_before);
     if (taken_count == 0 || taken_count == 12)
       fail("fab_rst_n sweep did not straddle the register transfer");
+    if (u_ahb.sampling_edge_transfers == ahb_transfers_before)
+      fail("fab_rst_n sweep had no AHB-Lite transfer at the sampling edge");
     drain("traffic during fab_rst_n");
     req_gap_pct = 0;
 
