@@ -35,6 +35,7 @@ module pcf_tb;
   localparam logic [11:0] REG_PERF_MISSES = 12'h01C;
   localparam logic [11:0] REG_PERF_REPLAYS = 12'h020;
   localparam logic [11:0] REG_PERF_COPIES = 12'h024;
+  localparam logic [11:0] UNMAPPED_ADDR = 12'h0FC;
 
   // TAP instructions and registers
   localparam logic [3:0] IR_EXTEST = 4'b0000;
@@ -979,6 +980,11 @@ module pcf_tb;
   // clock's period after a rising edge of that clock. trst_n alone may change at any time.
   localparam real RESET_INPUT_SHARE = 0.125;
 
+  // Edges after the sampling edge of a minimum-length fabric reset: the first, one in the
+  // middle, and each through the edge where the reset ends
+  localparam int FAB_CLOSED_OFFSETS[5] = '{1, 8, FAB_RESET_CYCLES, FAB_RESET_CYCLES + 1,
+                                           FAB_RESET_CYCLES + FAB_RELEASE_EDGES - 1};
+
   task automatic drive_tex_reset(logic level);
     @(posedge tex_clk);
     #(RESET_INPUT_SHARE * tex_period);
@@ -1758,6 +1764,56 @@ module pcf_tb;
       fail("fab_rst_n sweep did not straddle the register transfer");
     if (u_ahb.sampling_edge_transfers == ahb_transfers_before)
       fail("fab_rst_n sweep had no AHB-Lite transfer at the sampling edge");
+
+    // A write whose address phase falls at an edge where the slave is in reset, from the edge
+    // after the sampling edge to the edge where the reset ends, is not taken
+    foreach (FAB_CLOSED_OFFSETS[k]) begin
+      int offset;
+      offset = FAB_CLOSED_OFFSETS[k];
+      ctrl_known = 1'b0;
+      fork
+        pulse_fab_reset(FAB_RESET_CYCLES);
+        begin
+          @(posedge fab_clk);
+          repeat (offset) @(posedge fab_clk);
+          #0.01;
+          u_ahb.start_now = 1'b1;
+          u_ahb.write(REG_CTRL, 32'h0, error);
+        end
+      join
+      cycles(20);
+      expect_reg(REG_CTRL, 32'h1, 32'h1);
+      set_enable(1'b1);
+    end
+
+    // fab_rst_n sampled low in each cycle of an unmapped read. Its ERROR response reaches the
+    // master only when the data phase ends at the sampling edge or before, and the reset
+    // answers OKAY at the next edge otherwise.
+    ahb_transfers_before = u_ahb.sampling_edge_transfers;
+    for (int offset = 0; offset < 6; offset++) begin
+      bit answered;
+      fork
+        begin
+          @(posedge fab_clk);
+          #0.01;
+          u_ahb.start_now = 1'b1;
+          u_ahb.read(UNMAPPED_ADDR, data, error);
+        end
+        begin
+          repeat (offset) @(posedge fab_clk);
+          pulse_fab_reset(FAB_RESET_CYCLES);
+        end
+      join
+      answered = u_ahb.completed_edge <= u_ahb.sampling_edge;
+      if (error !== answered)
+        fail($sformatf("unmapped read with fab_rst_n sampled low %0d edges after its address phase got %s, want %s",
+                       offset, error ? "ERROR" : "OKAY", answered ? "ERROR" : "OKAY"));
+      repeat (FAB_RELEASE_EDGES + 2) @(posedge fab_clk);
+    end
+    $display("fab_rst_n unmapped read sweep: %0d ended at the sampling edge",
+             u_ahb.sampling_edge_transfers - ahb_transfers_before);
+    if (u_ahb.sampling_edge_transfers == ahb_transfers_before)
+      fail("fab_rst_n never sampled low at the edge that ends an unmapped read");
     drain("traffic during fab_rst_n");
     req_gap_pct = 0;
 
