@@ -530,7 +530,10 @@ next rising edge, and the outputs in the table fall, or for the AHB-Lite
 slave take the values given there, just after the sampling edge, so no
 transfer completes at or after the edge at which the logic behind it
 enters reset. A transfer at the sampling edge itself completes, and a
-texture transfer's quad or beat is lost with the rest of the pipeline.
+texture transfer's quad or beat is lost with the rest of the pipeline. An
+AHB-Lite data phase still open after the sampling edge ends with
+``ahb_hreadyout`` high and OKAY, and the slave takes no address phase
+while in reset.
 From power-on these outputs take their values from the first rising edge
 of the reset's clock with the reset low. Each reset is released through a
 two-stage synchronizer after its sampling register, so the logic leaves
