@@ -111,12 +111,24 @@ module pcf_cmd_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A command never arrives without room
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && !head_free && fifo_count == COUNT_W'(FIFO_DEPTH)));
     end
   end
+`endif
 
   // The pins are written into the free entry and the head every cycle that they can take a
   // command, so that cmd_valid only steers the pointers and not 600 enables.

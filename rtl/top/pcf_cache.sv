@@ -950,9 +950,20 @@ module pcf_cache
     );
   end
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Cache rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(r2_valid && h2_valid));
       assert (!(r0_use && !mt_valid[r0_id]));
       // A return cut by a reset ends while draining, where its beats are dropped
@@ -965,5 +976,6 @@ module pcf_cache
       end
     end
   end
+`endif
 
 endmodule

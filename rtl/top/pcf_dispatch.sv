@@ -433,9 +433,20 @@ module pcf_dispatch
   assign req_open = enable && !drain_active && !invalidate_pending;
   assign tile_error = error;
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Table rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ((target & (target - 4'd1)) == 4'd0);
       assert (!(pop && load_valid));
       for (int p = 0; p < PARTS; p++) begin
@@ -445,5 +456,6 @@ module pcf_dispatch
       end
     end
   end
+`endif
 
 endmodule

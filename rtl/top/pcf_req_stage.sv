@@ -267,12 +267,24 @@ module pcf_req_stage
   assign req_ready = ready_q && port_rst_n;
   assign empty = !pin_valid && (count == 2'd0);
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pin_valid && count - 2'(pop) == 2'(DEPTH)));
       assert (!(pop && count == 2'd0));
     end
   end
+`endif
 
 endmodule

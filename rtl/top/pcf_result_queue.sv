@@ -94,10 +94,22 @@ module pcf_result_queue (
   assign head_data = entry_data[read_ptr];
   assign head_status = entry_status[read_ptr];
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && count == 3'd0));
     end
   end
+`endif
 
 endmodule

@@ -390,8 +390,19 @@ module pcf_rob
     wr_age = {1'b0, wr_slot} - {1'b0, read_ptr[5:0]};
   end
 
+`ifndef SYNTHESIS
+  // Checked once a reset has been seen, since every register may hold
+  // anything before the first edge that samples the reset
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(alloc && full));
       assert (!(wr_valid && done[wr_slot]));
       assert (!(wr_valid && (7'(wr_age[5:0]) >= (write_ptr - read_ptr))));
@@ -400,5 +411,6 @@ module pcf_rob
       assert (!(issue && hold_valid && hold_slot == head));
     end
   end
+`endif
 
 endmodule
