@@ -61,6 +61,10 @@ foreach inst $widened {
   dict set wide [$inst getName] 1
 }
 set ports [port_registers]
+set widened [concat $widened [speed_up_port_clocks $ports 18.0 20.0]]
+foreach inst $widened {
+  dict set wide [$inst getName] 1
+}
 set early_nets [launch_earlier $touchup_setup_margin $eco_hold_margin 6 $ports]
 set delays [capture_later $touchup_setup_margin $eco_hold_margin 15.0 BUFx2_ASAP7_75t_L $ports]
 set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_L}

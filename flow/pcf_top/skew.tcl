@@ -19,6 +19,103 @@ proc port_registers {} {
   return $names
 }
 
+# Port registers' clocks against the registers' mean
+#
+# The port budgets count from the registers' mean clock arrival, and
+# sign-off holds every port register within 5% of the period of it, with
+# the mean about 9 ps later than the flow reads it (run 100). Where port
+# registers are clocked more than late_ps after the mean, the buffer that
+# drives each one's leaf net, and the buffer ahead of that, take a larger
+# drive of their own flavour (up to three sizes up) where that brings the
+# latest of them at least a picosecond earlier and leaves no port register
+# more than early_ps before the mean. The caller legalises the buffers that
+# grew and routes their nets again. Returns them.
+proc register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock tex_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64 pcf_part}} {
+      continue
+    }
+    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc port_clock_spread {ports} {
+  set arrivals [register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late -1e30
+  set early 1e30
+  foreach name $ports {
+    if {[dict exists $arrivals $name]} {
+      set offset [expr {[dict get $arrivals $name] - $mean}]
+      set late [expr {max($late, $offset)}]
+      set early [expr {min($early, $offset)}]
+    }
+  }
+  return [list $late $early $mean $arrivals]
+}
+
+proc speed_up_port_clocks {ports late_ps early_ps} {
+  set ladder [drive_ladder]
+  set names [lmap name [dict keys $ports] {string map {\\ ""} $name}]
+  lassign [port_clock_spread $names] late early mean arrivals
+  puts [format "speed_up_port_clocks: port registers %+.1f to %+.1f ps about the mean" $late $early]
+  # The tree's buffers on the way to each late register, from its leaf up
+  set buffers {}
+  foreach name $names {
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean <= $late_ps} {
+      continue
+    }
+    set pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+    while {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
+      set driver [[[$pin getNet] getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {$driver ni $buffers} {
+        lappend buffers $driver
+      }
+      set pin [$driver findITerm A]
+    }
+  }
+  set grown {}
+  foreach buffer $buffers {
+    set key [drive_size [[$buffer getMaster] getName]]
+    if {$key eq ""} {
+      continue
+    }
+    lassign $key family drive
+    set original [$buffer getMaster]
+    set best $original
+    set tried 0
+    foreach candidate [dict get $ladder $family] {
+      lassign $candidate size master
+      if {$size <= $drive || $tried >= 3} {
+        continue
+      }
+      incr tried
+      $buffer swapMaster $master
+      lassign [port_clock_spread $names] now_late now_early
+      if {$now_late < $late - 0.5 && $now_early >= -$early_ps} {
+        set best $master
+        set late $now_late
+      }
+    }
+    $buffer swapMaster $best
+    if {$best ne $original} {
+      lappend grown $buffer
+      puts [format "speed_up_port_clocks: %s %s to %s, latest port register %+.1f ps" [$buffer getName] \
+        [$original getName] [$best getName] $late]
+    }
+  }
+  lassign [port_clock_spread $names] late early
+  puts [format "speed_up_port_clocks: %d clock buffers larger, port registers %+.1f to %+.1f ps" [llength $grown] \
+    $late $early]
+  return $grown
+}
+
 # The single-fanout buffers between each L2 return register's D pin and its
 # port, from the register back; empty where a gate stands between
 proc return_path_buffers {inst} {
