@@ -34,5 +34,8 @@ set shift_period 4000.0
 set_max_delay $shift_period -from [get_ports {scan_en scan_in[*]}]
 set_max_delay $shift_period -to [get_ports {scan_out[*]}]
 
-# The chain hops between the top's own flops keep the texture period, as the functional and MBIST modes
-# time them (their SI pins stay timed there to keep the crossings' bound on the hops between the clocks).
+# The chain hops exist from the scan swap on; synthesis sees plain flip-flops and no SI pins.
+set scan_hops [get_pins -quiet */SI]
+if {[llength $scan_hops] > 0} {
+    set_max_delay $shift_period -to $scan_hops
+}
