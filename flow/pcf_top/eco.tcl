@@ -61,7 +61,7 @@ foreach inst $widened {
   dict set wide [$inst getName] 1
 }
 set ports [port_registers]
-set widened [concat $widened [speed_up_port_clocks $ports 18.0 20.0]]
+set widened [concat $widened [speed_up_port_clocks $ports 28.0 25.0]]
 foreach inst $widened {
   dict set wide [$inst getName] 1
 }

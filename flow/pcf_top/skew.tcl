@@ -24,12 +24,15 @@ proc port_registers {} {
 # The port budgets count from the registers' mean clock arrival, and
 # sign-off holds every port register within 5% of the period of it, with
 # the mean about 9 ps later than the flow reads it (run 100). Where port
-# registers are clocked more than late_ps after the mean, the buffer that
-# drives each one's leaf net, and the buffer ahead of that, take a larger
-# drive of their own flavour (up to three sizes up) where that brings the
-# latest of them at least a picosecond earlier and leaves no port register
-# more than early_ps before the mean. The caller legalises the buffers that
-# grew and routes their nets again. Returns them.
+# registers are clocked more than late_ps after the mean, the tree's buffers
+# on the way to them, from the leaf up, take a larger drive of their own
+# flavour (the smallest of up to three sizes up that brings the latest port
+# register within late_ps, or else the one that brings it earliest), until
+# the latest is within late_ps, and never so that a port register comes
+# more than early_ps before the mean. Port registers clocked late give the
+# L2 return paths their setup, so they move no further than that. The
+# caller legalises the buffers that grew and routes their nets again.
+# Returns them.
 proc register_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -rise_clock tex_clk -edge_triggered -clock_pins] {
@@ -83,16 +86,17 @@ proc speed_up_port_clocks {ports late_ps early_ps} {
   set grown {}
   foreach buffer $buffers {
     set key [drive_size [[$buffer getMaster] getName]]
-    if {$key eq ""} {
+    if {$late <= $late_ps || $key eq ""} {
       continue
     }
     lassign $key family drive
     set original [$buffer getMaster]
     set best $original
     set tried 0
+    # The smallest size that reaches the target, or else the one that gains most
     foreach candidate [dict get $ladder $family] {
       lassign $candidate size master
-      if {$size <= $drive || $tried >= 3} {
+      if {$size <= $drive || $tried >= 3 || $late <= $late_ps} {
         continue
       }
       incr tried
