@@ -115,12 +115,12 @@ delay), and flat timing checks it at SS and FF. In runs 88 and 97 the
 partitions' registers came 24.0 ps before the top's to 14.3 ps after them at SS
 (``u_part0`` to ``u_part3``), and 5.8 ps before to 22.0 ps after at FF.
 The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
-late at FF, and run 111, on run 100's tree, has ``u_part2`` and
-``u_part3`` 33.7 and 33.2 ps late at FF (17.9 and 10.0 ps at SS), which
-stays open. Their trunk is long, and a wire's delay does not fall at FF
-as a cell's does, so they come 16 to 23 ps later at FF than at SS, while
-the fill bus into them needs them late at SS (run record "Runs 100 to
-113").
+late at FF, run 111 had ``u_part2`` and ``u_part3`` 33.7 and 33.2 ps,
+and run 129 has ``u_part3`` 32.4 ps late at FF (16.3 ps at SS) and
+``u_part2`` 29.2 ps, which stays open. Their trunk is long, and a wire's
+delay does not fall at FF as a cell's does, so they come 13 to 16 ps
+later at FF than at SS, while the command and fill buses into them need
+them late at SS (run records "Runs 100 to 113" and "Runs 116 to 131").
 
 Shift mode
 ~~~~~~~~~~

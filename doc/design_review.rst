@@ -354,3 +354,23 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
        L2 return path where the mode files' hold can spare it.
      - sign-off slack (run 111: +0.14 ps, hold +7.55 ps; whole run 112),
        flat timing (-0.2 ps on one endpoint)
+   * - L16
+     - Sign-off read ten L2 return registers 42.1 ps after the registers'
+       mean against 34.7 ps (whole run 112). On run 119 the tree as built
+       held every port register within +9.6 and -6.5 ps on estimated
+       wires, and routed it put them 46.2 ps late: the global route stage
+       evened the tree out again on its own wires.
+     - The tree is not evened out again at global route (+19.8 ps on run
+       121). Registers that launch earlier are no longer port registers,
+       and the final round gives the tree's buffers above port registers
+       more than 28 ps late a larger drive, up to that bound, since their
+       late clock gives the L2 return paths their setup.
+     - sign-off clocks (whole run 130)
+   * - L17
+     - One clock buffer on ``u_part3``'s pin, which the final round adds
+       where a partition's inputs read worse than its outputs, put its
+       registers 39 to 42 ps after the top's at FF against 30 ps (runs 119
+       and 121).
+     - The partitions' pins take no delay; the paths into the partitions
+       take larger drives in the final round instead.
+     - flat timing skew (``u_part3`` 32.4 ps at FF on run 129, open)

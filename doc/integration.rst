@@ -343,23 +343,19 @@ from the sign-off configuration's pending list and the runs named there.
    * - Item
      - Figure
      - Run
-   * - Port registers' clock skew (sign-off's clock check)
-     - ten L2 return registers clocked 42.1 ps after the registers' mean at
-       SS, against 34.7 ps; setup and hold at the ports pass
-     - run 111, sign-off run 112
-   * - Flat timing, functional mode at SS
-     - -0.2 ps on 1 endpoint, a register inside ``u_part3`` whose input
-       pin sign-off reads met through the partition's view; sign-off
-       passes setup (+0.14 ps) and hold (+7.55 ps)
-     - run 111, sign-off run 112
+   * - A partition input without a buffer (sign-off's electrical check)
+     - ``cmd_data[145]`` meets an inverter and a gate directly; the
+       other 4,203 partition pins are buffered
+     - run 117, sign-off run 120
    * - Residual skew, partitions against the top (flat timing)
-     - ``u_part2`` and ``u_part3`` 33.7 and 33.2 ps after the top's
-       registers at FF, against 30 ps; flat hold at FF passes (+7.8 ps)
-     - run 111
+     - ``u_part3`` 32.4 ps after the top's registers at FF (``u_part2``
+       29.2 ps), against 30 ps; flat hold at FF passes (+7.5 ps)
+     - run 129
    * - Partition utilization
-     - 67.0% in the outline fixed at freeze, against 62%
-     - run 35
+     - 68.4% in the outline fixed at freeze, against 62%
+     - run 117
    * - Hand-off views
-     - Liberty port timing within +13.6 and -8.9 ps of flat timing at
-       SS at the top, against 2 ps optimistic
-     - runs 35 and 111
+     - Liberty port timing within +16.9 ps of flat timing at SS at the
+       top and +4.6 ps at FF at the partition pins, against 2 ps
+       optimistic
+     - runs 117 and 129
