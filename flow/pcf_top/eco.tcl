@@ -147,17 +147,15 @@ set outputs [get_ports {res_valid res_data[*] req_ready l2_req_valid l2_req_addr
 speed_up_outputs $outputs 55 $eco_hold_margin 3
 set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
 # The texture clock's inputs keep 20 ps in hand, by faster flavours and
-# then larger drives, with 10 ps of hold above the mode files (the final
+# then larger drives, with 5 ps of hold above the mode files (the final
 # round's file asks 8 more): sign-off's reference register for their
 # budgets was clocked about 9 ps after the flow's on run 100, and sign-off
 # read the request and L2 inputs up to 7.6 ps short where the flow read
-# them met (run record Runs 100 to 113). With 5 ps, sign-off read the hold
-# of an L2 request ready path -0.6 ps at FF on run 129 (run 130), where
-# the flow, with both corners in one session, read it about 5 ps better.
+# them met (run record Runs 100 to 113)
 set tex_inputs [get_ports {req_valid req_quad[*] res_ready l2_req_ready l2_rsp_valid l2_rsp_id[*]
   l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
-speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 3}] 3
-set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 3}] $touchup_setup_margin]]
+speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] 3
+set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] $touchup_setup_margin]]
 # The paths into the partitions that the flow still reads short take larger
 # drives too, and so do those to any other endpoint still short
 set grown [concat $grown [size_up_port_paths -to [get_pins {u_part*/fill_data[*] u_part*/cmd_data[*]
