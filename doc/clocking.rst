@@ -120,7 +120,7 @@ and run 129 has ``u_part3`` 32.4 ps late at FF (16.3 ps at SS) and
 ``u_part2`` 29.2 ps, which stays open. Their trunk is long, and a wire's
 delay does not fall at FF as a cell's does, so they come 13 to 16 ps
 later at FF than at SS, while the command and fill buses into them need
-them late at SS (run records "Runs 100 to 113" and "Runs 116 to 131").
+them late at SS (run records "Runs 100 to 113" and "Runs 116 to 132").
 
 Shift mode
 ~~~~~~~~~~

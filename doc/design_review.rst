@@ -221,7 +221,7 @@ These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
 L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
 91" (L12), "Runs 92 to 99" (L13), "Runs 100 to 113" (L14 and L15) and
-"Runs 116 to 125" (L16 and L17).
+"Runs 116 to 132" (L16 and L17).
 
 .. list-table::
    :header-rows: 1
