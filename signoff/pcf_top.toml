@@ -65,13 +65,27 @@ output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Clocks and resets
+# Clocks, and the TAP's asynchronous reset
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # Macros
+# Resets: synchronous inputs of their own clock, sampled by a register at the top (NANTES-PCF
+# integration notes, Port budgets)
+[[timing.port]]
+name = "tex_rst_n"
+input_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "fab_rst_n"
+input_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/lib/model/fakeram_256x128.sv"]
