@@ -1125,3 +1125,173 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_100_113.rst
+   * - 116
+     - pcf_top
+     - final round, the handshakes gated from the reset pins (20% budget), on run 35's partition
+     - -128.5
+     - -5.39
+     - -5.3 (final round's file)
+     - 0
+     - -
+     - -
+     - closure_116_132.rst
+   * - 117
+     - pcf_part
+     - final round, one more command entry; DEF equal in runs 118, 119 and 125
+     - +9.1
+     - 0
+     - +10.0
+     - 0
+     - 0 (clean)
+     - 24,612
+     - closure_116_132.rst
+   * - 118
+     - pcf_top
+     - final round, reset gates from the pin (5%)
+     - -56.3
+     - -0.64
+     - -6.3 (final round's file)
+     - 0
+     - -
+     - -
+     - closure_116_132.rst
+   * - 119
+     - pcf_top
+     - final round, texture reset registered
+     - -10.4
+     - -0.01
+     - -4.3 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 120
+     - pcf_part
+     - whole sign-off of run 117 (SIGNOFF FAIL: gate-level runs, a port without buffer)
+     - +12.6 in sign-off
+     - 0
+     - +9.8 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 121
+     - pcf_top
+     - final round, run 119 without the tree evened out at global route
+     - -7.6
+     - -0.02
+     - -4.7 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 122
+     - pcf_top
+     - final round trial on run 121 (no partition pin delay, port registers kept, larger drives)
+     - -2.7
+     - -0.005
+     - -4.6 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 123
+     - pcf_top
+     - final round trial on run 121 (registers capture later)
+     - +3.1
+     - 0
+     - -4.7 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 124
+     - pcf_top
+     - final round trial on run 121 (two reset-gated outputs 55 ps in hand)
+     - +3.0
+     - 0
+     - -5.0 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 125
+     - both
+     - rebuilt from an empty build folder, DEFs equal to runs 117 and 124
+     - +3.0
+     - 0
+     - -5.0 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 126
+     - pcf_top
+     - final round, fabric reset registered
+     - -0.37
+     - -0.0004
+     - -3.6 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 127
+     - pcf_top
+     - final round, chain hops at the texture period through the flow (dropped)
+     - -417.6
+     - -10.9
+     - -5.3 (final round's file)
+     - 0
+     - -
+     - -
+     - closure_116_132.rst
+   * - 128
+     - pcf_top
+     - final round trial on run 126 (port clocks within 18 ps)
+     - -15.8
+     - -0.28
+     - -17.9 (final round's file)
+     - 0
+     - -
+     - -
+     - closure_116_132.rst
+   * - 129
+     - pcf_top
+     - final round on run 126 (port clocks within 28 ps, chain hops at the texture period)
+     - +0.17
+     - 0
+     - -3.7 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 130
+     - pcf_top
+     - whole sign-off of run 129 (SIGNOFF FAIL: hold at FF, reset port entries, pending rows that pass, the partition's run on its GDS)
+     - +4.9 in sign-off
+     - 0
+     - -0.59 in sign-off (three paths)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 131
+     - pcf_top
+     - final round trial on run 126 (inputs' hold floor 10 ps above the mode files; dropped)
+     - +0.18
+     - 0
+     - -7.2 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
+   * - 132
+     - pcf_part
+     - whole sign-off of run 117 (SIGNOFF OPEN: the unbuffered input, listed)
+     - +12.6 in sign-off
+     - 0
+     - +9.8 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_116_132.rst
