@@ -347,6 +347,13 @@ from the sign-off configuration's pending list and the runs named there.
      - ``cmd_data[145]`` meets an inverter and a gate directly; the
        other 4,203 partition pins are buffered
      - run 117, sign-off run 120
+   * - Hold at FF (sign-off's slack check)
+     - three paths from ``l2_req_ready`` into the counters' registers,
+       -0.59 ps
+     - run 129, sign-off run 130
+   * - Hold-buffer area of the top
+     - 8.86% of its cell area, against under 7%
+     - run 129
    * - Residual skew, partitions against the top (flat timing)
      - ``u_part3`` 32.4 ps after the top's registers at FF (``u_part2``
        29.2 ps), against 30 ps; flat hold at FF passes (+7.5 ps)
