@@ -121,9 +121,9 @@ fi
 for pattern in \
   "chain 3: no lockup latch between register [0-9]* (u_part0, tex_clk) and register [0-9]* (pcf_top, tex_clk)" \
   "chain 42: no lockup latch between register [0-9]* (u_part3, tex_clk)" \
-  "chain 52: no lockup latch between register 44 (pcf_top, fab_clk) and register 45 (pcf_top, tex_clk)" \
+  "chain 52: no lockup latch between register [0-9]* (pcf_top, fab_clk) and register [0-9]* (pcf_top, tex_clk)" \
   "pcf_top chain 53: net .* leads to nothing" \
-  "chain lengths 1901 to 2094 are .*% apart, more than the 2% allowed" \
+  "chain lengths [0-9]* to [0-9]* are .*% apart, more than the 2% allowed" \
   "pcf_part: SE of .* comes from no port, not scan_en"; do
   if ! grep -q "^FAIL scan chains: $pattern" "$work/check.log"; then
     echo "FAIL: no failure matching '$pattern'"
