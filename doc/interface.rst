@@ -551,5 +551,6 @@ every return and sends no request, and meanwhile it writes ``valid = 0``
 into every set of the tag macros, because the valid bits live in the
 SRAMs. ``req_ready`` rises one cycle after the drain, so the first
 request is accepted 578 cycles after the reset ends. An invalidate written
-during the drain is carried out as usual and may hold ``req_ready`` low
-until its clear ends.
+during the drain is carried out as usual, with a clear of its own even
+while the drain's clear runs, and may hold ``req_ready`` low until that
+clear ends.

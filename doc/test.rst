@@ -301,7 +301,9 @@ addresses 0 to 255, with all-zero and all-one data. A 64-word macro acts
 only on addresses 0 to 63. A single update from 00 to 11 sets the mode
 bit and starts nothing, because the TAP passes a start only when bit 0
 was already set, so no update changes both bits that cross to
-``tex_clk``.
+``tex_clk``. ``trst_n`` clears both bits at once, and starts nothing
+either, because the controller takes a start only if the mode bit is
+still set a cycle after the start arrives.
 
 Run time
 ~~~~~~~~
@@ -321,16 +323,17 @@ The figures at 1.44 GHz and a 50 MHz ``tck``, from the RTL:
      - 2,560 ``tex_clk``
      - 1,777.8 ns
    * - From the start's Update-DR to the first operation (two-stage
-       synchronizer and the start register)
-     - up to 3 ``tex_clk``
-     - 2.1 ns
+       synchronizer, the cycle that checks the mode bit and the start
+       register)
+     - up to 4 ``tex_clk``
+     - 2.8 ns
    * - From the last operation to done (the fail bits' return from the
        collars, then the done register)
      - 9 ``tex_clk``
      - 6.3 ns
    * - From the start's Update-DR to done
-     - up to 2,572 ``tex_clk``
-     - 1,786.1 ns
+     - up to 2,573 ``tex_clk``
+     - 1,786.8 ns
    * - From the start's Update-DR to the first Capture-DR that reads done
        as 1 (two-stage synchronizer on ``tck``)
      - 92 ``tck`` edges

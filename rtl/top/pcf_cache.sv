@@ -75,11 +75,18 @@ module pcf_cache
 
   // clear_last marks the cycle that writes set 63. tag_clear holds one copy of
   // clear_active per tag macro, and plru_clear one for the tree bits, to keep
-  // each net small.
+  // each net small. A start sweeps again from set 0 even while the reset's
+  // clear runs, so an invalidate always sees the clear_done of its own sweep.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
       clear_after_reset <= 1'b1;
+      clear_index <= 6'd0;
+      clear_last <= 1'b0;
+      tag_clear <= '1;
+      plru_clear <= 1'b1;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
       clear_index <= 6'd0;
       clear_last <= 1'b0;
       tag_clear <= '1;
@@ -93,11 +100,6 @@ module pcf_cache
         tag_clear <= '0;
         plru_clear <= 1'b0;
       end
-    end else if (clear_start) begin
-      clear_active <= 1'b1;
-      clear_index <= 6'd0;
-      tag_clear <= '1;
-      plru_clear <= 1'b1;
     end
   end
 

@@ -36,10 +36,15 @@ module pcf_mbist
   localparam int RETURN = PART_STAGES + 5 + 1;
 
   // Mode and start from tck
+  // trst_n clears the mode bit and the start toggle at once, and their
+  // synchronizers may resolve a cycle apart. So a toggle counts as a start only
+  // a cycle after it arrives, and only if the mode bit is still set then.
   logic mode_sync;
   logic start_sync;
   logic mode_q;
+  logic start_q;
   logic start_seen;
+  logic start_req;
 
   pcf_sync #(.WIDTH(2)) u_tap_sync (
     .clk (clk),
@@ -50,12 +55,19 @@ module pcf_mbist
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_q <= 1'b0;
-      start_seen <= 1'b0;
     end else begin
       mode_q <= mode_sync;
-      start_seen <= start_sync;
     end
   end
+
+  // No reset here, as in the synchronizer, so that a toggle from before a reset
+  // is not taken as a start after it
+  always_ff @(posedge clk) begin
+    start_q <= start_sync;
+    start_seen <= start_q;
+  end
+
+  assign start_req = (start_q != start_seen) && mode_sync;
 
   // March C- sequence
   // Elements 0 to 5: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
@@ -124,7 +136,7 @@ module pcf_mbist
         flushing <= 1'b0;
         done <= 1'b1;
       end
-    end else if (start_sync != start_seen) begin
+    end else if (start_req) begin
       running <= 1'b1;
       done <= 1'b0;
       element <= 3'd0;
@@ -203,7 +215,7 @@ module pcf_mbist
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (!running && !flushing && start_sync != start_seen && mode_q)) begin
+    if (!rst_n || (!running && !flushing && start_req && mode_q)) begin
       fail <= 1'b0;
       first_macro <= 7'd0;
       first_addr <= 8'd0;
