@@ -263,9 +263,9 @@ output delays are 0 in every mode. Inputs are driven by a
      - 2,000
    * - ``tex_rst_n``
      - ``tex_clk``
-     - 5%
-     - 34.7
-     - 200
+     - 20%
+     - 138.9
+     - 800
    * - ``fab_rst_n``
      - ``fab_clk``
      - 20%
@@ -283,9 +283,7 @@ output delays are 0 in every mode. Inputs are driven by a
      - 1,800
 
 The request and result budgets assume adjacent units, and the L2 budget a
-path across the die. ``tex_rst_n`` enters at the die's lower left corner
-and gates the L2 pins on the far side, so its 5% assumes a register of
-the chip's reset controller beside the pin. ``tap_tdo`` and ``tap_tdo_en`` leave on the falling edge
+path across the die. ``tap_tdo`` and ``tap_tdo_en`` leave on the falling edge
 of ``tck`` and are taken by the next device at the rising edge. Outside the
 shift mode the scan ports are not read, and a ``scan_out`` is also timed
 against ``fab_clk``, because a chain may end in either domain.

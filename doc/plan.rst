@@ -669,7 +669,7 @@ more probes. The request port takes one quad per cycle, so 4-probe quads
 are the limiting case. The rate holds for a stream of quads of one probe
 count over four resident tiles, sent in runs of up to eight quads to one
 tile. A stream that mixes 4- to 16-probe quads round-robin over the four
-tiles gives 3.73 to 3.98 quad-probes per cycle, because quads are
+tiles gives less than four quad-probes per cycle, because quads are
 dispatched in order and a partition still busy with long quads holds back
 the quads for the others. A partition counts at most 16 commands, so
 2-probe quads to one tile give 0.97 quad-probes per cycle.
