@@ -15,6 +15,18 @@ source flow/pcf_part/scan.tcl
 # port meets logic directly
 buffer_ports -inputs -outputs
 
+# Setup repair rebuffered an input's net and left logic on the port itself
+# (cmd_data[145], run 117), so each port's net keeps its one buffer from here
+set kept 0
+foreach port_term [[ord::get_db_block] getBTerms] {
+  set port_net [$port_term getNet]
+  if {$port_net ne "NULL" && [$port_net getSigType] eq "SIGNAL" && [llength [$port_net getITerms]] == 1} {
+    set_dont_touch [get_nets [$port_net getName]]
+    incr kept
+  }
+}
+puts "port nets kept: $kept"
+
 # Repair on placement wires; the new scan nets get their buffers here too
 estimate_parasitics -placement
 repair_design
