@@ -2221,6 +2221,7 @@ module pcf_tb;
     invalidate_case_disabled();
     invalidate_case_tile_edge();
     random_liveness();
+    invalidate_case_reset_drain();
   endtask
 
   task automatic wait_invalidate_done(string where);
@@ -2319,6 +2320,117 @@ module pcf_tb;
     drain("the same quad from empty");
     if (last_result !== first)
       fail($sformatf("quad beside a neighbouring tile gave %h, from empty %h", first, last_result));
+  endtask
+
+  // Invalidate written in the reset drain. Each point has a texture reset of its own, and the
+  // address phase of the write ends in a chosen half cycle after the reset ends. The first
+  // point reaches the texture side while the drain's tag clear runs, the others sweep the
+  // cycles around the end of that clear.
+  localparam int TAG_CLEAR_CYCLES = 64;
+  localparam real DRAIN_WRITE_FIRST = 38.0;
+  localparam real DRAIN_WRITE_LAST = 71.5;
+  localparam real DRAIN_WRITE_EARLY = 23.0;
+
+  realtime fab_rise_time = 0.0;
+  realtime invalidate_address_end = 0.0;
+
+  always @(posedge fab_clk) begin
+    fab_rise_time = $realtime;
+    if (ahb_hsel && ahb_htrans == 2'b10 && ahb_hwrite && ahb_haddr == REG_INVALIDATE && ahb_hreadyout === 1'b1)
+      invalidate_address_end = $realtime;
+  end
+
+  task automatic invalidate_case_reset_drain();
+    map_s map;
+    int points;
+    map = make_map(28'h0004_300, 32, 32);
+    invalidate_in_drain(map, DRAIN_WRITE_EARLY);
+    points = 1;
+    for (real target = DRAIN_WRITE_FIRST; target <= DRAIN_WRITE_LAST; target += 0.5) begin
+      invalidate_in_drain(map, target);
+      points++;
+    end
+    $display("invalidates in the reset drain: %0d points, %0.1f to %0.1f cycles after the reset ends",
+             points, DRAIN_WRITE_FIRST, DRAIN_WRITE_LAST + 0.5);
+  endtask
+
+  // The invalidate must stay pending until a clear of its own has run, which cannot end
+  // before 64 cycles after its address phase, and must end by the drain's end plus its clear
+  task automatic invalidate_in_drain(map_s map, real target);
+    realtime period;
+    realtime start_edge;
+    realtime reset_end;
+    realtime address_end;
+    realtime fab_next;
+    realtime own_clear_end;
+    realtime bound;
+    realtime read_start;
+    real offset;
+    logic [31:0] data;
+    bit early;
+    string where;
+
+    // A reset started at the edge after start_edge ends 20 edges later. Move on one edge at a
+    // time until the first fab_clk rising edge after the target lies in the target's half cycle.
+    @(posedge tex_clk);
+    start_edge = $realtime;
+    @(posedge tex_clk);
+    period = $realtime - start_edge;
+    start_edge = $realtime;
+    forever begin
+      reset_end = start_edge + (1 + TEX_RESET_CYCLES + TEX_RELEASE_EDGES) * period;
+      fab_next = fab_rise_time + FAB_PERIOD * $ceil((reset_end + target * period - fab_rise_time) / FAB_PERIOD);
+      if (fab_next < reset_end + (target + 0.5) * period)
+        break;
+      @(posedge tex_clk);
+      start_edge = $realtime;
+    end
+
+    pulse_tex_reset(TEX_RESET_CYCLES);
+    repeat (TEX_RELEASE_EDGES) @(posedge tex_clk);
+    if ($realtime - reset_end > 0.001 || reset_end - $realtime > 0.001)
+      fail($sformatf("texture reset ended at %0t, want %0t", $realtime, reset_end));
+    reset_end = $realtime;
+
+    // The master drives the address phase at the falling edge before fab_next
+    #(fab_next - 0.75 * FAB_PERIOD - $realtime);
+    invalidate_written = cycle;
+    invalidate_open = 1'b1;
+    reg_write(REG_INVALIDATE, 32'h1);
+    address_end = invalidate_address_end;
+    offset = (address_end - reset_end) / period;
+    where = $sformatf("invalidate %0.2f cycles after the reset", offset);
+    if (offset < target || offset >= target + 0.5)
+      fail($sformatf("%s: address phase outside the half cycle from %0.1f", where, target));
+
+    own_clear_end = address_end + TAG_CLEAR_CYCLES * period;
+    bound = reset_end + (L2_DRAIN_CYCLES + TAG_CLEAR_CYCLES + DRAIN_SLACK) * period;
+    early = 1'b0;
+    do begin
+      read_start = $realtime;
+      reg_read(REG_STATUS, data);
+      if (data[0] !== 1'b1 && $realtime < own_clear_end && !early) begin
+        early = 1'b1;
+        fail($sformatf("%s: STATUS 0x%08h at %0.1f cycles, before a clear of its own could end", where, data,
+                       ($realtime - reset_end) / period));
+      end
+    end while (data[0] !== 1'b0 && read_start <= bound);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS 0x%08h at %0.1f cycles, still pending past the drain and a clear", where, data,
+                     (read_start - reset_end) / period));
+      return;
+    end
+    invalidate_open = 1'b0;
+
+    while (req_ready !== 1'b1 && $realtime <= bound + period)
+      @(posedge tex_clk);
+    if (req_ready !== 1'b1) begin
+      fail($sformatf("%s: req_ready still low %0.1f cycles after the reset", where, ($realtime - reset_end) / period));
+      return;
+    end
+    send_queue.push_back(make_quad(map, 16 * 4096 + signed_range(8 * 4096), 16 * 4096 + signed_range(8 * 4096),
+                                   FP_ISO, 1));
+    drain(where, 2000);
   endtask
 
   // Random traffic over a few tiles with L2 errors, reordered returns, invalidates and
@@ -2863,7 +2975,7 @@ module pcf_tb;
       "rob":        limit_ns = 10000.0;
       "edges":      limit_ns = 20000.0;
       "l2_error":   limit_ns = 40000.0;
-      "invalidate": limit_ns = 100000.0;
+      "invalidate": limit_ns = 200000.0;
       "mbist", "review": limit_ns = 40000.0;
       "mbist_flip": limit_ns = 60000.0;
       default:      limit_ns = 40000.0;
