@@ -213,7 +213,7 @@ module pcf_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_l2.errors + u_ahb.errors + u_tap.errors;
+    return errors + u_l2.errors + u_ahb.errors + u_tap.errors + pcf_fault_pkg::order_errors;
   endfunction
 
   // Stop at once when the run cannot go on, or has failed often enough
@@ -1611,14 +1611,19 @@ module pcf_tb;
       end
     end
 
-    // MBIST mode again, ended by trst_n this time; after a texture reset the block filters again
+    // MBIST mode again, ended by trst_n this time; after a texture reset the block filters again.
+    // In the clean run three starts have left the start toggle at 1, so trst_n clears both bits.
     begin
       logic [3:0] captured;
       logic [127:0] data_out;
       u_tap.shift_ir(IR_MBIST_CTRL, captured);
       u_tap.shift_dr(2, 128'b01, data_out);
     end
+    if (!with_fault)
+      arm_sync_order(-1);
     pulse_tap_reset(TAP_RESET_CYCLES);
+    if (!with_fault)
+      check_sync_order("trst_n after three starts");
     tap_check_idcode();
     pulse_tex_reset(TEX_RESET_CYCLES);
     wait_drain_end();
@@ -1627,6 +1632,78 @@ module pcf_tb;
       send_queue.push_back(ordinary_quad(0, random_probes()));
     drain("traffic after MBIST");
     check_counters(test_name, 1, 1);
+
+    if (!with_fault) begin
+      trst_n_in_mbist_mode(1);
+      trst_n_in_mbist_mode(0);
+      check_counters(test_name, keys_seen.size(), int'(results_seen));
+    end
+  endtask
+
+  // Synchronizer order at the next trst_n, where the bound monitor can reach the controller.
+  // The idle cycles let the last Update-DR reach MBIST_CTRL first.
+  task automatic arm_sync_order(int late_bit);
+    u_tap.idle(2);
+    pcf_fault_pkg::order_late_bit = late_bit;
+    pcf_fault_pkg::order_armed = (pcf_fault_pkg::order_monitors > 0);
+  endtask
+
+  task automatic check_sync_order(string where);
+    if (pcf_fault_pkg::order_monitors == 0) begin
+      $display("%s: no MBIST controller to bind the order monitor to, order not modelled", where);
+      return;
+    end
+    cycles(20);
+    if (pcf_fault_pkg::order_armed)
+      fail($sformatf("%s: the order monitor never saw the MBIST_CTRL bits change", where));
+    pcf_fault_pkg::order_armed = 1'b0;
+    pcf_fault_pkg::order_late_bit = -1;
+  endtask
+
+  // Quads of one or two probes, centred 1.5 to 3.5 texels from the corner of each map, so
+  // that their taps read the texels that the depth banks hold at address 0
+  task automatic corner_quads(map_s maps[PARTS], string what);
+    foreach (maps[m])
+      for (int n = 0; n < 6; n++) begin
+        int probes;
+        probes = $urandom_range(2, 1);
+        send_queue.push_back(make_quad(maps[m], 6144 + $urandom_range(8192, 0), 6144 + $urandom_range(8192, 0),
+                                       (probes == 1) ? FP_ISO : FP_ANISO, probes));
+      end
+    drain(what);
+  endtask
+
+  // One March C- pass, then tiles loaded and MBIST mode set without a start, then trst_n.
+  // The pass leaves the start toggle at 1, so trst_n clears the mode bit and the toggle at
+  // once, and with late_bit one of them reaches tex_clk a cycle after the other.
+  task automatic trst_n_in_mbist_mode(int late_bit);
+    map_s maps[PARTS];
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    string where;
+    where = $sformatf("trst_n in MBIST mode, %s bit late", (late_bit == 1) ? "mode" : "start");
+
+    mbist_run(1'b0, 0, 0);
+    pulse_tex_reset(TEX_RESET_CYCLES);
+    wait_drain_end();
+
+    foreach (maps[m]) begin
+      maps[m] = make_map(28'h0004_300 + 2 * m, 32, 32);
+      send_queue.push_back(make_quad(maps[m], 16 * 4096, 16 * 4096, FP_ISO, 1));
+    end
+    drain("tiles before MBIST mode");
+    corner_quads(maps, "corner quads before MBIST mode");
+
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b01, data_out);
+    arm_sync_order(late_bit);
+    pulse_tap_reset(3);
+    check_sync_order(where);
+    u_tap.shift_ir(IR_MBIST_CTRL, captured);
+    u_tap.shift_dr(2, 128'b00, data_out);
+    if (data_out[1:0] !== 2'b00)
+      fail($sformatf("%s: MBIST_CTRL captured %b, want 00", where, data_out[1:0]));
+    corner_quads(maps, where);
   endtask
 
   // Resets
