@@ -49,7 +49,6 @@
       "rtl/top/pcf_tap.sv",
       "rtl/top/pcf_top.sv",
       "tb/pcf_fault_pkg.sv",
-      "tb/pcf_sync_order.sv",
       "tb/pcf_ref.sv",
       "tb/pcf_l2_model.sv",
       "tb/pcf_ahb_master.sv",

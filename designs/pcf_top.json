@@ -71,7 +71,6 @@
     "top": "pcf_tb",
     "files": [
       "tb/pcf_fault_pkg.sv",
-      "tb/pcf_sync_order.sv",
       "tb/pcf_ref.sv",
       "tb/pcf_l2_model.sv",
       "tb/pcf_ahb_master.sv",

@@ -1640,8 +1640,8 @@ module pcf_tb;
     end
   endtask
 
-  // Synchronizer order at the next trst_n, where the bound monitor can reach the controller.
-  // The idle cycles let the last Update-DR reach MBIST_CTRL first.
+  // Synchronizer order at the next trst_n, in a run that binds the order monitor into the
+  // controller (make bench-sync-order). The idle cycles let the last Update-DR reach MBIST_CTRL first.
   task automatic arm_sync_order(int late_bit);
     u_tap.idle(2);
     pcf_fault_pkg::order_late_bit = late_bit;
@@ -1650,7 +1650,7 @@ module pcf_tb;
 
   task automatic check_sync_order(string where);
     if (pcf_fault_pkg::order_monitors == 0) begin
-      $display("%s: no MBIST controller to bind the order monitor to, order not modelled", where);
+      $display("%s: no order monitor bound, order not modelled", where);
       return;
     end
     cycles(20);
