@@ -22,7 +22,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE all ci model bench signoff pins flat-timing ir-estimate bumps check-bumps clean-part clean-top flow-gate \
+.PHONY: FORCE all ci model bench bench-sync-order signoff pins flat-timing ir-estimate bumps check-bumps clean-part clean-top flow-gate \
   gate-sims mbist-netlist mbist-clean-netlist mbist-flip-netlist scan-netlist xcheck xcheck-rtl xcheck-netlist \
   scan-chains chain-file check-chain-file mbist-replay-netlist check-floorplan-pcf_part check-floorplan-pcf_top \
   signoff-pcf_part signoff-pcf_top
@@ -400,6 +400,29 @@ bench:
 	  echo "$$run: $$last"; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; \
+	exit $$failed
+
+# The mbist run with the order monitor bound into the MBIST controller, which at two of its
+# trst_n events holds the first synchronizer flop of one MBIST_CTRL bit a tex_clk cycle late.
+# The sign-off bench leaves the monitor out, because it forces a flop inside the design. A run
+# in which the monitor did not model both events fails, whatever its last line.
+SYNC_ORDER_LOG := build/bench/sync_order.log
+
+bench-sync-order:
+	@mkdir -p $(dir $(SYNC_ORDER_LOG))
+	@$(call simulate,tb/sim_order.f,+test=mbist +period_ns=$(BENCH_PERIOD)) > $(SYNC_ORDER_LOG) 2>&1; \
+	status=$$?; \
+	failed=0; \
+	grep -E "^ERROR|sync order: trst_n event" $(SYNC_ORDER_LOG) | head -n 10; \
+	for bit in mode start; do \
+	  grep -q "sync order: trst_n event [0-9]* modelled, $$bit bit late" $(SYNC_ORDER_LOG) || \
+	    { echo "no trst_n event modelled with the $$bit bit late"; failed=1; }; \
+	done; \
+	if grep -q "order not modelled" $(SYNC_ORDER_LOG); then echo "the order monitor is not bound"; failed=1; fi; \
+	last=$$(tail -n 1 $(SYNC_ORDER_LOG)); \
+	echo "+test=mbist with the order monitor: $$last"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	if [ $$failed -ne 0 ]; then echo "bench-sync-order: FAILED, log $(SYNC_ORDER_LOG)"; fi; \
 	exit $$failed
 
 # Sign-off: both levels built, the sign-off command on each, then every own

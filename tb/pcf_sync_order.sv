@@ -12,6 +12,8 @@ module pcf_sync_order (
 
   localparam int WATCH_CYCLES = 16;
 
+  int events = 0;
+
   initial
     pcf_fault_pkg::order_monitors++;
 
@@ -56,6 +58,9 @@ module pcf_sync_order (
       @(posedge clk);
       #0.001;
     end
+    events++;
+    $display("%0t sync order: trst_n event %0d modelled, %s", $time, events,
+             (late == 1) ? "mode bit late" : (late == 0) ? "start bit late" : "no bit late");
     pcf_fault_pkg::order_armed = 1'b0;
   end
 

@@ -1,0 +1,2 @@
+-f tb/sim.f
+tb/pcf_sync_order.sv
