@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 strip_return_hold_cells {u_cache.p_*}
+set tex_inputs [get_ports {req_valid req_quad[*] res_ready l2_req_ready l2_rsp_valid l2_rsp_id[*]
+  l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
+strip_port_hold_cells $tex_inputs
 global_route -start_incremental
 # Delay cells that early repairs used as buffers on late paths become
 # buffers, registers whose outputs are late while their inputs have slack
@@ -152,8 +155,6 @@ set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
 # budgets was clocked about 9 ps after the flow's on run 100, and sign-off
 # read the request and L2 inputs up to 7.6 ps short where the flow read
 # them met (run record Runs 100 to 113)
-set tex_inputs [get_ports {req_valid req_quad[*] res_ready l2_req_ready l2_rsp_valid l2_rsp_id[*]
-  l2_rsp_data[*] l2_rsp_error l2_rsp_last}]
 speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] 3
 set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] $touchup_setup_margin]]
 # The paths into the partitions that the flow still reads short take larger
@@ -204,10 +205,11 @@ if {[llength $grown] > 0} {
 
 # The L2 return paths give back hold padding that sign-off does not need,
 # where the flow reads less setup slack than sign-off's reference register
-# leaves them (run record Runs 100 to 113); only the joined nets are routed
-# again
+# leaves them (run record Runs 100 to 113), down to 4 ps above the mode files,
+# since sign-off read two of them 1 ps worse than the flow (run 130); only
+# the joined nets are routed again
 global_route -start_incremental
-set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 8.0 2]
+set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 4.0 2]
 foreach net $trimmed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

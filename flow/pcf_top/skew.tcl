@@ -598,3 +598,43 @@ proc trim_return_hold {pattern setup_ps hold_ps ff_ps extra_hold_ps rounds} {
   }
   return $left
 }
+
+# Hold cells that an earlier repair put on an input port's own net delay
+# every path from that port, the setup-critical ones too (l2_req_ready into
+# the L2 request clock gate, run 134). They come off where the chain of single
+# loads from the port ends in a net with several loads, so that the final
+# round's hold repair pads only the branches that need it. Returns the number
+# of cells removed.
+proc strip_port_hold_cells {ports} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set chain {}
+    while {[llength [$net getITerms]] == 1} {
+      set cell [[lindex [$net getITerms] 0] getInst]
+      if {![regexp {(^|[./])hold\d+$} [$cell getName]] && ![string match HB* [[$cell getMaster] getName]]} {
+        break
+      }
+      lappend chain [$cell getName]
+      set out [$cell findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        set chain {}
+        break
+      }
+      set net [$out getNet]
+    }
+    if {[llength $chain] > 0 && [llength [$net getITerms]] > 1} {
+      set names [concat $names $chain]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}[get_cells $names]
+  }
+  puts "strip_port_hold_cells: [llength $names] hold cells removed"
+  return [llength $names]
+}
