@@ -2,7 +2,7 @@ Design review
 =============
 
 These are the faults found in the plan before design work, each worked
-through a concrete case, with the cases S1 to S6 found later. Each row gives
+through a concrete case, with the cases S1 to S12 found later. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. A run named here is a testbench run
 (``+test=NAME``) unless it is a layout run in runs/.
@@ -201,6 +201,28 @@ and the test or run that covers it. A run named here is a testbench run
        response pins are gated from ``fab_rst_n`` itself.
      - resets (a reset sampled on a quad, a result, an L2 request and an
        L2 beat), flat timing's reset paths
+   * - S11
+     - A texture reset, then an INVALIDATE whose clear start reaches the
+       cache 55 or 56 cycles after the reset ends, in the last cycle of
+       the drain's tag clear. The cache took a start only with no clear
+       running, so the invalidate waited for a clear done that never
+       came, and ``req_ready`` stayed low until the next reset.
+     - high
+     - A clear start sweeps from set 0 again even while a clear runs, so
+       every invalidate ends with a whole clear of its own.
+     - invalidate (writes from 23 cycles and every half cycle from 38 to
+       72 cycles after the reset)
+   * - S12
+     - MBIST_CTRL at 01 and the start toggle at 1, then ``trst_n``. It
+       clears both bits that cross to ``tex_clk`` at once, and if the
+       mode bit's synchronizer resolves a cycle after the start's, the
+       controller takes the toggle as a start and writes address 0 of
+       every macro.
+     - high
+     - The controller takes a start only a cycle after the toggle
+       arrives, and only with the mode bit still set then.
+     - mbist (``trst_n`` in MBIST mode), ``make bench-sync-order`` (each
+       bit a cycle late)
    * - C1
      - Change after the first synthesis: the partition's units came to
        about 104,000 cells against a plan of 68,000 instances, most of it
