@@ -461,6 +461,8 @@ HANDOFF_SESSIONS := flat part_model top_model
 HANDOFF_TIMING = $(foreach session,$(HANDOFF_SESSIONS),$(foreach corner,ss ff,$(HANDOFF_CHECKS)/$(session)_$(corner).txt))
 HANDED_TOP := $(HANDOFF)/pcf_top/pcf_top
 HANDED_PART := $(HANDOFF)/pcf_part/pcf_part
+# The cell that the mode files drive every input with, the clock pins included
+HANDOFF_CLOCK_DRIVER := BUFx2_ASAP7_75t_R
 
 .PHONY: handoff handoff-collect handoff-check
 
@@ -498,7 +500,8 @@ $(HANDOFF_CHECKS)/part_model_%.txt: $(HANDED_TOP).v $(HANDED_TOP).spef $(HANDED_
 $(HANDOFF_CHECKS)/top_model_%.txt: $(HANDOFF_CHECKS)/flat_%.txt $(HANDED_TOP)_%.lib scripts/handoff.py \
   scripts/handoff_timing.tcl
 	python3 scripts/handoff.py wrapper --lib $(HANDED_TOP)_$*.lib --flat $< --corner $* \
-	  --verilog $(HANDOFF_CHECKS)/wrapper_$*.v --sdc $(HANDOFF_CHECKS)/wrapper_$*.sdc
+	  --verilog $(HANDOFF_CHECKS)/wrapper_$*.v --sdc $(HANDOFF_CHECKS)/wrapper_$*.sdc \
+	  --clock-driver $(HANDOFF_CLOCK_DRIVER)
 	$(call layout_session,scripts/handoff_timing.tcl,HANDOFF_SESSION=top_model HANDOFF_CORNER=$* HANDOFF_REPORT=$@ \
 	  HANDOFF_TOP_LIB=$(HANDED_TOP)_$*.lib HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/wrapper_$*.v \
 	  HANDOFF_WRAPPER_SDC=$(HANDOFF_CHECKS)/wrapper_$*.sdc,$(HANDOFF_CHECKS)/top_model_$*.log)

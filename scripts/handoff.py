@@ -383,9 +383,14 @@ def wrapper(args):
             sdc.append(f"set_clock_uncertainty -{side} {entry['uncertainty']} [get_clocks {name}]")
         propagate.append(name)
     sdc.append(f"set_propagated_clock [get_clocks {{{' '.join(propagate)}}}]")
+    # The flat design drives each clock pin through the mode files' cell, whose delay
+    # counts into every clock path there, and which the view leaves out by design
+    for source in sorted(clocks):
+        if source in pins:
+            sdc.append(f"set_driving_cell -lib_cell {args.clock_driver} -pin Y [get_ports {{{source}}}]")
     for pin, entry in pins.items():
         port = flat["ports"].get(pin)
-        if port is None:
+        if port is None or pin in clocks:
             continue
         if entry["direction"] == "input" and port["slew_rise"] is not None:
             sdc.append(f"set_input_transition -rise {port['slew_rise']} [get_ports {{{pin}}}]")
@@ -683,6 +688,7 @@ def main():
     command.add_argument("--corner", required=True, choices=["ss", "ff"])
     command.add_argument("--verilog", required=True)
     command.add_argument("--sdc", required=True)
+    command.add_argument("--clock-driver", required=True)
     command = commands.add_parser("check")
     command.add_argument("--handoff", required=True)
     command.add_argument("--timing", required=True)

@@ -45,6 +45,9 @@ if {$session eq "flat"} {
     read_sdc [need_file HANDOFF_SDC]
     set_propagated_clock [all_clocks]
   } else {
+    foreach file [cell_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
     read_liberty -corner $corner [need_file HANDOFF_TOP_LIB]
     read_verilog [need_file HANDOFF_WRAPPER]
     link_design pcf_top_wrapper
