@@ -10,18 +10,18 @@ pcf_part,bench_quad_probes_per_cycle_bursts,1.132
 pcf_part,bench_quad_probes_per_cycle_minified,2.055
 pcf_part,bench_workload_window_end_ns,2383.2
 pcf_part,bench_workload_window_start_ns,2038.8
-pcf_part,cell_area_um2,24324.1
+pcf_part,cell_area_um2,24394.9
 pcf_part,core_area_um2,44190.1
 pcf_part,die_area_um2,45197.8
 pcf_part,excepted_endpoints,53872
 pcf_part,exceptions,9
-pcf_part,hold_slack_ns,0.009835
+pcf_part,hold_slack_ns,0.009646
 pcf_part,period_ns,0.6944
-pcf_part,power_mw,171.729
-pcf_part,setup_slack_ns,0.012634
+pcf_part,power_mw,172.202
+pcf_part,setup_slack_ns,0.011029
 pcf_part,synth_cells,141507
 pcf_part,timed_endpoints,110107
-pcf_part,wire_length_um,1.03308e+06
+pcf_part,wire_length_um,1.03729e+06
 pcf_top,bench_latency_16probe_cycles,50
 pcf_top,bench_latency_1probe_cycles,35
 pcf_top,bench_mbist_window_end_ns,5356.9
