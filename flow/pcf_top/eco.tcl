@@ -205,12 +205,41 @@ if {[llength $grown] > 0} {
 
 # The L2 return paths give back hold padding that sign-off does not need,
 # where the flow reads less setup slack than sign-off's reference register
-# leaves them (run record Runs 100 to 113), down to 4 ps above the mode files,
-# since sign-off read two of them 1 ps worse than the flow (run 130); only
-# the joined nets are routed again
+# leaves them (run record Runs 100 to 113). Then every texture-clock input
+# path still under 2 ps against the final round's file takes a buffer where
+# it leaves the touch-up's setup margin, since sign-off read four L2 return
+# paths 6.8 ps worse than the flow (run 138); the trim stops at the same
+# 2 ps. Only the new
+# cells move, and only the joined and new nets are routed again.
 global_route -start_incremental
-set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 4.0 2]
-foreach net $trimmed {
+set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 -2.0 2]
+set pads [pad_input_hold $tex_inputs 2.0 $touchup_setup_margin BUFx2_ASAP7_75t_SL 2]
+if {[llength $pads] > 0} {
+  set moving [dict create]
+  foreach inst $pads {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $pads {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend trimmed $net
+      }
+    }
+  }
+}
+foreach net [lsort -unique $trimmed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

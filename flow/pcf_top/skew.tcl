@@ -638,3 +638,82 @@ proc strip_port_hold_cells {ports} {
   puts "strip_port_hold_cells: [llength $names] hold cells removed"
   return [llength $names]
 }
+
+# Hold padding on the input ports' own paths
+#
+# The final round reads the inputs' hold against the reference register it
+# chose before its clock changes, and sign-off read four L2 return paths
+# 6.8 ps worse than the flow's final figure (run 138), where the steps after
+# the hold repair had left them near their floor. So each register that a
+# texture-clock input reaches with less than hold_ps of hold, and with at
+# least setup_ps of setup, takes one buffer in front of its data pin, which
+# stays only if the setup slack is still setup_ps or more. Where it is not,
+# the register tries its SLVT flavour, whose shorter setup time may make
+# room, as on the L2 return registers, if its own outputs keep hold_ps of
+# hold. The caller legalises the buffers and routes their nets. Returns the
+# buffers.
+proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
+  set block [ord::get_db_block]
+  set added {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count 0
+    set undone 0
+    foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell_of_pin [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell_of_pin]
+      if {[[$inst getMaster] isBlock] || ![get_property $cell_of_pin is_sequential]} {
+        continue
+      }
+      set hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+      set setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+      if {$hold eq "" || $setup eq "" || $hold >= $hold_ps || $setup < $setup_ps} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set pad [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name hold]
+      if {[catch {sta::sta_to_db_inst $pad} pad_inst]} {
+        set pad_inst $pad
+      }
+      set name [$pad_inst getName]
+      set after [get_property [find_timing_paths -to $pin -path_delay max] slack]
+      set master [$inst getMaster]
+      set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL}]]
+      if {$after < $setup_ps && $fast ne "NULL" && $fast ne $master} {
+        $inst swapMaster $fast
+        set after [get_property [find_timing_paths -to $pin -path_delay max] slack]
+        if {$after < $setup_ps || [worst_hold_slack $inst] < $hold_ps} {
+          $inst swapMaster $master
+          set after [get_property [find_timing_paths -to $pin -path_delay max] slack]
+        } else {
+          puts "pad_input_hold: [$inst getName] takes [$fast getName] to keep its buffer"
+        }
+      }
+      if {$after < $setup_ps} {
+        remove_buffers [get_cells $name]
+        puts [format "pad_input_hold: %s keeps no buffer (hold %.1f, setup %.1f, with it %.1f)" \
+          [get_full_name $pin] $hold $setup $after]
+        incr undone
+      } else {
+        lappend added $name
+        incr count
+      }
+    }
+    puts [format "pad_input_hold round %d: %d buffers, %d taken back" $round $count $undone]
+    if {$count == 0} {
+      break
+    }
+  }
+  set pads {}
+  foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend pads $inst
+    }
+  }
+  return $pads
+}
