@@ -49,8 +49,9 @@ Chain ``k`` below 52 enters ``u_part<k div 13>`` at its chain
 and then through a segment of top registers to ``scan_out[k]``. The
 segments make up the difference to the mean, so the partition's longer
 chains get the shorter segments. Chains 52 to 55 hold top registers only.
-Chain 52 starts with the 44 ``fab_clk`` registers, all in the AHB-Lite
-slave (``u_ahb``), and changes to ``tex_clk`` through a lockup latch.
+Chain 52 starts with the 45 ``fab_clk`` registers, the AHB-Lite slave's
+44 (``u_ahb``) and the fabric reset's register (``u_reset.fab_rst_q``),
+and changes to ``tex_clk`` through a lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -60,32 +61,26 @@ slave (``u_ahb``), and changes to ``tex_clk`` through a lockup latch.
      - Length
      - Lockup latch
      - ``scan_out`` against ``scan_in``
-   * - 0 to 51 on partition chains 0 to 3, 5 to 7 and 9 to 11 (40 chains)
-     - 2,024 partition registers on ``tex_clk``, then 69 top registers on
+   * - 0 to 51
+     - 2,071 partition registers on ``tex_clk``, then 66 top registers on
        ``tex_clk``
-     - 2,093
-     - ``u_part<p>/scan_lockup_<c>`` after register 2,024
-     - inverted
-   * - 0 to 51 on partition chains 4, 8 and 12 (12 chains)
-     - 2,025 partition registers on ``tex_clk``, then 68 top registers on
-       ``tex_clk``
-     - 2,093
-     - ``u_part<p>/scan_lockup_<c>`` after register 2,025
+     - 2,137
+     - ``u_part<p>/scan_lockup_<c>`` after register 2,071
      - inverted
    * - 52
-     - 44 top registers on ``fab_clk``, then 2,050 on ``tex_clk``
-     - 2,094
-     - ``scan_lockup_52`` after register 44
+     - 45 top registers on ``fab_clk``, then 2,085 on ``tex_clk``
+     - 2,130
+     - ``scan_lockup_52`` after register 45
      - true
    * - 53 to 55
-     - 2,094 top registers on ``tex_clk``
-     - 2,094
+     - 2,131 top registers on ``tex_clk``
+     - 2,131
      - none
-     - true
+     - inverted
 
-The chains are 2,093 and 2,094 registers long, 0.05% apart, against the
+The chains are 2,130 to 2,137 registers long, 0.33% apart, against the
 2% that the specification allows (longest less shortest, over the
-longest). The partition's 13 chains are 2,024 and 2,025 long. The
+longest). The partition's 13 chains are 2,071 long. The
 partition's registers get ``tex_clk`` through the partition's own clock
 tree, so each partition chain is a segment of its own even though its
 root is the top's ``tex_clk`` port.
