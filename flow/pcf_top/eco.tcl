@@ -214,6 +214,7 @@ if {[llength $grown] > 0} {
 global_route -start_incremental
 set trimmed [trim_return_hold {u_cache.p_*} 20.0 0.0 0.0 -2.0 2]
 set pads [pad_input_hold $tex_inputs 2.0 $touchup_setup_margin BUFx2_ASAP7_75t_SL 2]
+set pads [concat $pads [buffer_block_outputs BUFx6f_ASAP7_75t_L]]
 if {[llength $pads] > 0} {
   set moving [dict create]
   foreach inst $pads {

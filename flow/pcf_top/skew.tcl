@@ -717,3 +717,43 @@ proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
   }
   return $pads
 }
+
+# Buffers at the partitions' output pins
+#
+# A partition output whose driver stands far inside the partition reaches
+# its pin over a long wire, and the top's repairs leave the pin driving the
+# whole top net: mbist_fail[9] and [11] of every partition rose in 350 to
+# 460 ps at SS against the 320 ps limit (run 139). Each partition output pin
+# over its slew limit now drives one buffer placed at the pin, which drives
+# the rest of the net. The caller legalises the buffers and routes their
+# nets. Returns the buffers.
+proc buffer_block_outputs {cell} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set names {}
+  foreach line [split $text "\n"] {
+    set name [lindex $line 0]
+    if {[regexp {^u_part[0-9]+/} $name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  set added {}
+  foreach name $names {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net [[$iterm getNet] getName]
+    set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] -buffer_name block_out]
+    if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} {
+      set buffer_inst $buffer
+    }
+    lappend added $buffer_inst
+    puts "buffer_block_outputs: $name drives [$buffer_inst getName]"
+  }
+  return $added
+}
