@@ -116,11 +116,12 @@ partitions' registers came 24.0 ps before the top's to 14.3 ps after them at SS
 (``u_part0`` to ``u_part3``), and 5.8 ps before to 22.0 ps after at FF.
 The figure moves from layout to layout: run 32 had ``u_part3`` 35.6 ps
 late at FF, run 111 had ``u_part2`` and ``u_part3`` 33.7 and 33.2 ps,
-and run 129 has ``u_part3`` 32.4 ps late at FF (16.3 ps at SS) and
-``u_part2`` 29.2 ps, which stays open. Their trunk is long, and a wire's
-delay does not fall at FF as a cell's does, so they come 13 to 16 ps
-later at FF than at SS, while the command and fill buses into them need
-them late at SS (run records "Runs 100 to 113" and "Runs 116 to 132").
+and run 129 had ``u_part3`` 32.4 ps late at FF (16.3 ps at SS). Run 143
+has ``u_part3`` 25.0 ps late at FF (23.1 ps at SS), within the budget.
+Their trunk is long, and a wire's delay does not fall at FF as a cell's
+does, so they come later at FF than at SS, while the command and fill
+buses into them need them late at SS (run records "Runs 100 to 113",
+"Runs 116 to 132" and "Runs 133 to 144").
 
 Shift mode
 ~~~~~~~~~~

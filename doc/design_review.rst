@@ -243,7 +243,7 @@ These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
 L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
 91" (L12), "Runs 92 to 99" (L13), "Runs 100 to 113" (L14 and L15) and
-"Runs 116 to 132" (L16 and L17).
+"Runs 116 to 132" (L16 and L17) and "Runs 133 to 144" (L18 to L20).
 
 .. list-table::
    :header-rows: 1
@@ -395,4 +395,30 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
        and 121).
      - The partitions' pins take no delay; the paths into the partitions
        take larger drives in the final round instead.
-     - flat timing skew (``u_part3`` 32.4 ps at FF on run 129, open)
+     - flat timing skew (``u_part3`` 25.0 ps at FF on run 143)
+   * - L18
+     - An input of the partition, ``cmd_data[145]``, met an inverter and a
+       gate with no buffer between (sign-off run 120): setup repair at
+       placement had rebuffered the port's net.
+     - Each input's net keeps its one buffer from the partition's
+       placement on (run 133).
+     - sign-off electrical (whole run 137)
+   * - L19
+     - Four L2 return registers missed hold at FF by up to 2.0 ps (sign-off
+       run 138), where the flow's final round read them at +4.8 ps: it
+       times the inputs against the reference register it chose before its
+       own clock changes, and sign-off read them 3.6 ps worse again. A
+       delay cell on ``l2_req_ready``'s own net had also cost the L2
+       request clock gate 7.7 ps of setup (run 134).
+     - The final round takes hold cells off the inputs' shared nets and
+       ends with a buffer on every input path under 10 ps of hold against
+       the mode files where setup allows (run 139).
+     - sign-off slack, hold in every mode and corner (run 144)
+   * - L20
+     - ``mbist_fail[9]`` and ``[11]`` of every partition rose in up to
+       438 ps at SS against 320 ps (sign-off run 140): their drivers stand
+       about 185 um inside the partition, and the pins drove the whole top
+       net.
+     - The top's final round puts a buffer at each partition output pin
+       over its slew limit (run 143).
+     - sign-off electrical (run 144)
