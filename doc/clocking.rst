@@ -121,7 +121,7 @@ has ``u_part3`` 25.0 ps late at FF (23.1 ps at SS), within the budget.
 Their trunk is long, and a wire's delay does not fall at FF as a cell's
 does, so they come later at FF than at SS, while the command and fill
 buses into them need them late at SS (run records "Runs 100 to 113",
-"Runs 116 to 132" and "Runs 133 to 144").
+"Runs 116 to 132" and "Runs 133 to 146").
 
 Shift mode
 ~~~~~~~~~~

@@ -243,7 +243,7 @@ These faults were found in the layouts at sign-off and changed the design
 or its constraints. The records are the run records "Runs 28 to 39" (L1 to
 L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
 91" (L12), "Runs 92 to 99" (L13), "Runs 100 to 113" (L14 and L15) and
-"Runs 116 to 132" (L16 and L17) and "Runs 133 to 144" (L18 to L20).
+"Runs 116 to 132" (L16 and L17) and "Runs 133 to 146" (L18 to L20).
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ L6), "Runs 41 to 62" (L7 to L10), "Runs 64 to 84" (L11), "Runs 85 to
      - An input of the partition, ``cmd_data[145]``, met an inverter and a
        gate with no buffer between (sign-off run 120): setup repair at
        placement had rebuffered the port's net.
-     - Each input's net keeps its one buffer from the partition's
+     - Each port's net keeps its one buffer from the partition's
        placement on (run 133).
      - sign-off electrical (whole run 137)
    * - L19

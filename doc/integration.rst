@@ -332,8 +332,9 @@ they are not timed.
 Open items
 ----------
 
-The block is not signed off. These items are open, with their figures
-from the sign-off configuration's pending list and the runs named there.
+Both levels pass sign-off (runs 137 and 146). These items of our own
+checks are open, with their figures from the pending list and the runs
+named there.
 
 .. list-table::
    :header-rows: 1
@@ -341,26 +342,12 @@ from the sign-off configuration's pending list and the runs named there.
    * - Item
      - Figure
      - Run
-   * - A partition input without a buffer (sign-off's electrical check)
-     - ``cmd_data[145]`` meets an inverter and a gate directly; the
-       other 4,203 partition pins are buffered
-     - run 117, sign-off run 120
-   * - Hold at FF (sign-off's slack check)
-     - three paths from ``l2_req_ready`` into the counters' registers,
-       -0.59 ps
-     - run 129, sign-off run 130
-   * - Hold-buffer area of the top
-     - 8.86% of its cell area, against under 7%
-     - run 129
-   * - Residual skew, partitions against the top (flat timing)
-     - ``u_part3`` 32.4 ps after the top's registers at FF (``u_part2``
-       29.2 ps), against 30 ps; flat hold at FF passes (+7.5 ps)
-     - run 129
    * - Partition utilization
-     - 68.4% in the outline fixed at freeze, against 62%
-     - run 117
+     - 68.6% in the outline fixed at freeze, against 62% within 3 points;
+       the synthesized netlist alone fills 65.1%
+     - run 133
    * - Hand-off views
-     - Liberty port timing within +16.9 ps of flat timing at SS at the
-       top and +4.6 ps at FF at the partition pins, against 2 ps
-       optimistic
-     - runs 117 and 129
+     - Liberty port timing up to 19.6 ps optimistic of flat timing at SS
+       at the top's inputs, and 4.0 ps at FF at the partition pins,
+       against 2 ps
+     - runs 133 and 143

@@ -1295,3 +1295,143 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_116_132.rst
+   * - 133
+     - pcf_part
+     - final round, each port's net kept on its buffer; DEF equal at 4 and 8 threads
+     - +7.5
+     - 0
+     - +10.0
+     - 0
+     - 0 (clean)
+     - 24,683
+     - closure_133_146.rst
+   * - 134
+     - pcf_top
+     - final round, RTL of S11 and S12, on run 133's partition
+     - -7.7
+     - -0.014
+     - -4.2 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 135
+     - pcf_top
+     - final round trial on run 134 (L2 return trim 4 ps above the mode files)
+     - -7.7
+     - -0.014
+     - -4.2 (final round's file)
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 136
+     - pcf_top
+     - final round trial on run 134 (hold cells off the inputs' shared nets); DEF equal at 4 and 8 threads
+     - +5.8
+     - 0
+     - -3.5 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,006
+     - closure_133_146.rst
+   * - 137
+     - pcf_part
+     - whole sign-off of run 133 (SIGNOFF PASS)
+     - +11.0 in sign-off
+     - 0
+     - +9.6 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 138
+     - pcf_top
+     - sign-off timing alone on run 136 (hold at FF on four L2 return paths)
+     - +4.9 in sign-off
+     - 0
+     - -2.0 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 139
+     - pcf_top
+     - final round trial on run 134 (a buffer on input paths under 2 ps)
+     - +5.8
+     - 0
+     - +0.9 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,011
+     - closure_133_146.rst
+   * - 140
+     - pcf_top
+     - whole sign-off of run 139, stopped after 24 checks (23 passed; electrical failed on slew at two partition outputs)
+     - +4.9 in sign-off
+     - 0
+     - passes in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 141
+     - pcf_part
+     - final round trial, the inputs' nets kept alone (dropped)
+     - +7.3
+     - 0
+     - +9.7
+     - 0
+     - 0 (clean)
+     - 24,822
+     - closure_133_146.rst
+   * - 142
+     - pcf_top
+     - final round on run 141's partition (dropped)
+     - +0.7
+     - 0
+     - -3.5 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,825
+     - closure_133_146.rst
+   * - 143
+     - pcf_top
+     - final round on run 134, as run 139 with buffers at the partitions' output pins
+     - +5.7
+     - 0
+     - +0.9 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,012
+     - closure_133_146.rst
+   * - 144
+     - pcf_top
+     - whole sign-off of run 143 (SIGNOFF FAIL: levels alone, the partition's GDS merged again since run 137)
+     - +4.8 in sign-off
+     - 0
+     - +4.0 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst
+   * - 145
+     - pcf_top
+     - whole sign-off of run 143, with run 137's partition GDS, stopped by a full disk
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure_133_146.rst
+   * - 146
+     - pcf_top
+     - whole sign-off of run 143, with run 137's partition GDS (SIGNOFF PASS)
+     - +4.8 in sign-off
+     - 0
+     - +4.0 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - closure_133_146.rst

@@ -33,16 +33,16 @@ pcf_top,bench_quad_probes_per_cycle_bursts,1.132
 pcf_top,bench_quad_probes_per_cycle_minified,2.055
 pcf_top,bench_workload_window_end_ns,2383.2
 pcf_top,bench_workload_window_start_ns,2038.8
-pcf_top,cell_area_um2,11235.2
+pcf_top,cell_area_um2,11017.6
 pcf_top,core_area_um2,283035
 pcf_top,die_area_um2,285595
 pcf_top,excepted_endpoints,1997
 pcf_top,exceptions,28
-pcf_top,hold_slack_ns,-0.000587
+pcf_top,hold_slack_ns,0.003957
 pcf_top,max_delays_ns,24.6944
 pcf_top,period_ns,0.6944
-pcf_top,power_mw,122.538
-pcf_top,setup_slack_ns,0.004932
-pcf_top,synth_cells,32344
-pcf_top,timed_endpoints,87889
-pcf_top,wire_length_um,1.53394e+06
+pcf_top,power_mw,811.796
+pcf_top,setup_slack_ns,0.004777
+pcf_top,synth_cells,32451
+pcf_top,timed_endpoints,87895
+pcf_top,wire_length_um,1.5434e+06
