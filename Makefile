@@ -462,7 +462,7 @@ HANDOFF_TIMING = $(foreach session,$(HANDOFF_SESSIONS),$(foreach corner,ss ff,$(
 HANDED_TOP := $(HANDOFF)/pcf_top/pcf_top
 HANDED_PART := $(HANDOFF)/pcf_part/pcf_part
 # The cell that the mode files drive every input with, the clock pins included
-HANDOFF_CLOCK_DRIVER := BUFx2_ASAP7_75t_R
+HANDOFF_DRIVER := BUFx2_ASAP7_75t_R
 
 .PHONY: handoff handoff-collect handoff-check
 
@@ -501,7 +501,7 @@ $(HANDOFF_CHECKS)/top_model_%.txt: $(HANDOFF_CHECKS)/flat_%.txt $(HANDED_TOP)_%.
   scripts/handoff_timing.tcl
 	python3 scripts/handoff.py wrapper --lib $(HANDED_TOP)_$*.lib --flat $< --corner $* \
 	  --verilog $(HANDOFF_CHECKS)/wrapper_$*.v --sdc $(HANDOFF_CHECKS)/wrapper_$*.sdc \
-	  --clock-driver $(HANDOFF_CLOCK_DRIVER)
+	  --driver $(HANDOFF_DRIVER)
 	$(call layout_session,scripts/handoff_timing.tcl,HANDOFF_SESSION=top_model HANDOFF_CORNER=$* HANDOFF_REPORT=$@ \
 	  HANDOFF_TOP_LIB=$(HANDED_TOP)_$*.lib HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/wrapper_$*.v \
 	  HANDOFF_WRAPPER_SDC=$(HANDOFF_CHECKS)/wrapper_$*.sdc,$(HANDOFF_CHECKS)/top_model_$*.log)

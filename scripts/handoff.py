@@ -383,18 +383,17 @@ def wrapper(args):
             sdc.append(f"set_clock_uncertainty -{side} {entry['uncertainty']} [get_clocks {name}]")
         propagate.append(name)
     sdc.append(f"set_propagated_clock [get_clocks {{{' '.join(propagate)}}}]")
-    # The flat design drives each clock pin through the mode files' cell, whose delay
-    # counts into every clock path there, and which the view leaves out by design
-    for source in sorted(clocks):
-        if source in pins:
-            sdc.append(f"set_driving_cell -lib_cell {args.clock_driver} -pin Y [get_ports {{{source}}}]")
+    # The flat design drives every input, the clock pins included, through the mode
+    # files' cell, whose delay into the port's net counts into the arrival there. The
+    # view leaves that driver out by design, and the chip's own driver takes its place,
+    # so the wrapper drives each input pin of the view with the same cell.
+    for pin, entry in pins.items():
+        if entry["direction"] == "input" and (pin in clocks or pin in flat["ports"]):
+            sdc.append(f"set_driving_cell -lib_cell {args.driver} -pin Y [get_ports {{{pin}}}]")
     for pin, entry in pins.items():
         port = flat["ports"].get(pin)
         if port is None or pin in clocks:
             continue
-        if entry["direction"] == "input" and port["slew_rise"] is not None:
-            sdc.append(f"set_input_transition -rise {port['slew_rise']} [get_ports {{{pin}}}]")
-            sdc.append(f"set_input_transition -fall {port['slew_fall']} [get_ports {{{pin}}}]")
         if entry["direction"] == "output" and port["load"] is not None:
             sdc.append(f"set_load {port['load']} [get_ports {{{pin}}}]")
         for related in sorted(entry["related"]):
@@ -688,7 +687,7 @@ def main():
     command.add_argument("--corner", required=True, choices=["ss", "ff"])
     command.add_argument("--verilog", required=True)
     command.add_argument("--sdc", required=True)
-    command.add_argument("--clock-driver", required=True)
+    command.add_argument("--driver", required=True)
     command = commands.add_parser("check")
     command.add_argument("--handoff", required=True)
     command.add_argument("--timing", required=True)

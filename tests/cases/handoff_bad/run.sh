@@ -97,6 +97,23 @@ layout.write("handoff/pcf_top/pcf_top.gds")
 expect missing_master "^FAIL pcf_top/gds_masters:.*INVx1_ASAP7_75t_R" \
   sed -i 's/BUFx2_ASAP7_75t_R u_buffer (.A(middle)/INVx1_ASAP7_75t_R u_buffer (.A(middle)/' handoff/pcf_top/pcf_top.v
 
+# The wrapper that times the top's view alone drives each input pin through the
+# mode files' cell, as flat timing does, and sets no slew of its own there
+if ! python3 "$root/scripts/handoff.py" wrapper --lib "$work/good/handoff/pcf_top/pcf_top_ss.lib" \
+  --flat "$work/good/timing/flat_ss.txt" --corner ss --verilog "$work/wrapper.v" --sdc "$work/wrapper.sdc" \
+  --driver BUFx2_ASAP7_75t_R > "$log" 2>&1; then
+  cat "$log"
+  echo "FAIL: the wrapper could not be written"
+  missed=1
+elif ! grep -qx 'set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[get_ports {x}\]' "$work/wrapper.sdc" \
+  || grep -q 'set_input_transition' "$work/wrapper.sdc"; then
+  cat "$work/wrapper.sdc"
+  echo "FAIL: the wrapper does not drive input x through the mode files' cell alone"
+  missed=1
+else
+  echo "ok: the wrapper drives input x through the mode files' cell"
+fi
+
 if [ "$missed" -ne 0 ]; then
   exit 1
 fi
