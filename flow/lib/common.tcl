@@ -507,3 +507,49 @@ proc write_views {source view_dir} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   }
 }
+
+# Buffers on port nets, moved to the first row inside each pin and legalized
+# there, then held FIRM. A port net counts when it is a signal net with one
+# instance pin, on a buffer. Returns the buffers.
+proc hold_port_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set buffers {}
+  foreach port_term [$block getBTerms] {
+    set port_net [$port_term getNet]
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set pin [$port_term getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend buffers [list $inst $pin_x $pin_y]
+  }
+  detailed_placement
+  set farthest 0
+  foreach entry $buffers {
+    lassign $entry inst pin_x pin_y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "port buffers: %d held, farthest %.1f um from its pin" [llength $buffers] [microns $farthest]]
+  return [lmap entry $buffers {lindex $entry 0}]
+}
