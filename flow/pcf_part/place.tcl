@@ -15,15 +15,6 @@ source flow/pcf_part/scan.tcl
 # port meets logic directly
 buffer_ports -inputs -outputs
 
-# Each port's buffer sits in the row at its pin and stays there, so that the
-# port's net inside is a few microns long. A timing view gives an input pin
-# its whole net as one lumped load, where flat timing sees distributed wire:
-# with buffers up to 100 um inside, the view timed hold at FF 4 ps optimistic
-# (run 133, fill_sector[8]). The buffers are legalized with the rest and then
-# held, so that later placement and repair leave them at the pins.
-set port_buffers [hold_port_buffers_at_pins]
-puts "port buffers held at their pins: [llength $port_buffers]"
-
 # Setup repair rebuffered an input's net and left logic on the port itself
 # (cmd_data[145], run 117), so each port's net keeps its one buffer from here
 set kept 0
