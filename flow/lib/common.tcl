@@ -507,3 +507,88 @@ proc write_views {source view_dir} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   }
 }
+
+# Input buffers farther than limit_um from their pin move to the first row
+# inside it on the routed design: the moved cells are legalized, every net
+# of a cell that moved loses its wires, and the router lays them again. An
+# input counts when its net is a signal net with one instance pin, on a
+# buffer. Returns the buffers moved.
+proc move_input_buffers_to_pins {limit_um} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set limit [dbu $limit_um]
+  set moved {}
+  set targets {}
+  foreach port_term [$block getBTerms] {
+    set port_net [$port_term getNet]
+    if {[$port_term getIoType] ne "INPUT" || $port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set pin [$port_term getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lappend targets [list $inst \
+      [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+      [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $row_height)}] $distance]
+  }
+  if {[llength $targets] == 0} {
+    puts "input buffers: none farther than $limit_um um from its pin"
+    return {}
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set farthest 0
+  foreach target $targets {
+    lassign $target inst x y distance
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  detailed_placement
+  set nets [dict create]
+  set shifted 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$inst getLocation]} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "input buffers: %d moved to their pins (farthest was %.1f um), %d cells shifted, %d nets to route again" \
+    [llength $moved] [microns $farthest] $shifted [dict size $nets]]
+  return $moved
+}
