@@ -7,18 +7,6 @@ wire_values
 read_constraints 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Each input's buffer sits at its pin. A timing view gives an input pin its
-# whole net inside as one lumped load, where flat timing sees distributed
-# wire: with buffers up to 100 um inside, the view timed hold at FF 4 ps
-# optimistic (run 133, fill_sector[8]). Moved here, on the routed design,
-# they leave the placement, the clock tree and the repairs before them as
-# they are.
-global_route -start_incremental
-set input_buffers [move_input_buffers_to_pins 5.0]
-global_route -end_incremental
-detailed_route -output_drc $level_dir/reports/6_inputs_drc.rpt -verbose 1
-global_connect
-
 # Timing as routed, before the repair
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/5_route.spef
