@@ -59,6 +59,9 @@ of the files.
 
 The Liberty views hold the functional mode only. A timing run of the chip
 in the shift or MBIST mode needs the netlists, the SPEF and the mode's SDC.
+The views were written with no driving cell on any input: the chip's own
+driver of each input pin, and its delay into the pin's capacitance, belong
+in the chip's timing.
 
 Outline and keep-outs
 ---------------------
@@ -347,7 +350,7 @@ named there.
        the synthesized netlist alone fills 65.1%
      - run 133
    * - Hand-off views
-     - Liberty port timing up to 19.6 ps optimistic of flat timing at SS
-       at the top's inputs, and 4.0 ps at FF at the partition pins,
-       against 2 ps
+     - the partition's Liberty view at FF times hold up to 4.0 ps
+       optimistic of flat timing at its pins (``u_part3/fill_sector[8]``),
+       against 2 ps; its SS view and the top's views agree within 2 ps
      - runs 133 and 143

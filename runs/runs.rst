@@ -1435,3 +1435,43 @@ did not produce the figure.
      - 0 (clean)
      - -
      - closure_133_146.rst
+   * - 147
+     - pcf_part
+     - final round trial, every port's buffer held at its pin from placement (dropped)
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0 (clean)
+     - 24,853
+     - closure_147_150.rst
+   * - 148
+     - pcf_top
+     - final round on run 147's partition (dropped)
+     - -1.3
+     - -0.005
+     - -2.6 (final round's file)
+     - 0
+     - 2
+     - 11,476
+     - closure_147_150.rst
+   * - 149
+     - pcf_part
+     - final round trial on run 133, input buffers moved to their pins (dropped)
+     - +7.5
+     - 0
+     - +10.0
+     - 0
+     - 0 (clean)
+     - 24,693
+     - closure_147_150.rst
+   * - 150
+     - pcf_top
+     - final round on run 149's partition (dropped)
+     - -0.1
+     - -0.0001
+     - -2.2 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,249
+     - closure_147_150.rst
