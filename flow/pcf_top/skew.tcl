@@ -120,6 +120,87 @@ proc speed_up_port_clocks {ports late_ps early_ps} {
   return $grown
 }
 
+# Partitions' clock pins against their boundary paths
+#
+# Each partition's clock pin hangs on a leaf buffer of its own. Where the
+# paths into a partition have less setup slack than the paths out of it,
+# its leaf buffer takes a smaller drive of its own family (up to three sizes
+# down), the one that brings the two nearest, so that the partition captures
+# a little later and launches a little later. The pin's clock moves by no
+# more than max_ps at SS, which keeps the partitions' registers within the
+# 30 ps of the top's that flat timing allows (u_part3 read +22.1 ps at FF on
+# run 160, where the fill bus into it was the worst path). The caller
+# legalises the buffers and routes their nets again. Returns the buffers
+# that changed.
+proc partition_boundary_slacks {name} {
+  set in 1e30
+  set out 1e30
+  foreach pin [get_pins $name/*] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || [get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set in [expr {min($in, $slack)}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set out [expr {min($out, $slack)}]
+    }
+  }
+  return [list $in $out]
+}
+
+proc balance_partition_clocks {max_ps} {
+  set ladder [drive_ladder]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [$inst findITerm tex_clk]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL" ||
+        [llength [[$clock getNet] getITerms]] != 2} {
+      continue
+    }
+    set buffer [[[$clock getNet] getFirstOutput] getInst]
+    set key [drive_size [[$buffer getMaster] getName]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $key eq ""} {
+      continue
+    }
+    lassign $key family drive
+    lassign [partition_boundary_slacks $name] in out
+    set start [get_property [get_pins $name/tex_clk] arrival_max_rise]
+    set original [$buffer getMaster]
+    set best $original
+    set best_in $in
+    set best_out $out
+    set tried 0
+    foreach candidate [lreverse [dict get $ladder $family]] {
+      lassign $candidate size master
+      if {$size >= $drive || $tried >= 3 || $in >= $out} {
+        continue
+      }
+      incr tried
+      $buffer swapMaster $master
+      set moved [expr {[get_property [get_pins $name/tex_clk] arrival_max_rise] - $start}]
+      lassign [partition_boundary_slacks $name] now_in now_out
+      if {$moved <= $max_ps && min($now_in, $now_out) > min($best_in, $best_out) + 0.5} {
+        set best $master
+        set best_in $now_in
+        set best_out $now_out
+      }
+    }
+    $buffer swapMaster $best
+    set moved [expr {[get_property [get_pins $name/tex_clk] arrival_max_rise] - $start}]
+    puts [format "balance_partition_clocks: %s inputs %.1f, outputs %.1f ps; %s %s to %s, clock %+.1f ps" \
+      $name $best_in $best_out [$buffer getName] [$original getName] [$best getName] $moved]
+    if {$best ne $original} {
+      lappend changed $buffer
+    }
+  }
+  return $changed
+}
+
 # The single-fanout buffers between each L2 return register's D pin and its
 # port, from the register back; empty where a gate stands between
 proc return_path_buffers {inst} {
