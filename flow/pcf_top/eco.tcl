@@ -65,7 +65,6 @@ foreach inst $widened {
 }
 set ports [port_registers]
 set widened [concat $widened [speed_up_port_clocks $ports 28.0 25.0]]
-set widened [concat $widened [balance_partition_clocks 5.0]]
 foreach inst $widened {
   dict set wide [$inst getName] 1
 }
