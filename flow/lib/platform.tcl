@@ -70,9 +70,21 @@ proc cell_gds {} {
   return $files
 }
 
-# Cells kept out of every netlist. DFFHQx4 has no scan twin, the fractional
-# drives crowd the pins, and the scan flops come in only by the scan swap.
-set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+# Cells kept out of a level's netlist. DFFHQx4 has no scan twin, the scan
+# flops come in only by the scan swap, and the HB delay cells would serve as
+# port and repair buffers. The partition takes the small drives (xp33, xp5,
+# xp67) of the inverting gates, the smallest cells of their functions, since
+# its core is fixed: with them its cells fill 21,003 um2 at placement in
+# place of 23,754, with no router DRC violation (run record "The
+# partition's small cells"). The top keeps them out, as when its netlist was
+# closed.
+proc dont_use_cells {level} {
+  set cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* HB*_ASAP7* SDF*}
+  if {$level ne "pcf_part"} {
+    lappend cells *xp*_ASAP7*
+  }
+  return $cells
+}
 
 # Fill cells of every flavour, since a gap takes the implant of its
 # neighbours: decaps first, then plain fillers

@@ -12,6 +12,17 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers -max_skew $cts
 attach_macro_clocks $srams
 flow_hook clock_balance
 
+# The top's tree and port budgets are balanced to the insertion delay that
+# this partition's view gives. A buffer beside the clock pin, ahead of the
+# tree's root, keeps that delay where the smaller cells of the partition's
+# netlist left the tree about 16 ps shorter at SS; with the shorter tree the
+# top's global route began 103.8 ps short, against 25.3 ps with the buffer
+# (run record "The partition's small cells").
+set clock_box [[[ord::get_db_block] findBTerm tex_clk] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net [get_nets tex_clk] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clkroot \
+  -location [list [expr {double([$clock_box xCenter]) / $dbu}] 2.0]
+
 read_constraints 1
 estimate_parasitics -placement
 repair_timing -setup

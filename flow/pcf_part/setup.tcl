@@ -10,7 +10,7 @@ file mkdir $level_dir/reports
 set_thread_count $::env(THREADS)
 
 read_corner_views $part_macros
-set_dont_use $dont_use_cells
+set_dont_use [dont_use_cells pcf_part]
 
 # Routing: signals on M2 to M6, the grid on M1, M2, M5 and M6
 set signal_layers M2-M6
