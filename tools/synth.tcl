@@ -17,7 +17,7 @@ if {$top eq "pcf_part"} {
   read_liberty {*}[macro_liberty $top_macros]
   read_lef {*}[tech_lef] {*}[cell_lefs] {*}[macro_lefs $top_macros]
 }
-set_dont_use $dont_use_cells
+set_dont_use [dont_use_cells $top]
 
 # The partition is a black box at the top, timed by its own view once that exists
 set box_lib [expr {[info exists ::env(BOX_LIB)] ? $::env(BOX_LIB) : ""}]
