@@ -65,6 +65,9 @@ foreach inst $widened {
 }
 set ports [port_registers]
 set widened [concat $widened [speed_up_port_clocks $ports 28.0 25.0]]
+# A partition whose inputs are short takes its clock a little later, up to
+# 4 ps at SS, from another drive of its own leaf buffer
+set widened [concat $widened [balance_partition_clocks $touchup_setup_margin 4.0]]
 foreach inst $widened {
   dict set wide [$inst getName] 1
 }
@@ -157,10 +160,11 @@ set grown [size_up_outputs $outputs 55 $eco_hold_margin $touchup_setup_margin]
 # them met (run record Runs 100 to 113)
 speed_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] 3
 set grown [concat $grown [size_up_inputs $tex_inputs 20 [expr {$eco_hold_margin - 8}] $touchup_setup_margin]]
-# The paths into the partitions that the flow still reads short take larger
-# drives too, and so do those to any other endpoint still short
+# The paths into the partitions that the flow reads under 3 ps take larger
+# drives too (sign-off read the fill bus into u_part3 0.9 ps worse than the
+# flow, runs 143 and 146), and so do those to any other endpoint still short
 set grown [concat $grown [size_up_port_paths -to [get_pins {u_part*/fill_data[*] u_part*/cmd_data[*]
-  u_part*/cmd_valid u_part*/mbist_cmd[*]}] 0.0 $eco_hold_margin $touchup_setup_margin]]
+  u_part*/cmd_valid u_part*/mbist_cmd[*]}] 3.0 $eco_hold_margin $touchup_setup_margin]]
 set short [lsort -unique [lmap path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100] {
   get_full_name [get_property $path endpoint]}]]
 if {[llength $short] > 0} {

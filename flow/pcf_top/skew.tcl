@@ -120,6 +120,92 @@ proc speed_up_port_clocks {ports late_ps early_ps} {
   return $grown
 }
 
+# Partitions' clock pins against their boundary paths
+#
+# Each partition's clock pin hangs on a leaf buffer of its own. Where the
+# paths into a partition have less than setup_margin of setup slack, and
+# less than the paths out of it, its leaf buffer takes another cell of its
+# family, the one that brings the two nearest, so that the partition
+# captures a little later and launches a little later. Only drives as
+# strong or stronger are tried: a weaker one slows the clock's edge at the
+# pin, and the partition's tree path grows with it (on run 164 a BUFx4f put
+# the pin 4.1 ps later at SS and u_part3's registers 6.9 ps later at FF).
+# The pin's clock moves by no more than max_ps at SS, which keeps the
+# partitions' registers within the 30 ps of the top's that flat timing
+# allows (u_part3 read +22.1 ps at FF on run 160, where the fill bus into it
+# was the worst path). The caller legalises the buffers and routes their
+# nets again. Returns the buffers that changed.
+proc partition_boundary_slacks {name} {
+  set in 1e30
+  set out 1e30
+  foreach pin [get_pins $name/*] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || [get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set in [expr {min($in, $slack)}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set out [expr {min($out, $slack)}]
+    }
+  }
+  return [list $in $out]
+}
+
+proc balance_partition_clocks {setup_margin max_ps} {
+  set ladder [drive_ladder]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [$inst findITerm tex_clk]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL" ||
+        [llength [[$clock getNet] getITerms]] != 2} {
+      continue
+    }
+    set buffer [[[$clock getNet] getFirstOutput] getInst]
+    set key [drive_size [[$buffer getMaster] getName]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $key eq ""} {
+      continue
+    }
+    lassign $key family drive
+    lassign [partition_boundary_slacks $name] in out
+    if {$in >= $setup_margin || $in >= $out} {
+      puts [format "balance_partition_clocks: %s inputs %.1f, outputs %.1f ps; clock kept" $name $in $out]
+      continue
+    }
+    set start [get_property [get_pins $name/tex_clk] arrival_max_rise]
+    set original [$buffer getMaster]
+    set best $original
+    set best_in $in
+    set best_out $out
+    foreach candidate [dict get $ladder $family] {
+      lassign $candidate size master
+      if {$size < $drive || $master eq $original} {
+        continue
+      }
+      $buffer swapMaster $master
+      set moved [expr {[get_property [get_pins $name/tex_clk] arrival_max_rise] - $start}]
+      lassign [partition_boundary_slacks $name] now_in now_out
+      if {$moved >= 0.0 && $moved <= $max_ps && min($now_in, $now_out) > min($best_in, $best_out) + 0.5} {
+        set best $master
+        set best_in $now_in
+        set best_out $now_out
+      }
+    }
+    $buffer swapMaster $best
+    set moved [expr {[get_property [get_pins $name/tex_clk] arrival_max_rise] - $start}]
+    puts [format "balance_partition_clocks: %s inputs %.1f, outputs %.1f ps; %s %s to %s, clock %+.1f ps" \
+      $name $best_in $best_out [$buffer getName] [$original getName] [$best getName] $moved]
+    if {$best ne $original} {
+      lappend changed $buffer
+    }
+  }
+  return $changed
+}
+
 # The single-fanout buffers between each L2 return register's D pin and its
 # port, from the register back; empty where a gate stands between
 proc return_path_buffers {inst} {
@@ -639,6 +725,59 @@ proc strip_port_hold_cells {ports} {
   return [llength $names]
 }
 
+# A finer hold step where a whole buffer costs too much setup: the cells on
+# the register's fastest input path take a slower flavour of the same cell
+# (SLVT to LVT, LVT to RVT), one at a time from the register back, which
+# adds a few picoseconds at both corners with no change of layout, while
+# the register keeps setup_ps of setup and until its hold reaches hold_ps;
+# a cell that drives other paths keeps setup_ps on them too. On run 160 a
+# BUFx2 took 17 to 22 ps of setup at SS from five L2 return paths that were
+# 2.2 to 2.9 ps short of hold in the final round's file.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+proc slower_path_cells {inst pin hold_ps setup_ps} {
+  # The cells of the register's fastest input path, from the register back
+  set cells {}
+  foreach point [lreverse [get_property [find_timing_paths -to $pin -path_delay min] points]] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+    if {$cell ne $inst && $cell ni $cells && ![on_clock_net $cell] && ![$cell isDoNotTouch]} {
+      lappend cells $cell
+    }
+  }
+  foreach cell $cells {
+    set hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+    if {$hold >= $hold_ps} {
+      break
+    }
+    set slower [slower_master $cell]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    set master [$cell getMaster]
+    $cell swapMaster $slower
+    set now_hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+    set now_setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    if {$now_setup < $setup_ps || $now_hold < $hold + 0.3 || [worst_setup_slack $cell] < $setup_ps} {
+      $cell swapMaster $master
+    } else {
+      puts [format "pad_input_hold: %s takes %s on %s (hold %.1f, setup %.1f)" [$cell getName] \
+        [$slower getName] [get_full_name $pin] $now_hold $now_setup]
+    }
+  }
+}
+
 # Hold padding on the input ports' own paths
 #
 # The final round reads the inputs' hold against the reference register it
@@ -650,7 +789,8 @@ proc strip_port_hold_cells {ports} {
 # stays only if the setup slack is still setup_ps or more. Where it is not,
 # the register tries its SLVT flavour, whose shorter setup time may make
 # room, as on the L2 return registers, if its own outputs keep hold_ps of
-# hold. The caller legalises the buffers and routes their nets. Returns the
+# hold; where neither keeps the buffer, the path takes the finer step above.
+# The caller legalises the buffers and routes their nets. Returns the
 # buffers.
 proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
   set block [ord::get_db_block]
@@ -698,6 +838,7 @@ proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
         puts [format "pad_input_hold: %s keeps no buffer (hold %.1f, setup %.1f, with it %.1f)" \
           [get_full_name $pin] $hold $setup $after]
         incr undone
+        slower_path_cells $inst $pin $hold_ps $setup_ps
       } else {
         lappend added $name
         incr count
