@@ -335,9 +335,9 @@ they are not timed.
 Open items
 ----------
 
-Both levels pass sign-off (runs 137 and 146). These items of our own
-checks are open, with their figures from the pending list and the runs
-named there.
+Both levels pass the sign-off command (runs 161 and 172). These items of
+our own checks are open, with their figures from the pending list and the
+runs named there.
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +345,13 @@ named there.
    * - Item
      - Figure
      - Run
-   * - Partition utilization
-     - 68.6% in the outline fixed at freeze, against 62% within 3 points;
-       the synthesized netlist alone fills 65.1%
-     - run 133
+   * - The top's final round, hold
+     - ``l2_rsp_valid`` 0.8 ps short against the final round's own file,
+       in which the L2 return inputs change 8 ps before the mode files say;
+       flat timing and sign-off read no hold under +7.6 ps
+     - run 170, sign-off run 172
    * - Hand-off views
-     - the partition's Liberty view at FF times hold up to 4.0 ps
-       optimistic of flat timing at its pins (``u_part3/fill_sector[8]``),
+     - the partition's Liberty view at FF times hold up to 5.9 ps
+       optimistic of flat timing at its pins (``u_part0/fill_data[72]``),
        against 2 ps; its SS view and the top's views agree within 2 ps
-     - runs 133 and 143
+     - runs 159 and 170

@@ -1475,3 +1475,223 @@ did not produce the figure.
      - 0 (clean)
      - 11,249
      - closure_147_150.rst
+   * - 151
+     - pcf_part
+     - final round, every fractional drive and the HB cells admitted (dropped)
+     - +8.1
+     - 0
+     - +5.7
+     - 0
+     - 0 (clean)
+     - 21,966
+     - partition_small_cells.rst
+   * - 152
+     - pcf_part
+     - final round, x1p drives kept out (dropped)
+     - +8.7
+     - 0
+     - +9.5
+     - 0
+     - 0 (clean)
+     - 21,712
+     - partition_small_cells.rst
+   * - 153
+     - pcf_part
+     - final round, HB cells kept out as well (dropped)
+     - +7.2
+     - 0
+     - +7.5
+     - 0
+     - 0 (clean)
+     - 22,072
+     - partition_small_cells.rst
+   * - 154
+     - pcf_top
+     - final round on run 153's partition (dropped)
+     - -1.5
+     - not kept
+     - +1.0 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,027
+     - partition_small_cells.rst
+   * - 155
+     - pcf_top
+     - final round again on run 154, request input hold buffers padded again (dropped)
+     - -3.2
+     - not kept
+     - -0.7 (final round's file)
+     - 0
+     - not kept
+     - 11,250
+     - partition_small_cells.rst
+   * - 156
+     - pcf_top
+     - final round again on run 154, reference register chosen again (dropped)
+     - -1.4
+     - -0.006
+     - +0.9 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,030
+     - partition_small_cells.rst
+   * - 157
+     - pcf_top
+     - final round again on run 154, both (dropped)
+     - -2.6
+     - -0.003
+     - +1.0 (final round's file)
+     - 0
+     - 0 (clean)
+     - 11,255
+     - partition_small_cells.rst
+   * - 158
+     - pcf_part
+     - final round, BUFx4f ahead of the clock root (dropped)
+     - +5.4
+     - 0
+     - +7.4
+     - 0
+     - 0 (clean)
+     - 22,079
+     - partition_small_cells.rst
+   * - 159
+     - pcf_part
+     - final round, BUFx12f ahead of the clock root (dropped)
+     - +5.4
+     - 0
+     - +9.2
+     - 0
+     - 0 (clean)
+     - 22,048
+     - partition_small_cells.rst
+   * - 160
+     - pcf_top
+     - final round on run 159's partition (dropped)
+     - -0.3
+     - -0.0003
+     - -3.1 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,669
+     - partition_small_cells.rst
+   * - 161
+     - pcf_part
+     - whole sign-off of run 159 (SIGNOFF PASS)
+     - +12.9 in sign-off
+     - 0
+     - +6.75 in sign-off
+     - 0
+     - 0 (clean)
+     - 21,760
+     - partition_small_cells.rst
+   * - 162
+     - pcf_top
+     - final round again on run 160, partition inputs sized to 3 ps (dropped)
+     - -0.9
+     - not kept
+     - -3.3 (final round's file)
+     - 0
+     - not kept
+     - not kept
+     - partition_small_cells.rst
+   * - 163
+     - pcf_top
+     - final round again on run 160, partition clocks within 4 ps (dropped)
+     - -2.2
+     - not kept
+     - -3.3 (final round's file)
+     - 0
+     - not kept
+     - not kept
+     - partition_small_cells.rst
+   * - 164
+     - pcf_top
+     - final round again on run 160, partition clocks within 5 ps (dropped)
+     - +2.05
+     - 0
+     - -2.7 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,662
+     - partition_small_cells.rst
+   * - 165
+     - pcf_part
+     - final round, input hold trimmed before the routed repair (dropped)
+     - +5.4
+     - 0
+     - +8.8
+     - 0
+     - not kept
+     - not kept
+     - partition_small_cells.rst
+   * - 166
+     - pcf_part
+     - final round, input hold trimmed after the routed repair (dropped)
+     - +5.4
+     - 0
+     - +4.9
+     - 0
+     - 0 (clean)
+     - 22,012
+     - partition_small_cells.rst
+   * - 167
+     - pcf_top
+     - global route on run 166's partition, stopped
+     - -241.9
+     - not kept
+     - -
+     - -
+     - -
+     - -
+     - partition_small_cells.rst
+   * - 168
+     - pcf_top
+     - final round again on run 160, larger leaf buffers (dropped)
+     - -0.3
+     - -0.0003
+     - -3.1 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,670
+     - partition_small_cells.rst
+   * - 169
+     - pcf_top
+     - final round again on run 160, partition clocks and finer hold steps (dropped)
+     - -0.2
+     - not kept
+     - -1.9 (final round's file)
+     - 0
+     - not kept
+     - 10,666
+     - partition_small_cells.rst
+   * - 170
+     - pcf_top
+     - final round again on run 160, with paths into the partitions sized to 3 ps
+     - +3.6
+     - 0
+     - -0.8 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,668
+     - partition_small_cells.rst
+   * - 171
+     - pcf_top
+     - final round again on run 160, larger leaf buffers for hold (dropped)
+     - +3.6
+     - 0
+     - -0.8 (final round's file)
+     - 0
+     - not kept
+     - not kept
+     - partition_small_cells.rst
+   * - 172
+     - pcf_top
+     - whole sign-off of run 170, with run 161's partition GDS (SIGNOFF PASS)
+     - +0.6 in sign-off
+     - 0
+     - +7.6 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - partition_small_cells.rst
