@@ -743,8 +743,32 @@ proc slower_master {inst} {
   return NULL
 }
 
+# Buffers and delay cells no wider than BUFx5, every flavour: the cells
+# that a buffer on a short input path may become
+proc small_path_buffers {} {
+  set limit [[[ord::get_db] findMaster BUFx5_ASAP7_75t_L] getWidth]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(BUF|HB)[^_]*_ASAP7_75t_(R|L|SL)$} [$master getName]] && [$master getWidth] <= $limit} {
+        lappend masters $master
+      }
+    }
+  }
+  return $masters
+}
+
+# The finer step: each cell of the register's fastest input path, from the
+# register back, takes the master that brings the path's hold nearest
+# hold_ps while the path, and every path through the cell and through the
+# cells that drive it, keeps setup_ps of setup, and no hold through them
+# falls under hold_ps that was not under it before. A gate may take its
+# slower flavour only; a buffer or delay cell may take any cell of
+# small_path_buffers, since one flavour step moved these paths by 2 to
+# 3 ps at FF for 4 to 8 ps at SS, where the last ps of hold was wanted
+# (run 170). Among equal gains the narrower cell wins. Returns the cells
+# whose width changed, which the caller legalises and routes again.
 proc slower_path_cells {inst pin hold_ps setup_ps} {
-  # The cells of the register's fastest input path, from the register back
   set cells {}
   foreach point [lreverse [get_property [find_timing_paths -to $pin -path_delay min] points]] {
     set point_pin [get_property $point pin]
@@ -756,26 +780,66 @@ proc slower_path_cells {inst pin hold_ps setup_ps} {
       lappend cells $cell
     }
   }
+  set buffers [small_path_buffers]
+  set resized {}
   foreach cell $cells {
     set hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
     if {$hold >= $hold_ps} {
       break
     }
-    set slower [slower_master $cell]
-    if {$slower eq "NULL"} {
-      continue
-    }
     set master [$cell getMaster]
-    $cell swapMaster $slower
-    set now_hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
-    set now_setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
-    if {$now_setup < $setup_ps || $now_hold < $hold + 0.3 || [worst_setup_slack $cell] < $setup_ps} {
-      $cell swapMaster $master
-    } else {
+    set candidates {}
+    set slower [slower_master $cell]
+    if {$slower ne "NULL"} {
+      lappend candidates $slower
+    }
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      foreach candidate $buffers {
+        if {$candidate ne $master && $candidate ni $candidates} {
+          lappend candidates $candidate
+        }
+      }
+    }
+    set guarded [concat [list $cell] [input_drivers $cell]]
+    set floors {}
+    foreach other $guarded {
+      lappend floors [expr {min([worst_setup_slack $other], $setup_ps)}] [expr {min([worst_hold_slack $other], $hold_ps)}]
+    }
+    set best $master
+    set best_gain [expr {min($hold, $hold_ps)}]
+    set best_width [$master getWidth]
+    foreach candidate $candidates {
+      $cell swapMaster $candidate
+      set now_hold [get_property [find_timing_paths -to $pin -path_delay min] slack]
+      set now_setup [get_property [find_timing_paths -to $pin -path_delay max] slack]
+      set ok [expr {$now_setup >= $setup_ps && $now_hold >= $hold + 0.3}]
+      foreach other $guarded {setup_floor hold_floor} $floors {
+        if {!$ok} {
+          break
+        }
+        if {[worst_setup_slack $other] < $setup_floor || [worst_hold_slack $other] < $hold_floor} {
+          set ok 0
+        }
+      }
+      set gain [expr {min($now_hold, $hold_ps)}]
+      set width [$candidate getWidth]
+      if {$ok && ($gain > $best_gain + 0.05 || ($gain > $best_gain - 0.05 && $best ne $master && $width < $best_width))} {
+        set best $candidate
+        set best_gain $gain
+        set best_width $width
+      }
+    }
+    $cell swapMaster $best
+    if {$best ne $master} {
       puts [format "pad_input_hold: %s takes %s on %s (hold %.1f, setup %.1f)" [$cell getName] \
-        [$slower getName] [get_full_name $pin] $now_hold $now_setup]
+        [$best getName] [get_full_name $pin] [get_property [find_timing_paths -to $pin -path_delay min] slack] \
+        [get_property [find_timing_paths -to $pin -path_delay max] slack]]
+      if {[$best getWidth] != [$master getWidth]} {
+        lappend resized $cell
+      }
     }
   }
+  return $resized
 }
 
 # Hold padding on the input ports' own paths
@@ -790,8 +854,8 @@ proc slower_path_cells {inst pin hold_ps setup_ps} {
 # the register tries its SLVT flavour, whose shorter setup time may make
 # room, as on the L2 return registers, if its own outputs keep hold_ps of
 # hold; where neither keeps the buffer, the path takes the finer step above.
-# The caller legalises the buffers and routes their nets. Returns the
-# buffers.
+# The caller legalises the buffers and the cells whose width the finer step
+# changed, and routes their nets. Returns them.
 proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
   set block [ord::get_db_block]
   set added {}
@@ -838,7 +902,9 @@ proc pad_input_hold {ports hold_ps setup_ps cell rounds} {
         puts [format "pad_input_hold: %s keeps no buffer (hold %.1f, setup %.1f, with it %.1f)" \
           [get_full_name $pin] $hold $setup $after]
         incr undone
-        slower_path_cells $inst $pin $hold_ps $setup_ps
+        foreach resized [slower_path_cells $inst $pin $hold_ps $setup_ps] {
+          lappend added [$resized getName]
+        }
       } else {
         lappend added $name
         incr count
