@@ -23,7 +23,7 @@ most 45,700 um2 for the partition and 288,500 um2 for the top).
 .. figure:: ../runs/pcf_top.png
    :width: 100%
 
-   Routed top of run 170. The cells of the hub strip and the cache control
+   Routed top of run 173. The cells of the hub strip and the cache control
    fill the space under the column's macros; the hold buffers (orange)
    stand mostly in the hub strip under the second partition, beside the
    request stage and the dispatcher, and between the L2 return pins and

@@ -335,7 +335,7 @@ they are not timed.
 Open items
 ----------
 
-Both levels pass the sign-off command (runs 161 and 172). These items of
+Both levels pass the sign-off command (runs 161 and 179). These items of
 our own checks are open, with their figures from the pending list and the
 runs named there.
 
@@ -345,13 +345,15 @@ runs named there.
    * - Item
      - Figure
      - Run
-   * - The top's final round, hold
-     - ``l2_rsp_valid`` 0.8 ps short against the final round's own file,
-       in which the L2 return inputs change 8 ps before the mode files say;
-       flat timing and sign-off read no hold under +7.6 ps
-     - run 170, sign-off run 172
    * - Hand-off views
      - the partition's Liberty view at FF times hold up to 5.9 ps
        optimistic of flat timing at its pins (``u_part0/fill_data[72]``),
        against 2 ps; its SS view and the top's views agree within 2 ps
-     - runs 159 and 170
+     - runs 159 and 173
+   * - Stages before the final rounds
+     - setup after the partition's tree (-4.9 ps) and at its detailed
+       route (-8.6 ps); the top's setup at global and detailed route
+       (-25.3 and -26.9 ps) and its hold after the tree and at global and
+       detailed route (-6.5 to -10.9 ps, the L2 return inputs); both final
+       rounds meet setup and hold
+     - runs 159 and 160

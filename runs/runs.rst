@@ -1695,3 +1695,113 @@ did not produce the figure.
      - 0 (clean)
      - -
      - partition_small_cells.rst
+   * - 173
+     - pcf_top
+     - final round again on run 160, the finer hold step among small buffers and delay cells
+     - +3.6
+     - 0
+     - +1.3 (final round's file)
+     - 0
+     - 0 (clean)
+     - 10,668
+     - top_last_hold.rst
+   * - 174
+     - pcf_top
+     - tree, routing and final round on run 160's placement, L2 return registers SLVT after the tree (dropped)
+     - -8.0
+     - not kept
+     - +1.7 (final round's file)
+     - 0
+     - 0
+     - not kept
+     - top_last_hold.rst
+   * - 175
+     - pcf_top
+     - tree, routing and final round on run 160's placement, a hold repair that may take setup after the tree and at global route (dropped)
+     - +3.4
+     - 0
+     - +0.6 (final round's file)
+     - 0
+     - 0
+     - not kept
+     - top_last_hold.rst
+   * - 176
+     - pcf_top
+     - sign-off's timing alone on run 173 (``--only timing``)
+     - +0.6 in sign-off
+     - 0
+     - +7.6 in sign-off
+     - -
+     - -
+     - -
+     - top_last_hold.rst
+   * - 177
+     - pcf_part
+     - final round again on run 159, input buffers moved to their pins (dropped)
+     - +5.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not kept
+     - top_last_hold.rst
+   * - 178
+     - pcf_top
+     - whole flow on run 177's views (dropped)
+     - +1.9
+     - 0
+     - -0.1 (final round's file)
+     - 0
+     - 0
+     - not kept
+     - top_last_hold.rst
+   * - 179
+     - pcf_top
+     - whole sign-off of run 173, with run 161's partition GDS (SIGNOFF PASS)
+     - +0.6 in sign-off
+     - 0
+     - +7.6 in sign-off
+     - 0
+     - 0 (clean)
+     - -
+     - top_last_hold.rst
+   * - 180
+     - pcf_top
+     - as run 175, then setup repair again and 3 ps of hold at global route (dropped)
+     - +8.3
+     - 0
+     - -0.2 (final round's file)
+     - 0
+     - 0
+     - 10,659
+     - top_last_hold.rst
+   * - 181
+     - pcf_top
+     - final round again on run 180, its last hold step on freshly extracted wires (dropped: flat skew)
+     - +8.3
+     - 0
+     - +2.0 (final round's file)
+     - 0
+     - 0
+     - 10,659
+     - top_last_hold.rst
+   * - 182
+     - pcf_top
+     - tree, routing and final round on run 160's placement, a second hold repair to no margin (dropped)
+     - +2.0
+     - 0
+     - +0.4 (final round's file)
+     - 0
+     - 0
+     - not kept
+     - top_last_hold.rst
+   * - 183
+     - pcf_top
+     - tree and global route on run 160's placement, the input hold step after the tree and at global route (stopped)
+     - -30.2 (global route)
+     - not kept
+     - -7.4 (global route)
+     - 0
+     - -
+     - not kept
+     - top_last_hold.rst

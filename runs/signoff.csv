@@ -33,7 +33,7 @@ pcf_top,bench_quad_probes_per_cycle_bursts,1.132
 pcf_top,bench_quad_probes_per_cycle_minified,2.055
 pcf_top,bench_workload_window_end_ns,2383.2
 pcf_top,bench_workload_window_start_ns,2038.8
-pcf_top,cell_area_um2,10673.6
+pcf_top,cell_area_um2,10673.7
 pcf_top,core_area_um2,283035
 pcf_top,die_area_um2,285595
 pcf_top,excepted_endpoints,1997
@@ -41,8 +41,8 @@ pcf_top,exceptions,28
 pcf_top,hold_slack_ns,0.007646
 pcf_top,max_delays_ns,24.6944
 pcf_top,period_ns,0.6944
-pcf_top,power_mw,779.788
-pcf_top,setup_slack_ns,0.000649
+pcf_top,power_mw,779.789
+pcf_top,setup_slack_ns,0.000648
 pcf_top,synth_cells,32230
 pcf_top,timed_endpoints,87895
 pcf_top,wire_length_um,1.51504e+06
