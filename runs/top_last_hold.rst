@@ -92,7 +92,8 @@ closed: the same inputs miss setup (-25 ps) as well as hold. The final
 round opens it by giving these registers their SLVT flavour and moving
 the port registers' clocks, which is why it meets both.
 
-Five trials changed the repairs of the tree and global route stages:
+Six runs changed the repairs of the tree and global route stages, or the
+final round after such a change:
 
 .. list-table::
    :header-rows: 1
